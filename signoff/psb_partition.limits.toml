@@ -1,0 +1,27 @@
+# Laumontite-PSB partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 48000                    # twice the 24,000-cell estimate of one partition
+
+[limits]
+ir_drop_pct = 1.0                # the partition's share of 3% per rail; the top has 2.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 2.0
+
+# Clocks by mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
