@@ -5,8 +5,8 @@
 
 BUILD ?= build
 
-include tools/*.mk
-include mk/*.mk
+include $(wildcard tools/*.mk)
+include $(wildcard mk/*.mk)
 
 .PHONY: help
 help:
