@@ -1,7 +1,7 @@
 package psb_pkg;
 
   // Sizing
-  localparam int BANK_PAIRS = 8;
+  localparam int BANK_PAIRS = 12;
   localparam int SLOTS = 2 * BANK_PAIRS;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int GROUPS = BANK_PAIRS / 2;
