@@ -1,0 +1,168 @@
+# Partition floorplan: outline, bank-pair row, pins, keep-outs, taps and grid
+source flow/common/read_kit.tcl
+read_verilog $::env(NETLIST)
+link_design psb_partition
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set results $::env(RESULTS_DIR)
+
+# Sizing parameter
+set package [open rtl/psb_pkg.sv]
+set package_text [read $package]
+close $package
+if {![regexp {localparam\s+int\s+BANK_PAIRS\s*=\s*(\d+)\s*;} $package_text -> pairs]} {
+  error "BANK_PAIRS not found in rtl/psb_pkg.sv"
+}
+
+# Bank-pair macros by pair index
+# The pair index is the first number in the instance path (g_pair[3]...), and the
+# two halves of a pair sort by name.
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq "fakeram_256x128"} {
+      regexp {(\d+)} [$inst getName] -> index
+      lappend macros [list [scan $index %d] [$inst getName] $inst]
+    }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set macros [lsort -integer -index 0 [lsort -index 1 $macros]]
+if {[llength $macros] != 2 * $pairs} {
+  error "[llength $macros] bank macros for BANK_PAIRS = $pairs"
+}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  if {[lindex $macros [expr {2 * $pair}] 0] != $pair || [lindex $macros [expr {2 * $pair + 1}] 0] != $pair} {
+    error "bank macros do not form pairs 0 to [expr {$pairs - 1}]"
+  }
+}
+
+# Outline
+# One row of pairs up to 8 pairs, else two rows of pairs/2 facing a middle band.
+# The core takes the cells and macros at CORE_UTILIZATION, 2:1 where the row allows,
+# and always leaves an east column wide enough for taps and the gearboxes.
+set master [[lindex $macros 0 2] getMaster]
+set macro_width [expr {double([$master getWidth]) / $dbu}]
+set macro_height [expr {double([$master getHeight]) / $dbu}]
+set row_height 0.27
+set site_width 0.054
+set pin_gap $::env(PIN_GAP)
+set rows [expr {$pairs > 8 ? 2 : 1}]
+set pairs_per_row [expr {$pairs / $rows}]
+set pair_width [expr {2 * $macro_width + $pin_gap}]
+set row_width [expr {$pairs_per_row * $pair_width}]
+set least_width [expr {$row_width + $::env(EAST_COLUMN)}]
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+if {$rows == 1} {
+  set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
+  set core_width [expr {$core_height * $::env(CORE_ASPECT)}]
+  if {$core_width < $least_width} {
+    set core_width $least_width
+    set core_height [expr {$core_area / $core_width}]
+  }
+} else {
+  set core_height [expr {2 * $macro_height + $::env(MIDDLE_BAND)}]
+  set core_width [expr {max($core_area / $core_height, $least_width)}]
+}
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set margin $::env(DIE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Floorplan: %d pairs in %d row(s), core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $pairs $rows $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(KIT_DIR)/openRoad/make_tracks.tcl
+
+# Bank-pair rows
+# A pair is two macros whose pin edges face each other across the pin gap, and
+# pairs abut back to back from the west edge. The west macro of a pair is mirrored
+# so that its pins face east. Orientation in y puts address and controls next to
+# the band that carries the write bus.
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+if {$rows == 1} {
+  set row_origins [list [expr {$margin + [snap $::env(SOUTH_BAND) $row_height]}]]
+  set row_orients {{R180 MX}}
+} else {
+  set row_origins [list $margin [expr {$margin + $core_height - $macro_height}]]
+  set row_orients {{MY R0} {R180 MX}}
+}
+set pair_boxes {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set row [expr {$pair / $pairs_per_row}]
+  set x [expr {$margin + ($pair % $pairs_per_row) * $pair_width}]
+  set y [lindex $row_origins $row]
+  foreach side {0 1} {
+    set name [lindex $macros [expr {2 * $pair + $side}] 1]
+    place_macro -macro_name $name -location [list [expr {$x + $side * ($macro_width + $pin_gap)}] $y] \
+      -orientation [lindex $row_orients $row $side] -exact
+  }
+  lappend pair_boxes [list $x $y [expr {$x + $pair_width}] [expr {$y + $macro_height}]]
+}
+
+# Keep-outs
+# One hard blockage over each pair and its halo keeps cells out of the pin gap.
+lassign $::env(MACRO_HALO) halo_x halo_y
+foreach box $pair_boxes {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block \
+    [expr {round(($x0 - $halo_x) * $dbu)}] [expr {round(($y0 - $halo_y) * $dbu)}] \
+    [expr {round(($x1 + $halo_x) * $dbu)}] [expr {round(($y1 + $halo_y) * $dbu)}]
+}
+
+# Taps
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Pins
+# Host-side interfaces enter on the west edge with the clock at mid-height, the
+# write bus south of it and the program, release, completion, configuration and
+# test ports north of it. Channel 0 leaves on the east edge north of mid-height,
+# channel 1 south of it.
+proc ports_named {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+lassign $::env(PIN_LAYERS) pin_layer_horizontal pin_layer_vertical
+set middle [expr {$die_height / 2}]
+place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$middle + 1.0}]] -force_to_die_boundary
+set south [format "0-%.2f" [expr {$middle - 2}]]
+set north [format "%.2f-%.2f" [expr {$middle + 3}] $die_height]
+set_io_pin_constraint -pin_names [ports_named {wr_*}] -region left:$south
+set_io_pin_constraint -pin_names [ports_named {prog_* free_* done_* cfg_* scan_* test_mode}] -region left:$north
+set_io_pin_constraint -pin_names [ports_named {ch0_*}] -region right:$north
+set_io_pin_constraint -pin_names [ports_named {ch1_*}] -region right:$south
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks
+
+# Power grid and scan flops
+source flow/psb_partition/pdn.tcl
+source flow/psb_partition/scan_swap.tcl
+
+report_design_area
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def
