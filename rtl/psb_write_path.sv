@@ -21,8 +21,16 @@ module psb_write_path
   logic                  capture_clk;
   logic                  beat_valid;
   logic [SLOT_BITS-1:0]  beat_slot;
-  logic [6:0]            beat_index;
-  logic [GROUP_BITS-1:0] beat_group;
+  logic [5:0]            beat_row;
+  logic [BANK_PAIRS-1:0] pin_pair;
+  logic [BANK_PAIRS-1:0] beat_pair;
+
+  // Pair decode ahead of the capture flops, which keeps it off the read arbiter's path
+  always_comb begin
+    for (int pair = 0; pair < BANK_PAIRS; pair++) begin
+      pin_pair[pair] = (wr_slot[SLOT_BITS-1:2] == GROUP_BITS'(pair / 2)) && (wr_beat[0] == 1'(pair % 2));
+    end
+  end
 
   // Input capture
   psb_clock_gate u_capture_gate (
@@ -34,7 +42,8 @@ module psb_write_path
 
   always_ff @(posedge capture_clk) begin
     beat_slot <= wr_slot;
-    beat_index <= wr_beat;
+    beat_row <= wr_beat[6:1];
+    beat_pair <= pin_pair;
     write_data <= wr_data;
   end
 
@@ -47,14 +56,8 @@ module psb_write_path
   end
 
   // Pair steering
-  assign beat_group = beat_slot[SLOT_BITS-1:2];
-  assign write_address = {beat_slot[1:0], beat_index[6:1]};
-
-  always_comb begin
-    for (int pair = 0; pair < BANK_PAIRS; pair++) begin
-      pair_write[pair] = beat_valid && (beat_group == GROUP_BITS'(pair / 2)) && (beat_index[0] == 1'(pair % 2));
-    end
-  end
+  assign write_address = {beat_slot[1:0], beat_row};
+  assign pair_write = {BANK_PAIRS{beat_valid}} & beat_pair;
 
   // Checks
   write_latency : assert property (@(posedge clk) disable iff (reset) wr_valid |=> (pair_write != '0));
