@@ -1,0 +1,69 @@
+# laumontite_psb, scan shift mode (ps, fF)
+
+# Both clocks from the tester
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Shift mode: the chains are selected
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every clock gate is open
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have typical views only, so their delays get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# Every core_clk port, scan chains included, at 30% of the shift period
+set core_inputs [get_ports {host_wr_valid host_wr_data[*] host_wr_tag[*] host_desc_valid host_desc_data[*] host_cpl_ready ch*_cmd_ready ch*_data_ready ch*_status_valid ch*_status[*] scan_in*}]
+set core_outputs [get_ports {host_wr_ready host_desc_ready host_cpl_valid host_cpl_data[*] ch*_cmd_valid ch*_cmd[*] ch*_data_valid ch*_data[*] scan_out*}]
+set_input_delay {*}$core_outside -max 3000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 3000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# APB at the same share
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 3000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 3000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# APB request into core_clk: the request passes a two-flop synchronizer, and
+# address, data and direction are held while it is up, so one core period bounds
+# their skew to the request. Chains keep to one clock, so no shift path crosses.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# The core samples the held words only after the request has passed both
+# synchronizer stages, so hold is not a concern.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# Acknowledge and the core's reset state back into apb_clk: read data and error
+# are held while the acknowledge is up, so one core period bounds them too.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The bridge samples them only after the acknowledge has passed both
+# synchronizer stages, so hold is not a concern.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# Resets assert asynchronously at their synchronizers; one core period bounds
+# the wire from the west pins.
+set_max_delay -ignore_clock_latency 941 -from [get_ports {core_rst_n apb_rst_n}]
+# Release is taken up by the synchronizers' two stages, so removal is not timed
+# here.
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
