@@ -1,0 +1,7 @@
+# Place and route tool
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# Hooks with the tool's own commands, sourced by the layout scripts where set
+PNR_HOOK_FILES = tools/pnr_parasitics.tcl tools/pnr_reports.tcl
+PNR_HOOKS = PNR_PARASITICS_HOOK=tools/pnr_parasitics.tcl PNR_REPORT_HOOK=tools/pnr_reports.tcl
