@@ -683,8 +683,8 @@ register's fields are ignored on a write and read as 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5053_0108
-     - [31:16] 0x5053, [15:8] ``BANK_PAIRS``, [7:0] version 0x01 (reset value shown at 8 pairs)
+     - 0x5053_0C01
+     - [31:16] 0x5053, [15:8] ``BANK_PAIRS``, [7:0] version 0x01 (reset value shown at 12 pairs)
    * - 0x010
      - ``RETRY_LIMIT``
      - RW
@@ -805,7 +805,7 @@ Meeting cases
    * - case
      - outcome
    * - Allocate and free in one cycle
-     - Slots released by a ``free_`` pulse in cycle t can be allocated from cycle t + 1. An allocation in cycle t chooses among the slots that were free before it, so no slot is given twice. ``HELD_c`` reflects both changes.
+     - Slots released by a ``free_`` pulse in cycle t can be allocated from cycle t + 4 (the top captures the pulse, updates the free mask, then the counts and the reservation test). An allocation chooses among the slots that were free before it, so no slot is given twice. ``HELD_c`` reflects both changes.
    * - A write and a read on one bank pair
      - The write goes first and the read waits. Because beats alternate between the two pairs of a group, a read waits at most one cycle for the write stream. Nothing is visible at the ports, because P4 and P7 still hold.
    * - Both channels of a partition reading
