@@ -96,8 +96,8 @@ row layout. ``RESERVE_c`` may be written at any time within its limits.
 Scan
 ----
 
-The block has 60 scan chains of at most 400 flops: 12 of the top and 12 for
-each partition, on ``scan_in[59:0]`` and ``scan_out[59:0]``. Chain lengths
+The block has 64 scan chains of at most 400 flops: 16 of the top and 12 for
+each partition, on ``scan_in[63:0]`` and ``scan_out[63:0]``. Chain lengths
 come with the hand-off views. In shift mode ``scan_en`` and ``test_mode``
 are 1 and every clock runs at 10 ns. In functional mode both must be tied or
 driven to 0.

@@ -194,18 +194,18 @@ ports leave on the east edge, beside the partition that serves them.
      - test mode, 0 in functional mode
    * - ``scan_in``
      - in
-     - 60
+     - 64
      - core
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 60
+     - 64
      - core
      - scan chain outputs
 
 The channel ports are separate scalar and vector ports for each N (for
-example ``ch5_data_ready``), not arrays. Chains 0 to 11 of ``scan_in`` and
-``scan_out`` are the top's own, and chains 12 + 12k to 23 + 12k are
+example ``ch5_data_ready``), not arrays. Chains 0 to 15 of ``scan_in`` and
+``scan_out`` are the top's own, and chains 16 + 12k to 27 + 12k are
 partition k's chains 0 to 11, wired straight through. In the RTL the scan
 outputs are tied low and ``scan_in`` is unread, because scan is inserted
 after synthesis.

@@ -275,8 +275,8 @@ east column) and 4 x 155 + 3 x 12 + 2 x 8 = 672 um tall (partitions,
 channels, and 8 um at the north and south edges). In general the height is
 4H + 52 um, so 820 um at 10 or 12 pairs.
 
-The west edge has 581 pins: ``host_wr_`` 274, ``host_desc_`` 66,
-``host_cpl_`` 34, APB 81, clocks and resets 4, scan 122. The host pins are
+The west edge has 589 pins: ``host_wr_`` 274, ``host_desc_`` 66,
+``host_cpl_`` 34, APB 81, clocks and resets 4, scan 130. The host pins are
 placed around mid-height next to the ingress. The east edge has 744, each
 partition's 186 within its own 155 um.
 
@@ -456,10 +456,14 @@ Scan and modes
      - ``scan_en`` = 1, ``test_mode`` = 1
 
 Both levels have full scan with chains of at most 400 flops, and no chain
-crosses a partition boundary. A partition has 12 chains, about 290 flops
-each at 3,500 flops, so it has room up to 4,800. The top has 12 chains of
-its own, about 170 flops each. The top's 60 scan inputs and outputs are its
-12 chains and the 12 of each partition, wired straight through. Scan flops
+crosses a partition boundary. A partition has 12 chains, about 225 flops
+each at the 2,700 flops that synthesis gives (run 008), so it has room up
+to 4,800. The top has 16 chains of its own: one holds the 82 flops of the
+``apb_clk`` domain, so that no chain changes clock, and 15 share the 5,300
+or so ``core_clk`` flops, about 360 each. The plan's 12 top chains came
+from an estimate of 2,000 top flops; the measured 5,400 (mostly the dispatch
+tables) needed four more. The top's 64 scan inputs and outputs are its 16
+chains and the 12 of each partition, wired straight through. Scan flops
 are swapped in after the floorplan and stitched by location after a first
 global placement.
 

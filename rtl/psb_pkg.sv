@@ -24,7 +24,7 @@ package psb_pkg;
 
   // Scan
   localparam int PART_CHAINS = 12;
-  localparam int TOP_CHAINS = 12;
+  localparam int TOP_CHAINS = 16;
   localparam int SCAN_CHAINS = TOP_CHAINS + PARTITIONS * PART_CHAINS;
 
   // Command opcodes
