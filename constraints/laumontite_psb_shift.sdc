@@ -30,17 +30,28 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
+# Scan chain 8 holds the apb_clk flops, so its ports belong to apb_clk
+set apb_chain 8
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain != $apb_chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+
 # Every core_clk port, scan chains included, at 30% of the shift period
-set core_inputs [get_ports {host_wr_valid host_wr_data[*] host_wr_tag[*] host_desc_valid host_desc_data[*] host_cpl_ready ch*_cmd_ready ch*_data_ready ch*_status_valid ch*_status[*] scan_in*}]
-set core_outputs [get_ports {host_wr_ready host_desc_ready host_cpl_valid host_cpl_data[*] ch*_cmd_valid ch*_cmd[*] ch*_data_valid ch*_data[*] scan_out*}]
+set core_inputs [concat [get_ports {host_wr_valid host_wr_data[*] host_wr_tag[*] host_desc_valid host_desc_data[*] host_cpl_ready ch*_cmd_ready ch*_data_ready ch*_status_valid ch*_status[*]}] [get_ports $core_scan_in]]
+set core_outputs [concat [get_ports {host_wr_ready host_desc_ready host_cpl_valid host_cpl_data[*] ch*_cmd_valid ch*_cmd[*] ch*_data_valid ch*_data[*]}] [get_ports $core_scan_out]]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # APB at the same share
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set apb_inputs [get_ports [list apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] "scan_in\[$apb_chain\]"]]
+set apb_outputs [get_ports [list apb_prdata[*] apb_pready apb_pslverr "scan_out\[$apb_chain\]"]]
 set_input_delay {*}$apb_outside -max 3000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 3000 $apb_outputs

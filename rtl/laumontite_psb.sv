@@ -131,6 +131,7 @@ module laumontite_psb
   logic [PARTITIONS-1:0]                     partition_reset_n;
   logic                                      apb_reset_n;
   logic                                      test_enable;
+  logic [CHANNELS-1:0][47:0]                 partition_cmd;
 
   logic                                      head_valid;
   logic [48:0]                               head_descriptor;
@@ -415,7 +416,7 @@ module laumontite_psb
     .scan_out         (scan_out[TOP_CHAINS+0*PART_CHAINS +: PART_CHAINS]),
     .ch0_cmd_valid    (ch0_cmd_valid),
     .ch0_cmd_ready    (ch0_cmd_ready),
-    .ch0_cmd          (ch0_cmd),
+    .ch0_cmd          (partition_cmd[0]),
     .ch0_data_valid   (ch0_data_valid),
     .ch0_data_ready   (ch0_data_ready),
     .ch0_data         (ch0_data),
@@ -423,7 +424,7 @@ module laumontite_psb
     .ch0_status       (ch0_status),
     .ch1_cmd_valid    (ch1_cmd_valid),
     .ch1_cmd_ready    (ch1_cmd_ready),
-    .ch1_cmd          (ch1_cmd),
+    .ch1_cmd          (partition_cmd[1]),
     .ch1_data_valid   (ch1_data_valid),
     .ch1_data_ready   (ch1_data_ready),
     .ch1_data         (ch1_data),
@@ -460,7 +461,7 @@ module laumontite_psb
     .scan_out         (scan_out[TOP_CHAINS+1*PART_CHAINS +: PART_CHAINS]),
     .ch0_cmd_valid    (ch2_cmd_valid),
     .ch0_cmd_ready    (ch2_cmd_ready),
-    .ch0_cmd          (ch2_cmd),
+    .ch0_cmd          (partition_cmd[2]),
     .ch0_data_valid   (ch2_data_valid),
     .ch0_data_ready   (ch2_data_ready),
     .ch0_data         (ch2_data),
@@ -468,7 +469,7 @@ module laumontite_psb
     .ch0_status       (ch2_status),
     .ch1_cmd_valid    (ch3_cmd_valid),
     .ch1_cmd_ready    (ch3_cmd_ready),
-    .ch1_cmd          (ch3_cmd),
+    .ch1_cmd          (partition_cmd[3]),
     .ch1_data_valid   (ch3_data_valid),
     .ch1_data_ready   (ch3_data_ready),
     .ch1_data         (ch3_data),
@@ -505,7 +506,7 @@ module laumontite_psb
     .scan_out         (scan_out[TOP_CHAINS+2*PART_CHAINS +: PART_CHAINS]),
     .ch0_cmd_valid    (ch4_cmd_valid),
     .ch0_cmd_ready    (ch4_cmd_ready),
-    .ch0_cmd          (ch4_cmd),
+    .ch0_cmd          (partition_cmd[4]),
     .ch0_data_valid   (ch4_data_valid),
     .ch0_data_ready   (ch4_data_ready),
     .ch0_data         (ch4_data),
@@ -513,7 +514,7 @@ module laumontite_psb
     .ch0_status       (ch4_status),
     .ch1_cmd_valid    (ch5_cmd_valid),
     .ch1_cmd_ready    (ch5_cmd_ready),
-    .ch1_cmd          (ch5_cmd),
+    .ch1_cmd          (partition_cmd[5]),
     .ch1_data_valid   (ch5_data_valid),
     .ch1_data_ready   (ch5_data_ready),
     .ch1_data         (ch5_data),
@@ -550,7 +551,7 @@ module laumontite_psb
     .scan_out         (scan_out[TOP_CHAINS+3*PART_CHAINS +: PART_CHAINS]),
     .ch0_cmd_valid    (ch6_cmd_valid),
     .ch0_cmd_ready    (ch6_cmd_ready),
-    .ch0_cmd          (ch6_cmd),
+    .ch0_cmd          (partition_cmd[6]),
     .ch0_data_valid   (ch6_data_valid),
     .ch0_data_ready   (ch6_data_ready),
     .ch0_data         (ch6_data),
@@ -558,7 +559,7 @@ module laumontite_psb
     .ch0_status       (ch6_status),
     .ch1_cmd_valid    (ch7_cmd_valid),
     .ch1_cmd_ready    (ch7_cmd_ready),
-    .ch1_cmd          (ch7_cmd),
+    .ch1_cmd          (partition_cmd[7]),
     .ch1_data_valid   (ch7_data_valid),
     .ch1_data_ready   (ch7_data_ready),
     .ch1_data         (ch7_data),
@@ -568,5 +569,19 @@ module laumontite_psb
 
   // The top's own chains are stitched after synthesis
   assign scan_out[TOP_CHAINS-1:0] = '0;
+
+  // Command words. The column and the opcode bits that 80h, 11h and 10h all leave
+  // low are tied here, because a partition's constant pins carry no timing arc and
+  // would leave these ports unconstrained.
+  localparam logic [47:0] COMMAND_LIVE_BITS = 48'h91_F_000_FFFFFF;
+
+  assign ch0_cmd = partition_cmd[0] & COMMAND_LIVE_BITS;
+  assign ch1_cmd = partition_cmd[1] & COMMAND_LIVE_BITS;
+  assign ch2_cmd = partition_cmd[2] & COMMAND_LIVE_BITS;
+  assign ch3_cmd = partition_cmd[3] & COMMAND_LIVE_BITS;
+  assign ch4_cmd = partition_cmd[4] & COMMAND_LIVE_BITS;
+  assign ch5_cmd = partition_cmd[5] & COMMAND_LIVE_BITS;
+  assign ch6_cmd = partition_cmd[6] & COMMAND_LIVE_BITS;
+  assign ch7_cmd = partition_cmd[7] & COMMAND_LIVE_BITS;
 
 endmodule
