@@ -68,7 +68,8 @@ if {$rows == 1} {
     set core_height [expr {$core_area / $core_width}]
   }
 } else {
-  set core_height [expr {2 * $macro_height + $::env(MIDDLE_BAND)}]
+  set outer_band [expr {ceil($::env(OUTER_BAND) / $row_height) * $row_height}]
+  set core_height [expr {2 * ($macro_height + $outer_band) + $::env(MIDDLE_BAND)}]
   set core_width [expr {max($core_area / $core_height, $least_width)}]
 }
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
@@ -88,8 +89,12 @@ source $::env(KIT_DIR)/openRoad/make_tracks.tcl
 # Bank-pair rows
 # A pair is two macros whose pin edges face each other across the pin gap, and
 # pairs abut back to back from the west edge. The west macro of a pair is mirrored
-# so that its pins face east. Orientation in y puts address and controls next to
-# the band that carries the write bus.
+# so that its pins face east. In one row, address and controls face the south
+# band that carries the write bus. In two rows, the read data (the lower 37 um of
+# the macro's pin edge) face the middle band, where the AND-OR tree is placed;
+# only address, enables and clock then run the length of the pin gap. Their clock
+# pins end at the outer edge, so a few rows are kept beyond each macro row for the
+# clock buffers that drive them.
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
@@ -97,9 +102,37 @@ if {$rows == 1} {
   set row_origins [list [expr {$margin + [snap $::env(SOUTH_BAND) $row_height]}]]
   set row_orients {{R180 MX}}
 } else {
-  set row_origins [list $margin [expr {$margin + $core_height - $macro_height}]]
-  set row_orients {{MY R0} {R180 MX}}
+  set row_origins [list [expr {$margin + $outer_band}] [expr {$margin + $core_height - $outer_band - $macro_height}]]
+  set row_orients {{R180 MX} {MY R0}}
 }
+# The macro pins are on M4, so each row moves by less than half a track to put
+# their centres on M4 tracks; the router finds no access to pins between tracks.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $m4_tracks 0]
+set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+}
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set snapped_origins {}
+foreach origin $row_origins orients $row_orients {
+  set y [expr {round($origin * $dbu)}]
+  if {[lindex $orients 0] in {R180 MX}} {
+    set pin_y [expr {$y + [$master getHeight] - $pin_centre}]
+  } else {
+    set pin_y [expr {$y + $pin_centre}]
+  }
+  set offset [expr {($pin_y - $track_origin) % $track_pitch}]
+  if {$offset > $track_pitch / 2} {
+    set offset [expr {$offset - $track_pitch}]
+  }
+  lappend snapped_origins [expr {double($y - $offset) / $dbu}]
+}
+set row_origins $snapped_origins
+
 set pair_boxes {}
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set row [expr {$pair / $pairs_per_row}]

@@ -14,6 +14,10 @@ set stage 3_place
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 source flow/psb_partition/scan_stitch.tcl
 
+# A buffer on every port, so that the top drives and loads the partition through
+# one known cell
+buffer_ports -inputs -outputs
+
 # Timing-driven placement
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 estimate_parasitics -placement

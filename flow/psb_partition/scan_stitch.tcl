@@ -10,7 +10,8 @@ set chain_count $::env(SCAN_CHAINS)
 set chain_limit $::env(SCAN_CHAIN_MAX)
 set enable_fanout $::env(SCAN_ENABLE_FANOUT)
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
-set strong_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set leaf_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set chain_buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
 
 proc pin_y {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
@@ -139,14 +140,14 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
 
   # Scan enable: a leaf buffer for every few flops along the chain, a chain buffer above them
   set chain_net [odb::dbNet_create $block "scan_enable_$chain"]
-  set chain_buffer [odb::dbInst_create $block $strong_buffer "scan_enable_buffer_$chain"]
+  set chain_buffer [odb::dbInst_create $block $chain_buffer_master "scan_enable_buffer_$chain"]
   [$chain_buffer findITerm A] connect $enable_net
   [$chain_buffer findITerm Y] connect $chain_net
   set leaves {}
   for {set group 0} {$group * $enable_fanout < [llength $order]} {incr group} {
     set sinks [lrange $order [expr {$group * $enable_fanout}] [expr {($group + 1) * $enable_fanout - 1}]]
     set leaf_net [odb::dbNet_create $block "scan_enable_${chain}_$group"]
-    set leaf [odb::dbInst_create $block $buffer "scan_enable_buffer_${chain}_$group"]
+    set leaf [odb::dbInst_create $block $leaf_buffer "scan_enable_buffer_${chain}_$group"]
     [$leaf findITerm A] connect $chain_net
     [$leaf findITerm Y] connect $leaf_net
     foreach flop $sinks {
