@@ -6,7 +6,8 @@ worked concrete cases through it and reported only faults they could show.
 Rows DR-01 to DR-11 come from the first review and DR-12 to DR-17 from the
 second. Every fix is in the plan and the interface specification, and each
 row names the testbench run (``+test=NAME``) or flow run that shows it. The
-status column is filled in as those runs pass.
+status column gives the outcome of the latest runs; the README names the
+commit they were made on.
 
 .. list-table::
    :header-rows: 1
@@ -23,100 +24,100 @@ status column is filled in as those runs pass.
      - high
      - Die-edge output ports have a two-entry output stage loaded by the pin's ready (531 ps left at the channel ports). Transfers between the levels are pulses with credits.
      - ``ordering`` (a page with ready held high and with random ready), ``workload``
-     - open
+     - passes (bench on the RTL)
    * - DR-02
      - The 48-bit command held the opcode and five address bytes with no room for the die, so programs to one row on two dies gave the same command word.
      - high
      - Command word {opcode, die, column, row}. The channel controller sends the five address cycles.
      - ``ordering`` (two descriptors that differ only in die)
-     - open
+     - passes (bench on the RTL)
    * - DR-03
      - A one-entry descriptor output register shows the next program only after the current one's last beat, costing about 7 cycles at every program boundary, or checks the next program's first beat against the old tag.
      - high
      - Head and next output stage with fall-through when empty. A descriptor accepted 4 or more cycles ahead costs no cycle.
      - ``queues`` (descriptors 1 and 20 cycles ahead), ``workload`` (``ingress_permille``)
-     - open
+     - passes (bench on the RTL: no idle cycle at program boundaries 20 cycles ahead)
    * - DR-04
      - One ``prog_`` ready per partition lets a program waiting for a busy channel 0 block channel 1, which then holds four full slots and drains nothing for over 3,000 cycles.
      - medium
      - One pending-program register and one credit per channel. Channels dispatch independently.
      - ``dispatch`` (two programs on channel 0, one on channel 1 of the same partition)
-     - open
+     - passes (bench on the RTL)
    * - DR-05
      - Two completions per 64-bit SRAM word without a write mask: a lone completion waits for a partner and the host hangs, or the second write destroys the first.
      - medium
      - One completion a word. The upper half keeps the final row and die for APB.
      - ``ordering`` (one completion within the P5 bound), ``queues`` (three completions held by ``host_cpl_ready`` and released in order)
-     - open
+     - passes (bench on the RTL)
    * - DR-06
      - Unbounded reservations: with 16 slots and reservations of 4 and 9, a two-plane program gets 7 slots and never the 8th, which stops ingress for all channels. Reservations of 10 and 10 let a burst take reserved slots.
      - high
      - Each reservation at most 2 x ``BANK_PAIRS`` - 8. A larger write gets ``apb_pslverr`` and is not performed.
      - ``reservation`` (writes at and above the bound, two-plane program at the bound), slot-ownership model
-     - open
+     - passes (bench on the RTL; ``make model``)
    * - DR-07
      - In a core reset alone, ready and valid outputs stayed up for an edge or two after the logic entered reset. A channel controller left mid-page could take the next program's 80h, and a dropped program's status the next one's.
      - high
      - Every handshake output is gated by the reset as its logic sees it. The channel controllers are reset with ``core_rst_n``.
      - ``core_reset`` (mid-page and during the status wait, then an access in the first cycle after)
-     - open
+     - passes (bench on the RTL)
    * - DR-08
      - A register behind a clock gate enabled only by its load enable never sees an edge during a synchronous reset, so the queue pointers stay unknown at power-up or stale after a reset.
      - medium
      - A gate in front of a register with a reset is enabled by the load enable or the reset.
      - ``core_reset`` (reset with descriptors queued and slots held), four-state reset simulation
-     - open
+     - passes (bench on the RTL; ``make xprop``)
    * - DR-09
      - At 10 and 12 bank pairs the one-row macro line (369 and 443 um) is longer than a 2:1 core at 53% (342 and 372 um).
      - high
      - Rows and outline derived from ``BANK_PAIRS``. Two rows facing a middle band at 10 and 12 pairs.
      - first synthesis at two ``BANK_PAIRS`` values, then floorplan and placement at the chosen value
-     - open
+     - done (runs 003 and 010)
    * - DR-10
      - Fed at every M6 pin, the partition's IR analysis misses the drop along its M6 straps between the top's M7 straps, about 1.2% at a 100 um pitch, so both levels pass while the rail drops 3.2%.
      - medium
      - M7 straps at a 40 um pitch over the partitions. The partition's analysis is fed only at the M6 points under them.
      - partition IR run (against one fed at every M6 pin)
-     - open
+     - open: the partition IR run so far was fed at every M6 pin (run 012)
    * - DR-11
      - Partitions flush with the east edge leave no room for the buffer that the electrical check asks for on each of the 744 channel ports.
      - medium
      - Partitions set 14 um in from the east edge, with one buffer a port in that column.
      - top placement and electrical check
-     - open
+     - placed (run 009); electrical check at the top in the top sign-off run
    * - DR-12
      - The plane bit's place in the row was undefined. With the plane bit at row[0], mask 11 and row 0x200 sends 0x200 and 0x201, putting plane 1's data in page 1 of plane 0, and a retry with stride 1 programs the same pages again.
      - high
      - ``PLANE_BIT`` register (default 8). The stride is added to the row without its plane bit, and the bit is then inserted.
      - ``retry`` (plane bit and stride, worked example of the interface specification)
-     - open
+     - passes (bench on the RTL)
    * - DR-13
      - Command and data leave through separate output stages, so 10h could transfer while the last data words wait for ``ch<N>_data_ready``, and data could pass an 80h that waits for ``ch<N>_cmd_ready``.
      - high
      - Data of a plane becomes valid only after its 80h has transferred, and 11h or 10h only after the plane's 4,096th word has transferred.
      - ``ordering`` (command and data ready stalled independently)
-     - open
+     - passes (bench on the RTL)
    * - DR-14
      - At 10 or 12 pairs both reservations may be set to the single limit, 12 + 12 against 20 slots or 16 + 16 against 24, so a burst in retry-hold takes slots reserved for the other channel.
      - high
      - A reservation write that would make the two channels of a partition add up to more than 2 x ``BANK_PAIRS`` gets ``apb_pslverr`` and is not performed.
      - ``reservation`` (sum rule, burst in retry-hold). At 6 and 8 pairs no legal pair of values breaks the sum, so the rejected write needs a build at 10 or 12.
-     - open
+     - passes (bench on the RTL at 12 pairs: 16 + 16 refused)
    * - DR-15
      - The reset synchronizer's output falls at any point in the cycle, so it changed ``host_wr_ready`` inside the host's setup window and reached each partition's reset flop unclocked.
      - medium
      - Two ordinary ``core_clk`` flops after the synchronizer. Only their output resets the logic, gates the ports and drives the partitions.
      - ``core_reset`` (``core_rst_n`` falling between clock edges in mid-traffic, outputs changing only at edges)
-     - open
+     - passes (bench on the RTL)
    * - DR-16
      - The plan gave two results for an APB access during a core reset (``apb_pslverr``, or ``apb_pready`` held low). A short core reset could also let the core perform a write that the bridge reported as failed.
      - medium
      - ``apb_pready`` is not gated. A flag set by the core reset makes the core refuse requests until it sees the request line low, and the bridge ends the access with ``apb_pslverr`` when it sees the core in reset.
      - ``apb_reset`` (APB during a core reset, short core reset during a write)
-     - open
+     - passes (bench on the RTL)
    * - DR-17
      - Plane mask 00 has no units, so either ingress waits forever or takes the next program's beats. A beat with the wrong tag had no defined outcome, and dropping it shifts all later data.
      - high
      - Mask 00 takes no beats and completes at once with fail set. A mismatched beat is still written and counted, and its program is never issued, frees its slots and completes with fail set.
      - ``errors`` (mask 00, tag mismatch, stray status)
-     - open
+     - passes (bench on the RTL)
