@@ -127,6 +127,20 @@ What the models leave out
   status would be taken for the next program's, so the integration notes
   require the common reset.
 * Beat-level data, the banks and the read path.
+* The allocator RTL's own stages. The pipeline model applies a release to
+  the grant one cycle later; the RTL takes its counts and its lowest free
+  slot from the masks a cycle after each change and evaluates the rule a
+  cycle after that, so a release reaches a grant four cycles later. The
+  model was not extended to those stages. We rely on this argument instead,
+  which no tool has checked: the counts and the lowest free slot come from
+  one snapshot of the masks, a fill blocks the next fill decisions until it
+  has reached the snapshot, and a release can only make the rule easier
+  (freeing k slots of channel o raises the free count by k and the other
+  channel's unfilled reservation by at most k; freeing slots of channel c
+  lowers its own held count). So a grant that is legal on an older snapshot
+  is still legal on the present masks. The bench's ``reservation``,
+  ``workload`` and ``model_cases`` runs and the RTL assertion that no release
+  hits a free slot pass on this RTL.
 
 Results
 -------
