@@ -141,10 +141,16 @@ The top holds its own logic (about 14,000 cells) and two 256x64 macros of
 16.72 x 42 um in a strip along the west edge. Flops are estimated at 3,500 a
 partition and 2,000 at the top.
 
-``BANK_PAIRS`` is 8 for now. It will be set after the first synthesis, which
-is run at two values to measure the cells a pair costs, to the value that
-brings a partition nearest 24,000 cells. If no legal value (6 to 12, even)
-comes near, the planned size is corrected here rather than padded.
+``BANK_PAIRS`` was set after the first synthesis. Run 003 synthesized the
+partition at 6, 8, 10 and 12 pairs: 6,573, 7,042, 7,489 and 7,568 cells,
+about 170 cells a pair (mostly each pair's term of the AND-OR read mux). The
+rest of the partition, about 5,600 cells, does not grow with the pairs. No
+legal value comes near the planned 24,000 cells, so ``BANK_PAIRS`` is 12, the
+nearest, and the planned size is corrected: a partition is about 7,600 cells
+(1,300 um2) after synthesis and 13,700 placed cells (2,000 um2) after scan,
+the clock tree, hold repair and port buffers (run 012). Nothing was added to
+reach the old estimate. The top measured 13,200 cells with 5,400 flops, most
+of them the dispatch tables, against 14,000 cells and 2,000 flops planned.
 
 Floorplan
 ---------
@@ -169,10 +175,9 @@ and the run is recorded.
 
 The floorplan script derives the rows and the outline from ``BANK_PAIRS``.
 One row fits a 2:1 outline only up to 8 pairs. At 10 and 12 pairs the macros
-stand in two rows of n/2 pairs facing a middle band about 20 um high that
-carries the write bus and the read tree, with the gearboxes and sequencers
-east of the rows. The height is then set by the rows, 2 x 84 + 20 + 4 um of
-edge clearance = 192 um, and the width by the area.
+stand in two rows of n/2 pairs facing a middle band that carries the write
+bus and the read tree, with the gearboxes and sequencers east of the rows.
+The table below is the plan's estimate; the built partition follows it.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +220,21 @@ edge clearance = 192 um, and the width by the area.
      - 362 x 192
 
 At 10 pairs the outline is about 1.6 times as wide as tall, because two
-macro rows and their band set the height. At 12 pairs it is 1.9.
+macro rows and their band set the height. At 12 pairs it is 1.9 by the
+estimate.
+
+The built partition at 12 pairs (run 010) differs in three ways. The macros
+are turned so that their pins face the middle band, since with the pins 50
+to 84 um away the pair selects reached the read mux through 26 buffers and
+placement missed by 315 ps. A band of 3.24 um of rows lies beyond each macro
+row, because the macros' clock pins sit at their outer ends and without
+cells there their clock slew was 105 ps. The middle band is 36 um, which the
+read tree and write bus of 12 pairs need. With the measured cells (2,000 um2
+rather than 3,100) the outline at 53% is then 316.0 x 212.8 um (core
+313.8 x 210.6 um, 53.3% at the floorplan), 1.49 times as wide as tall. That
+misses "about twice as wide as tall": at 53% a 2:1 outline would be 183 um
+high, leaving 15 um for the middle and outer bands together. We keep 53% and
+the bands and list the aspect as open.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -270,15 +289,16 @@ ingress flops, both 256x64 macros at mid-height, the allocator, dispatch,
 completion queue and APB logic. The 256-bit write bus runs north and south
 along the strip's east side to every partition's ``wr_`` pins.
 
-At 8 pairs the die is 51 + 310 + 14 = 375 um wide (west strip, partition,
-east column) and 4 x 155 + 3 x 12 + 2 x 8 = 672 um tall (partitions,
-channels, and 8 um at the north and south edges). In general the height is
-4H + 52 um, so 820 um at 10 or 12 pairs.
+At 8 pairs the die would be 51 + 310 + 14 = 375 um wide (west strip,
+partition, east column) and 4 x 155 + 3 x 12 + 2 x 8 = 672 um tall
+(partitions, channels, and 8 um at the north and south edges). The built top
+at 12 pairs takes its size from the partition's LEF: 378.4 x 902.9 um, with
+a 48.4 um strip, 11.94 um channels and the 14 um column (run 009).
 
 The west edge has 589 pins: ``host_wr_`` 274, ``host_desc_`` 66,
 ``host_cpl_`` 34, APB 81, clocks and resets 4, scan 130. The host pins are
 placed around mid-height next to the ingress. The east edge has 744, each
-partition's 186 within its own 155 um.
+partition's 186 level with its own east pins.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -496,7 +516,9 @@ overlaps a core reset therefore completes with an error and has no effect.
 Measured figures
 ----------------
 
-Figures from runs are entered here with the run that produced them.
+Figures from runs, with the run that produced them. SRAM-based figures
+(read timing, power, IR drop) rest on the fakeram model's typical view and
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -505,18 +527,21 @@ Figures from runs are entered here with the run that produced them.
    * - figure
      - value
      - run
-   * - partition cells at two ``BANK_PAIRS`` values, and cells a pair
-     - to be filled
-     - first synthesis
+   * - partition cells at 6, 8, 10 and 12 pairs
+     - 6,573, 7,042, 7,489, 7,568 (about 170 a pair)
+     - run 003
    * - chosen ``BANK_PAIRS``
-     - to be filled
-     - first synthesis
-   * - placed WNS, partition and top (SS)
-     - to be filled
-     - first placement
-   * - insertion delay and skew
-     - to be filled
-     - first clock tree
-   * - static IR drop, partition and top (estimate)
-     - to be filled
-     - partition IR run, top IR run
+     - 12
+     - run 003
+   * - placed WNS at SS, partition and top
+     - +35.5 ps, -26.4 ps
+     - runs 010 and 013
+   * - partition insertion and skew at SS
+     - 234 ps, 23 ps
+     - partition sign-off run (run 012's layout)
+   * - flat insertion and skew at SS
+     - 466 ps, 51 ps
+     - ``make clock-report`` on run 013's layout
+   * - static IR drop, partition (estimate)
+     - 0.30%, fed at every M6 pin
+     - partition sign-off run (run 012's layout)
