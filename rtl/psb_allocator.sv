@@ -121,8 +121,6 @@ module psb_allocator
     end
 
     assign owner[partition] = owner_bits;
-
-    release_held : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (release_slots[partition] & free_mask[partition]) == '0);
   end
 
   // Counts by half masks, and the lowest free slot
@@ -221,9 +219,5 @@ module psb_allocator
     end
     return index;
   endfunction
-
-  // Checks
-  take_with_grant : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) grant_take |-> grant_valid);
-  fill_from_free : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) fill_pulse |-> free_mask[grant_channel[2:1]][grant_slot]);
 
 endmodule

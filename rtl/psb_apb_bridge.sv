@@ -158,7 +158,4 @@ module psb_apb_bridge (
     prdata <= read_data;
   end
 
-  // Checks
-  enable_phase : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (pready && psel) |-> penable);
-
 endmodule

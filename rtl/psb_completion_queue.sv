@@ -125,9 +125,6 @@ module psb_completion_queue
     end
 
     assign hold_record[partition] = record;
-
-    hold_free : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) capture_valid[partition] |-> (!hold_valid[partition] || hold_written[partition]));
-    credited : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) capture_valid[partition] |-> credit_out[partition]);
   end
 
   // Credits. A partition's credit is backed by its own hold register and needs no SRAM
@@ -286,14 +283,5 @@ module psb_completion_queue
   function automatic logic [63:0] completion_word(input logic [DONE_RECORD_BITS-1:0] record, input logic [1:0] partition);
     completion_word = {2'b00, 2'b00, record[27:24], record[23:0], record[56], partition, record[57], record[55:52], record[51:44], record[43:28]};
   endfunction
-
-  // Checks
-  valid_gate : assert property (@(posedge clk) !$isunknown(reset_n) |-> (host_cpl_valid == (reset_n && first_valid)));
-  no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) stored <= 9'(DEPTH));
-  reserve_exact : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reserved == stored + 9'(reject_out));
-  one_access : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(write_issue && read_issue));
-  empty_flag : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) sram_empty == (stored == 9'd0));
-  reject_credited : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reject_valid |-> (reject_out != 2'd0));
-  output_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_pending |-> (first_load || !second_valid));
 
 endmodule

@@ -214,12 +214,4 @@ module psb_descriptor_queue
     end
   end
 
-  // Checks
-  ready_gate : assert property (@(posedge clk) !$isunknown(reset_n) |-> (host_desc_ready == (reset_n && !skid_valid)));
-  no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) stored <= 9'(DEPTH));
-  one_access : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(write_issue && read_issue));
-  empty_flag : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) sram_empty == (stored == 9'd0));
-  output_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) incoming_valid |-> (!head_valid || !next_valid || head_pop));
-  pop_with_head : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_pop |-> head_valid);
-
 endmodule

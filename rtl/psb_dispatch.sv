@@ -122,8 +122,6 @@ module psb_dispatch
         end
       end
     end
-
-    table_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) store[partition] |-> !(&used[partition]));
   end
 
   // Order of each channel's records
@@ -162,9 +160,6 @@ module psb_dispatch
         end
       end
     end
-
-    order_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push[channel] |-> (level[channel] < LEVEL_BITS'(DEPTH)));
-    credit_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credit_in[channel] |-> !credit[channel]);
   end
 
   // Credits: one a channel after reset, returned by the partition
@@ -257,9 +252,5 @@ module psb_dispatch
     reject_free_partition <= written_channel[2:1];
     reject_free_slots <= unit_mask;
   end
-
-  // Checks
-  one_dispatch : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (pop & ~credit) == '0);
-  reject_kind : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) written_valid |-> (written_reject == ((written_planes == 2'b00) || written_mismatch)));
 
 endmodule

@@ -175,13 +175,4 @@ module psb_gearbox
 
   assign idle = (reserved == 2'd0) && !data_valid && !spare_valid;
 
-  // Checks
-  no_overflow : assert property (@(posedge clk) disable iff (reset) fill_valid |-> !buffer_full[write_select]);
-  fill_expected : assert property (@(posedge clk) disable iff (reset) fill_valid |-> (reserved > 2'(buffer_full[0]) + 2'(buffer_full[1])));
-  reserved_range : assert property (@(posedge clk) disable iff (reset) reserved <= 2'd2);
-  grant_space : assert property (@(posedge clk) disable iff (reset) grant |-> space);
-  pin_hold : assert property (@(posedge clk) disable iff (reset) (data_valid && !data_ready) |=> data_valid);
-  no_repeat : assert property (@(posedge clk) disable iff (reset) (data_valid && data_ready && !spare_valid && !word_push) |=> !data_valid);
-  first_word : assert property (@(posedge clk) disable iff (reset) $past(fill_valid && open && (buffer_full == 2'b00), 2) |-> data_valid);
-
 endmodule

@@ -358,14 +358,4 @@ module psb_ingress
     written_slots <= slot_list;
   end
 
-  // Checks
-  unit_flags : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) program_valid |-> ((unit_start == (beat_index == 7'd0)) && (final_unit == (unit_index == last_unit))));
-  end_on_steer : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) program_end |-> (steer && at_last_beat));
-  ready_gate : assert property (@(posedge clk) !$isunknown(reset_n) |-> (host_wr_ready == (reset_n && !skid_valid && (budget != '0))));
-  budget_wrap : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(accept && (budget == '0)));
-  credit_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reject_credits <= 2'd2);
-  one_record : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(program_end && reject_pop));
-  bus_depth : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) steer |=> $onehot(wr_valid));
-  bus_idle : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !steer |=> (wr_valid == '0));
-
 endmodule

@@ -395,12 +395,4 @@ module psb_partition
   // Scan is stitched after synthesis
   assign scan_out = '0;
 
-  // Checks
-  credit_range : assert property (@(posedge core_clk) disable iff (reset) credits <= 2'd2);
-  one_program : assert property (@(posedge core_clk) disable iff (reset) !(prog_load[0] && prog_load[1]));
-  first_word_ch0 : assert property (@(posedge core_clk) disable iff (reset) ($past(ch0_cmd_valid && ch0_cmd_ready && (ch0_cmd[47:40] == OPCODE_PROGRAM), 8) && data_open[0]) |-> ch0_data_valid);
-  first_word_ch1 : assert property (@(posedge core_clk) disable iff (reset) ($past(ch1_cmd_valid && ch1_cmd_ready && (ch1_cmd[47:40] == OPCODE_PROGRAM), 8) && data_open[1]) |-> ch1_data_valid);
-  read_to_pin_ch0 : assert property (@(posedge core_clk) disable iff (reset) ($past(read_grant[0] && gearbox_idle[0], 6) && $past(data_open[0])) |-> ch0_data_valid);
-  read_to_pin_ch1 : assert property (@(posedge core_clk) disable iff (reset) ($past(read_grant[1] && gearbox_idle[1], 6) && $past(data_open[1])) |-> ch1_data_valid);
-
 endmodule

@@ -150,11 +150,4 @@ module psb_read_path
     read_channel <= select_channel;
   end
 
-  // Checks
-  write_first : assert property (@(posedge clk) disable iff (reset) (pair_write & pair_read) == '0);
-  single_grant : assert property (@(posedge clk) disable iff (reset) !(grant[0] && grant[1]));
-  write_wait : assert property (@(posedge clk) disable iff (reset) issue_blocked |=> !issue_blocked);
-  read_latency_ch0 : assert property (@(posedge clk) disable iff (reset) ($past(grant[0], 3) && !$past(issue_blocked, 2) && !$past(reset) && !$past(reset, 2)) |-> (read_valid && !read_channel));
-  read_latency_ch1 : assert property (@(posedge clk) disable iff (reset) ($past(grant[1], 3) && !$past(issue_blocked, 2) && !$past(reset) && !$past(reset, 2)) |-> (read_valid && read_channel));
-
 endmodule

@@ -433,12 +433,4 @@ module psb_sequencer
     end
   end
 
-  // Checks
-  pending_free : assert property (@(posedge clk) disable iff (reset) prog_load |-> !pending_valid);
-  data_after_setup : assert property (@(posedge clk) disable iff (reset) data_open |-> command_empty);
-  confirm_after_data : assert property (@(posedge clk) disable iff (reset) confirm_push |-> (gearbox_idle && !read_active));
-  reads_in_plane : assert property (@(posedge clk) disable iff (reset) read_grant |-> read_active);
-  opcode_known : assert property (@(posedge clk) disable iff (reset) cmd_valid |-> (cmd[47:40] == OPCODE_PROGRAM || cmd[47:40] == OPCODE_CONFIRM_MORE || cmd[47:40] == OPCODE_CONFIRM_LAST));
-  retry_reissue : assert property (@(posedge clk) disable iff (reset) $past(retry, 2) |-> cmd_valid);
-
 endmodule

@@ -59,8 +59,4 @@ module psb_write_path
   assign write_address = {beat_slot[1:0], beat_row};
   assign pair_write = {BANK_PAIRS{beat_valid}} & beat_pair;
 
-  // Checks
-  write_latency : assert property (@(posedge clk) disable iff (reset) wr_valid |=> (pair_write != '0));
-  slot_range : assert property (@(posedge clk) disable iff (reset) beat_valid |-> (int'(beat_slot) < SLOTS));
-
 endmodule

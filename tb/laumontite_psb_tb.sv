@@ -186,6 +186,14 @@ module laumontite_psb_tb;
     return core_high_edges + 1 <= leave_edges;
   endfunction
 
+  // The logic starts in any state, so completions count only once the first reset has reached it
+  bit core_reset_reached;
+
+  always @(posedge core_clk) begin
+    if (core_in_reset(3, 0))
+      core_reset_reached <= 1;
+  end
+
   // Outputs quiet in reset, known out of it
   always @(posedge core_clk) begin
     if (model != null && bench_running) begin
@@ -305,7 +313,7 @@ module laumontite_psb_tb;
       host_cpl_ready <= 0;
       cpl_stalled <= 0;
       cpl_valid_since <= -1;
-    end else begin
+    end else if (core_reset_reached) begin
       if (cpl_stalled && !core_in_reset(1, 0) && !(host_cpl_valid === 1'b1 && host_cpl_data === cpl_stalled_data))
         model.error("host_cpl valid fell or data changed while stalled");
       if (host_cpl_valid === 1'b1 && $isunknown(host_cpl_data))
@@ -765,7 +773,7 @@ module laumontite_psb_tb;
     psb_program past_one;
     psb_program top_bit;
     psb_program top_bit_pass;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
 
     // Worked example in the row arithmetic section
     expect_true(attempt_row(24'h00_0200, 0, 0, 8, 'h100) == 24'h00_0200 &&
@@ -815,6 +823,15 @@ module laumontite_psb_tb;
       void'(model.add(c, 4'(c), 2'b10, 24'(c * 'h30303), 'b1));
     wait_until_idle(20000, "retry at limit 0");
     check_last_completion(model.last_completion);
+
+    // Limit 1, plane bit 16, rows whose bits 17 and 18 differ
+    reg_write(REG_RETRY_LIMIT, 1);
+    reg_write(REG_PLANE_BIT, 16);
+    reg_write(REG_RETRY_STRIDE, 'h2_0001);
+    for (int c = 0; c < CHANNELS; c++)
+      void'(model.add(c, 4'(c), c % 2 ? 2'b11 : 2'b01, c % 2 ? 24'h05_a5a5 : 24'h0a_5a5a, 'b1));
+    wait_until_idle(30000, "retry at plane bit 16");
+    check_last_completion(model.last_completion);
     config_check();
     check_all_released();
     check_statuses();
@@ -827,7 +844,7 @@ module laumontite_psb_tb;
     psb_program reserved [2];
     logic [31:0] value;
     longint blocked_since;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
 
     // Writes at and above the bound, and above the sum
     reg_write(REG_RESERVE + 0, RESERVE_LIMIT);
@@ -874,6 +891,9 @@ module laumontite_psb_tb;
       model.error($sformatf("%0d reserved slots lost, %0d grants against the rule", model.reserved_losses,
                             model.grant_violations));
     check_all_released();
+
+    // Releases while a two-plane program streams
+    replay_case("tests/cases/release_within_program.txt");
     check_statuses();
   endtask
 
@@ -1561,6 +1581,7 @@ module laumontite_psb_tb;
     apb_rst_n = 0;
     bench_running = 0;
     core_low_edges = 0;
+    core_reset_reached = 0;
     core_high_edges = 0;
     apb_low_edges = 0;
     apb_high_edges = 0;

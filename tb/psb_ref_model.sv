@@ -248,8 +248,9 @@ package psb_ref_model;
       return fail_mask[attempt];
     endfunction
 
+    // The upper bits follow the tag, so that every status bit reaches some completion
     function logic [7:0] status_byte(int attempt);
-      return 8'hc0 | 8'(attempt[3:0] << 1) | 8'(fails(attempt));
+      return {tag[3:0] ^ 4'hc, 3'(attempt), fails(attempt)};
     endfunction
 
     function int final_attempt();
