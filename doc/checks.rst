@@ -323,10 +323,10 @@ without their timing.
      - 43
      - 0
 
-On the top's RTL, 48 assertions of the partitions fire at the first rising
-edge (471 ps), while each partition's captured reset is still unknown. They
-are listed by the run but do not decide it, because they are outside what
-this check measures.
+The internal assertions are no longer part of the RTL. They now live in
+``tb/checks/``, are bound only into the bench's own runs, and are kept off
+until the reset has reached their module, so the unknown-reset firings at the
+first rising edge that an earlier run listed are gone.
 
 Seen to fail: a copy of the partition netlist whose ``core_rst_n`` input
 buffer reads an unknown value in place of the pin left ``done_valid`` and

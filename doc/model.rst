@@ -139,7 +139,7 @@ What the models leave out
   channel's unfilled reservation by at most k; freeing slots of channel c
   lowers its own held count). So a grant that is legal on an older snapshot
   is still legal on the present masks. The bench's ``reservation``,
-  ``workload`` and ``model_cases`` runs and the RTL assertion that no release
+  ``workload`` and ``model_cases`` runs and the bound checker that no release
   hits a free slot pass on this RTL.
 
 Results
