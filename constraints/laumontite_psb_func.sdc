@@ -39,11 +39,21 @@ set_output_delay {*}$core_outside -max 500 $host_outputs
 set_output_delay {*}$core_outside -min 0 $host_outputs
 
 # Scan ports carry nothing in this mode. Most run straight to a partition, so
-# 250 ps leaves the wire its share of the partition's 500 ps.
-set_input_delay {*}$core_outside -max 250 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 250 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# 250 ps leaves the wire its share of the partition's 500 ps. Chain 8 holds the
+# apb_clk flops, so its ports belong to apb_clk.
+set apb_chain 8
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain != $apb_chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core_outside -max 250 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 250 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
 # Channel interfaces
 set channel_inputs [get_ports {ch*_cmd_ready ch*_data_ready ch*_status_valid ch*_status[*]}]
@@ -60,6 +70,10 @@ set_input_delay {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+set_input_delay {*}$apb_outside -max 250 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb_outside -min 0 [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -max 250 [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
 # APB request into core_clk: the request passes a two-flop synchronizer, and
 # address, data and direction are held while it is up, so one core period bounds
