@@ -13,6 +13,12 @@ still with ideal clocks, and their overflow is that of a global route of the
 placed design. Their area also holds the taps and the buffers that placement
 adds.
 
+From the clock tree on, rows are timed with the propagated tree at the slow
+and fast corners together: WNS and TNS are setup at SS, and hold is the worst
+over SS and FF after repair. The routed rows use the flow's own extraction,
+and their DRC count is the router's. Sign-off's figures for the same layout
+are in the run's record.
+
 .. list-table::
    :header-rows: 1
 
@@ -112,3 +118,99 @@ adds.
      - n/a
      - n/a
      - 2916
+   * - 009_top_placement (top, first placement, provisional partition views)
+     - placement
+     - -42.3
+     - -541
+     - +28.2
+     - 0
+     - n/a
+     - 3392
+   * - 009_top_placement (top, column wires kept, provisional partition views)
+     - placement
+     - -33.2
+     - -132
+     - +21.8
+     - 0
+     - n/a
+     - 4229
+   * - 009_top_placement (top, 12-pair provisional partition views)
+     - placement
+     - +34.1
+     - 0
+     - +25.3
+     - 0
+     - n/a
+     - 4510
+   * - 010_partition_twelve_pairs (read data at the outer edges, run 008 netlist)
+     - placement
+     - -315.5
+     - -4846
+     - -40.5
+     - 0
+     - n/a
+     - 2011
+   * - 010_partition_twelve_pairs (read data facing the band, run 008 netlist)
+     - placement
+     - +84.2
+     - 0
+     - -39.9
+     - 0
+     - n/a
+     - 1921
+   * - 010_partition_twelve_pairs (final floorplan, port buffers)
+     - placement
+     - +35.5
+     - 0
+     - -13.3
+     - 0
+     - n/a
+     - 1940
+   * - 011_partition_clock_tree (slow and fast corners)
+     - clock tree
+     - +56.9
+     - 0
+     - +7.1
+     - n/a
+     - n/a
+     - 2053
+   * - 012_partition_route (flow's extraction, slow and fast corners)
+     - final
+     - +88.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 2095
+   * - 012_partition_route (sign-off, whole run)
+     - final
+     - +98.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 1997
+   * - 013_top_clock_tree_and_route (top, placement, partition's routed views)
+     - placement
+     - -23.7
+     - -32.7
+     - +23.5
+     - 0
+     - n/a
+     - 3696
+   * - 013_top_clock_tree_and_route (top, slow and fast corners)
+     - clock tree
+     - +3.0
+     - 0
+     - +6.4
+     - n/a
+     - n/a
+     - n/a
+   * - 013_top_clock_tree_and_route (top, flow's extraction, slow and fast corners)
+     - final
+     - +85.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3886

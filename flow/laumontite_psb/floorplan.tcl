@@ -145,6 +145,17 @@ proc partition_pin {port} {
   return ""
 }
 
+# Whether a partition pin drives the net; the command bits that the top ties low
+# come from its own tie cells instead, and those nets stay free
+proc partition_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "psb_partition" && [$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc pin_centre_y {iterm} {
   set box [$iterm getBBox]
   return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -193,15 +204,16 @@ set_io_pin_constraint -pin_names [ports_named {apb_*}] \
 place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Scan flops, before the port buffers so that scan_en's buffer drives their enables
-source flow/psb_partition/scan_swap.tcl
+source flow/laumontite_psb/scan_swap.tcl
 
 # Port buffers
 # Every port that switches gets a buffer beside its pin. Inputs held by case
 # analysis in the constraints (scan_en, test_mode) are skipped by buffer_ports and
-# get theirs by hand.
+# get theirs by hand, strong ones, as their nets reach all four partitions and
+# every clock gate of the strip.
 buffer_ports -inputs -outputs -buffer_cell $::env(TOP_PORT_BUFFER)
 foreach port {scan_en test_mode} {
-  insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  insert_buffer -buffer_cell $::env(TOP_TEST_PORT_BUFFER) -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
 # A channel port's buffer stands in the east column on its pin's row. Its wire to
@@ -221,7 +233,7 @@ foreach port [ports_named {ch*}] {
     $inst setPlacementStatus PLACED
     foreach pin {A Y} {
       set net [[$inst findITerm $pin] getNet]
-      if {[llength [$net getBTerms]] == 0} {
+      if {[llength [$net getBTerms]] == 0 && [partition_driven $net]} {
         $net setDoNotTouch 1
       }
     }

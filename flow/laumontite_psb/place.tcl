@@ -17,7 +17,11 @@ source flow/laumontite_psb/scan_stitch.tcl
 # Timing-driven placement
 global_placement -incremental -timing_driven -density $::env(TOP_PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 estimate_parasitics -placement
-repair_design
+# Sign-off holds the test ports' nets to the slew limit although case analysis
+# holds them still, and repair leaves constant nets alone, so they switch here
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 improve_placement
 check_placement

@@ -1,7 +1,8 @@
 # Top scan chains stitched by place
-# Chains keep to one clock. The apb_clk flops take the chain whose pins lie nearest
-# them; the core_clk flops are cut into horizontal strips of equal count for the
-# other chains, in the order of their scan_in pins from south to north. A chain
+# Chains keep to one clock. The apb_clk flops take the chain TOP_APB_SCAN_CHAIN,
+# whose ports the shift constraints time against apb_clk; the core_clk flops are
+# cut into horizontal strips of equal count for the other chains, in the order of
+# their scan_in pins from south to north. A chain
 # runs east along the lower half of its strip and back west along the upper half,
 # so it starts and ends near the west edge. SDFH has QN only, so each chain inverts
 # at every flop. The partitions' chains pass through on their own ports.
@@ -12,6 +13,9 @@ set chain_limit $::env(SCAN_CHAIN_MAX)
 set enable_fanout $::env(SCAN_ENABLE_FANOUT)
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set strong_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set trunk_buffer [$db findMaster BUFx8_ASAP7_75t_R]
+set root_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
+set input_buffer [$db findMaster $::env(TOP_SCAN_IN_BUFFER)]
 
 proc pin_y {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
@@ -103,22 +107,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Chains in the order of their scan_in pins; the apb_clk chain is the one nearest
-# the middle of its flops
+# Chains in the order of their scan_in pins, the apb_clk chain apart
+set apb_chain $::env(TOP_APB_SCAN_CHAIN)
 set chain_order {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lappend chain_order [list $chain [pin_y "scan_in\[$chain\]"]]
-}
-set chain_order [lsort -integer -index 1 $chain_order]
-set apb_y [lindex [centre [lmap flop $apb_flops {lindex $flop 0}]] 1]
-set nearest 0
-for {set index 1} {$index < $chain_count} {incr index} {
-  if {abs([lindex $chain_order $index 1] - $apb_y) < abs([lindex $chain_order $nearest 1] - $apb_y)} {
-    set nearest $index
+  if {$chain != $apb_chain} {
+    lappend chain_order [list $chain [pin_y "scan_in\[$chain\]"]]
   }
 }
-set apb_chain [lindex $chain_order $nearest 0]
-set chain_order [lreplace $chain_order $nearest $nearest]
+set chain_order [lsort -integer -index 1 $chain_order]
 
 set members_of [dict create $apb_chain $apb_flops]
 set core_flops [lsort -integer -index 2 $core_flops]
@@ -131,6 +128,7 @@ for {set strip 0} {$strip < $strips} {incr strip} {
 }
 
 set enable_net [[[lindex $core_flops 0 0] findITerm SE] getNet]
+set chain_buffers {}
 set longest 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lsort -integer -index 2 [dict get $members_of $chain]]
@@ -148,7 +146,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
   }
 
-  # Shift path, with a buffer at each port
+  # Shift path, with a buffer at each port. The tester may change scan_in at the
+  # clock edge, so its buffer is a delay cell, which keeps hold in shift mode.
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   set in_net [$in_term getNet]
   if {$in_net eq "NULL"} {
@@ -157,12 +156,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set in_buffer ""
   foreach iterm [$in_net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set in_buffer [$iterm getInst]
     }
   }
   if {$in_buffer eq ""} {
-    set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+    set in_buffer [odb::dbInst_create $block $input_buffer "scan_in_buffer_$chain"]
     [$in_buffer findITerm A] connect $in_net
   }
   set shift_net [[$in_buffer findITerm Y] getNet]
@@ -200,8 +199,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Scan enable: a leaf buffer for every few flops along the chain, a chain buffer above them
   set chain_net [odb::dbNet_create $block "scan_enable_$chain"]
   set chain_buffer [odb::dbInst_create $block $strong_buffer "scan_enable_buffer_$chain"]
-  [$chain_buffer findITerm A] connect $enable_net
   [$chain_buffer findITerm Y] connect $chain_net
+  lappend chain_buffers $chain_buffer
   set leaves {}
   for {set group 0} {$group * $enable_fanout < [llength $order]} {incr group} {
     set sinks [lrange $order [expr {$group * $enable_fanout}] [expr {($group + 1) * $enable_fanout - 1}]]
@@ -220,6 +219,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan chain $chain ($clock): [llength $order] flops, [llength $leaves] enable buffers"
 }
 
+# Scan enable trunk
+# The port's buffer cannot drive the chain buffers along the whole strip, so a
+# root buffer beside it feeds one trunk buffer for every four chains, placed in
+# the middle of their chain buffers.
+set root [odb::dbInst_create $block $root_buffer scan_enable_root_buffer]
+set root_net [odb::dbNet_create $block scan_enable_root]
+[$root findITerm A] connect $enable_net
+[$root findITerm Y] connect $root_net
+place_at $root [[[$enable_net getFirstOutput] getInst] getLocation]
+set by_height [lsort -integer -index 1 [lmap chain_buffer $chain_buffers {list $chain_buffer [lindex [$chain_buffer getLocation] 1]}]]
+for {set group 0} {$group * 4 < [llength $by_height]} {incr group} {
+  set members [lmap entry [lrange $by_height [expr {$group * 4}] [expr {$group * 4 + 3}]] {lindex $entry 0}]
+  set trunk [odb::dbInst_create $block $trunk_buffer "scan_enable_trunk_buffer_$group"]
+  set trunk_net [odb::dbNet_create $block "scan_enable_trunk_$group"]
+  [$trunk findITerm A] connect $root_net
+  [$trunk findITerm Y] connect $trunk_net
+  foreach chain_buffer $members {
+    [$chain_buffer findITerm A] connect $trunk_net
+  }
+  place_at $trunk [centre $members]
+}
+
 # The chain length is a target of the specification; a miss is reported and
 # left for the integration to settle, since the top's chain count is fixed by its ports.
 if {$longest > $chain_limit} {
@@ -228,6 +249,8 @@ if {$longest > $chain_limit} {
     [expr {int(ceil(double([llength $core_flops]) / $chain_limit)) + 1}] chains"
 }
 
-# The enable tree stays as built; placement would otherwise rebuild it from inverters
-set_dont_touch [get_cells scan_enable_buffer_*]
+# The enable tree and the port buffers stay as built; placement would otherwise
+# rebuild the tree from inverters, and timing repair drops a port buffer that
+# drives a single flop, which leaves the port without one
+set_dont_touch [get_cells {scan_enable_* scan_in_buffer_* scan_out_buffer_*}]
 global_connect

@@ -1,0 +1,151 @@
+# Clock procedures of the top, shared by the stages from the tree on
+
+# Nets of a clock from its port through buffers and inverters, not through gates
+proc buffered_clock_nets {port} {
+  set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set nets {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Nets of the core_clk tree that drive only tree cells and partition clock pins
+proc clock_trunk_nets {} {
+  set nets {}
+  foreach net [buffered_clock_nets core_clk] {
+    set loads 0
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {$name ne "psb_partition" && ![regexp {^BUF|^INV|^CLKBUF} $name]} {
+        set trunk 0
+        break
+      }
+    }
+    if {$trunk && $loads > 0} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Clock tree delay inside the partition at its clock pin, from its Liberty: the
+# min_clock_tree_path or max_clock_tree_path rise table at the given slew (ps)
+proc partition_internal_latency {liberty side slew} {
+  set text [read [set channel [open $liberty]]]
+  close $channel
+  set start [string first {pin("core_clk")} $text]
+  set type [expr {$side eq "max" ? "max_clock_tree_path" : "min_clock_tree_path"}]
+  set at [string first "timing_type : $type" $text $start]
+  set at [string first "cell_rise(" $text $at]
+  regexp -start $at {cell_rise\((\w+)\)} $text -> template
+  regexp -start $at {values\("([^"]+)"\)} $text -> values
+  set at [string first "lu_table_template($template)" $text]
+  regexp -start $at {index_1\("([^"]+)"\)} $text -> index
+  set xs [split $index ,]
+  set ys [split $values ,]
+  if {$slew <= [lindex $xs 0]} {
+    return [lindex $ys 0]
+  }
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x0 [lindex $xs [expr {$i - 1}]]
+    set x1 [lindex $xs $i]
+    if {$slew <= $x1 || $i == [llength $xs] - 1} {
+      set y0 [lindex $ys [expr {$i - 1}]]
+      set y1 [lindex $ys $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+
+# Early and late arrival of the rising core_clk edge at a pin, in ps
+proc rise_arrival {scene pin} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# Insertion and skew at each corner: the top's registers, the SRAM clock pins and
+# the partitions' registers, whose arrival is that at the partition's clock pin
+# plus the tree inside it as its Liberty gives it. Skew is the spread of the
+# midpoints between early and late arrival, as the port budgets count them.
+proc report_top_clock_arrivals {file liberty_of} {
+  set out [open $file w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set groups {registers {} srams {} partitions {}}
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock core_clk] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {$master eq "fakeram_256x64" || $master eq "psb_partition" || [string match ICG* $master]} {
+        continue
+      }
+      set times [rise_arrival $corner $pin]
+      if {[llength $times]} {
+        dict lappend groups registers $times
+      }
+    }
+    foreach inst [get_cells -filter "ref_name == fakeram_256x64"] {
+      set times [rise_arrival $corner [get_pins [get_full_name $inst]/clk]]
+      if {[llength $times]} {
+        dict lappend groups srams $times
+      }
+    }
+    set liberty [dict get $liberty_of $corner]
+    foreach inst [lsort [lmap cell [get_cells -filter "ref_name == psb_partition"] {get_full_name $cell}]] {
+      set pin [get_pins $inst/core_clk]
+      set times [rise_arrival $corner $pin]
+      if {![llength $times]} {
+        continue
+      }
+      set slew [expr {[get_property $pin slew_max] }]
+      lassign $times early late
+      set inside_early [partition_internal_latency $liberty min $slew]
+      set inside_late [partition_internal_latency $liberty max $slew]
+      dict lappend groups partitions [list [expr {$early + $inside_early}] [expr {$late + $inside_late}]]
+      puts $out [format "%-6s %-13s pin %.1f:%.1f ps (slew %.1f), inside %.1f:%.1f, registers %.1f:%.1f" \
+        $corner $inst $early $late $slew $inside_early $inside_late \
+        [expr {$early + $inside_early}] [expr {$late + $inside_late}]]
+    }
+    set all_middles {}
+    foreach group {registers srams partitions} {
+      set pairs [dict get $groups $group]
+      if {![llength $pairs]} {
+        continue
+      }
+      set lates [lsort -real [lmap pair $pairs {lindex $pair 1}]]
+      set middles [lsort -real [lmap pair $pairs {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]]
+      lappend all_middles {*}$middles
+      set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+      puts $out [format "%-6s %-10s %4d: late insertion %.1f to %.1f ps, midpoints %.1f to %.1f (mean %.1f, skew %.1f ps)" \
+        $corner $group [llength $pairs] [lindex $lates 0] [lindex $lates end] \
+        [lindex $middles 0] [lindex $middles end] $mean [expr {[lindex $middles end] - [lindex $middles 0]}]]
+    }
+    set all_middles [lsort -real $all_middles]
+    puts $out [format "%-6s flat skew over all groups: %.1f ps" $corner [expr {[lindex $all_middles end] - [lindex $all_middles 0]}]]
+  }
+  close $out
+}
