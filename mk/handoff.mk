@@ -19,9 +19,11 @@ $(TOP_RESULTS)/laumontite_psb_%.lib: $(TOP_RESULTS)/laumontite_psb_views.sdc
 $(TOP_RESULTS)/laumontite_psb.lef: $(TOP_RESULTS)/laumontite_psb_slow.lib ;
 
 .PHONY: handoff signoff
-handoff: $(TOP_RESULTS)/final.gds $(TOP_RESULTS)/laumontite_psb.lef \
-  $(foreach corner,slow typical fast,$(TOP_RESULTS)/laumontite_psb_$(corner).lib) \
-  $(PARTITION_RESULTS)/final.gds $(PARTITION_RESULTS)/psb_partition.lef
+# The partition comes first: the top reads its views but does not build them
+handoff: $(PARTITION_RESULTS)/final.gds $(PARTITION_RESULTS)/psb_partition.lef \
+  $(foreach corner,slow typical fast,$(PARTITION_RESULTS)/psb_partition_$(corner).lib) \
+  $(TOP_RESULTS)/final.gds $(TOP_RESULTS)/laumontite_psb.lef \
+  $(foreach corner,slow typical fast,$(TOP_RESULTS)/laumontite_psb_$(corner).lib)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/laumontite_psb $(HANDOFF)/psb_partition
 	cp $(TOP_RESULTS)/final.gds $(HANDOFF)/laumontite_psb/laumontite_psb.gds
