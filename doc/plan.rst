@@ -513,6 +513,17 @@ a request until it has seen the request line low, and the bridge ends an
 access with ``apb_pslverr`` when it sees the core in reset. An access that
 overlaps a core reset therefore completes with an error and has no effect.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``87b6ea9``. The last changes before it were asked
+for by runs: the write pair decoded ahead of the partition's capture flops
+(run 008's worst path), the fixed command bits tied at the top (the early
+check's unconstrained ports), 16 top scan chains (run 009's chain lengths),
+and the internal assertions moved into bound checkers (the partition's
+gatesim). A later RTL change needs a reason from a report, a review or a
+failing test.
+
 Measured figures
 ----------------
 
