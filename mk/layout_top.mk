@@ -24,43 +24,72 @@ TOP_EDGE = 8
 TOP_MACRO_GAP = 36
 TOP_PIN_LAYER = M6
 TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
+TOP_TEST_PORT_BUFFER = BUFx12f_ASAP7_75t_R
 
 # Top power grid
 TOP_STRAP_M5 = 0.12 0.072 10.8
 TOP_STRAP_M6 = 0.288 0.096 10.8
 TOP_STRAP_M7 = 0.544 0.256 40
-TOP_STRAP_M8 = 1.6 23.4 50
-TOP_STRAP_M9 = 1.6 23.4 50
+TOP_STRAP_M8 = 2.0 3.0 10
+TOP_STRAP_M9 = 2.0 23.0 50
+TOP_SRAM_STRAP_M7 = 0.544 0.256 4
 
 # Top scan and placement
 TOP_SCAN_CHAINS = 16
+TOP_APB_SCAN_CHAIN = 8
+TOP_SCAN_IN_BUFFER = HB4xp67_ASAP7_75t_R
 TOP_PLACE_DENSITY = 0.55
 TOP_MAX_ROUTING_LAYER = M7
 
+# Top clock tree and repair
+TOP_CLOCK_WIRE_LAYER = M6
+TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+TOP_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+TOP_SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+TOP_CLOCK_MAX_SKEW = 40
+TOP_REPAIR_CORNERS = slow fast
+TOP_SETUP_MARGIN = 10
+TOP_HOLD_MARGIN = 5
+TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 TOP_SETTINGS = KIT_DIR CELL_VTS DONT_USE_CELLS DIE_MARGIN TAP_DISTANCE MACRO_HALO RAIL_WIDTH MACRO_STRAP_M5 \
   SCAN_CHAIN_MAX SCAN_ENABLE_FANOUT PLACE_SEED MIN_ROUTING_LAYER \
-  TOP_WEST_STRIP TOP_EAST_COLUMN TOP_CHANNEL TOP_EDGE TOP_MACRO_GAP TOP_PIN_LAYER TOP_PORT_BUFFER \
-  TOP_STRAP_M5 TOP_STRAP_M6 TOP_STRAP_M7 TOP_STRAP_M8 TOP_STRAP_M9 \
-  TOP_SCAN_CHAINS TOP_PLACE_DENSITY TOP_MAX_ROUTING_LAYER
-TOP_ENV = $(foreach name,$(TOP_SETTINGS),$(name)='$($(name))') CORNERS=slow \
+  TOP_WEST_STRIP TOP_EAST_COLUMN TOP_CHANNEL TOP_EDGE TOP_MACRO_GAP TOP_PIN_LAYER TOP_PORT_BUFFER TOP_TEST_PORT_BUFFER \
+  TOP_STRAP_M5 TOP_STRAP_M6 TOP_STRAP_M7 TOP_STRAP_M8 TOP_STRAP_M9 TOP_SRAM_STRAP_M7 \
+  TOP_SCAN_CHAINS TOP_APB_SCAN_CHAIN TOP_SCAN_IN_BUFFER TOP_PLACE_DENSITY TOP_MAX_ROUTING_LAYER
+TOP_CLOCK_SETTINGS = TOP_CLOCK_WIRE_LAYER TOP_CLOCK_BUFFERS TOP_CLOCK_ROOT_BUFFER TOP_SRAM_CLOCK_BUFFER TOP_CLOCK_MAX_SKEW \
+  TOP_REPAIR_CORNERS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_CELLS
+TOP_ENV = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS),$(name)='$($(name))') CORNERS=slow \
   RESULTS_DIR=$(TOP_RESULTS) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-  PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIBERTY=$(TOP_PARTITION_LIBERTY)
+  PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIBERTY=$(TOP_PARTITION_LIBERTY) $(PNR_HOOKS)
 TOP_PNR = taskset -c $(TOP_CORES) $(PNR)
 
-TOP_SCRIPTS = flow/common/read_kit.tcl flow/common/set_parasitics.tcl flow/laumontite_psb/read_partition.tcl
+TOP_SCRIPTS = flow/common/read_kit.tcl flow/common/set_parasitics.tcl flow/laumontite_psb/read_partition.tcl $(PNR_HOOK_FILES)
+TOP_STAGE_SCRIPTS = $(TOP_SCRIPTS) flow/common/stages.tcl flow/laumontite_psb/clock.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBERTY) $(TOP_SCRIPTS) \
   flow/laumontite_psb/floorplan.tcl flow/laumontite_psb/pdn.tcl flow/laumontite_psb/bumps.tcl \
-  flow/psb_partition/scan_swap.tcl
+  flow/laumontite_psb/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) \
   flow/laumontite_psb/place.tcl flow/laumontite_psb/scan_stitch.tcl
+TOP_PARTITION_TIMING = $(foreach corner,$(TOP_REPAIR_CORNERS),$(TOP_PARTITION_VIEWS)/psb_partition_$(corner).lib)
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/cts.tcl
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/route.tcl
+TOP_FINISH_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/finish.tcl
 
 # Four threads on four pinned cores, for this level's targets alone
-$(PROVISIONAL_VIEWS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/3_place.odb: THREADS = 4
+$(PROVISIONAL_VIEWS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/4_cts.odb \
+  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/final.odb: THREADS = 4
 
-.PHONY: partition-views-provisional floorplan-top place-top image-top
+.PHONY: partition-views-provisional floorplan-top place-top cts-top route-top finish-top gds-top layout-top \
+  image-top image-top-routed
 partition-views-provisional: $(PROVISIONAL_VIEWS)
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+finish-top: $(TOP_RESULTS)/final.odb
+gds-top: $(TOP_RESULTS)/final.gds
+layout-top: gds-top
 
 # Provisional partition views, one corner a session, from constraints without the
 # driving cell, which the model would otherwise count into every arc
@@ -76,7 +105,14 @@ $(PROVISIONAL_VIEWS) &: $(PARTITION_RESULTS)/3_place.odb constraints/psb_partiti
 $(TOP_RESULTS)/floorplan.inputs $(TOP_RESULTS)/place.inputs: \
   export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS),$(name)=$($(name))) $(PNR_VERSION)
 
-$(TOP_RESULTS)/floorplan.inputs: $(TOP_FLOORPLAN_INPUTS) FORCE
+# The partition's views are hashed but are no prerequisites here: the partition
+# has its own targets (layout-partition), and reaching them from the top would
+# rebuild the partition whenever one of its inputs changes.
+TOP_PARTITION_VIEW_FILES = $(TOP_PARTITION_LEF) $(foreach corner,slow typical fast,$(TOP_PARTITION_VIEWS)/psb_partition_$(corner).lib)
+
+$(TOP_RESULTS)/floorplan.inputs: $(filter-out $(TOP_PARTITION_VIEW_FILES),$(TOP_FLOORPLAN_INPUTS)) FORCE
+	@for view in $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBERTY); do \
+	  test -f $$view || { echo "$$view is missing: build the partition first (make layout-partition)"; exit 1; }; done
 	$(call content_stamp,$(TOP_FLOORPLAN_INPUTS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/floorplan.inputs
@@ -90,10 +126,66 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/place.inputs
 	@mkdir -p $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports
 	$(TOP_ENV) $(TOP_PNR) -log $(TOP_RESULTS)/logs/3_place.log flow/laumontite_psb/place.tcl
 
+# Clock tree and repair time both corners, with the partition's view of each
+$(TOP_RESULTS)/cts.inputs $(TOP_RESULTS)/route.inputs: \
+  export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS),$(name)=$($(name))) $(PNR_VERSION)
+$(TOP_RESULTS)/finish.inputs: \
+  export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS) FILL_CELLS,$(name)=$($(name))) $(PNR_VERSION)
+
+$(TOP_RESULTS)/cts.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_CTS_INPUTS)) FORCE
+	$(call content_stamp,$(TOP_CTS_INPUTS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/cts.inputs
+	@mkdir -p $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports
+	$(TOP_ENV) CORNERS='$(TOP_REPAIR_CORNERS)' $(TOP_PNR) -log $(TOP_RESULTS)/logs/4_cts.log flow/laumontite_psb/cts.tcl
+
+$(TOP_RESULTS)/route.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_ROUTE_INPUTS)) FORCE
+	$(call content_stamp,$(TOP_ROUTE_INPUTS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/route.inputs
+	@mkdir -p $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports
+	$(TOP_ENV) CORNERS='$(TOP_REPAIR_CORNERS)' $(TOP_PNR) -log $(TOP_RESULTS)/logs/5_route.log flow/laumontite_psb/route.tcl
+
+# Fill, final checks, final database, DEF, netlist and SPEF of each corner
+$(TOP_RESULTS)/finish.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_FINISH_INPUTS)) FORCE
+	$(call content_stamp,$(TOP_FINISH_INPUTS))
+
+$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/finish.inputs
+	@mkdir -p $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports
+	$(TOP_ENV) FILL_CELLS='$(FILL_CELLS)' CORNERS='$(TOP_REPAIR_CORNERS)' $(TOP_PNR) -log $(TOP_RESULTS)/logs/6_final.log flow/laumontite_psb/finish.tcl
+
+$(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v: $(TOP_RESULTS)/final.odb ;
+
+# GDS from the final DEF with the kit's cells and the partition's own GDS. The
+# SRAMs have no layout in the kit and stay empty cells. The reader finds LEF
+# files from the DEF's folder, so the partition's are given whole paths.
+TOP_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(CELL_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeram_256x64.lef $(abspath $(TOP_PARTITION_LEF))
+TOP_GDS_INPUTS = $(TOP_RESULTS)/final.def $(PARTITION_RESULTS)/final.gds scripts/stream_gds.py
+
+$(TOP_RESULTS)/gds.inputs: export STAMP_EXTRA = $(KIT_DIR) $(CELL_VTS)
+
+$(TOP_RESULTS)/gds.inputs: $(filter-out $(PARTITION_RESULTS)/final.gds,$(TOP_GDS_INPUTS)) FORCE
+	$(call content_stamp,$(TOP_GDS_INPUTS))
+
+$(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/gds.inputs
+	$${PYTHON_EXE:-python3} scripts/stream_gds.py --def $(TOP_RESULTS)/final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) $(foreach vt,$(CELL_VTS),--gds $(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --gds $(abspath $(PARTITION_RESULTS)/final.gds) --allow-empty fakeram_256x64 --allow-empty fakeram_256x128 --output $@
+
 # Layout picture of the placed top: drawn at 0.25 um a pixel, below which the
-# drawing leaves out the cells, then halved
+# drawing leaves out the cells, then scaled to 900 pixels high
 image-top: $(TOP_RESULTS)/3_place.odb
 	KIT_DIR=$(KIT_DIR) PARTITION_LEF=$(TOP_PARTITION_LEF) LAYOUT_DEF=$(TOP_RESULTS)/place.def \
 	  IMAGE=$(TOP_RESULTS)/place_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/laumontite_psb/image.tcl
-	convert $(TOP_RESULTS)/place_full.png -resize 50% doc/images/laumontite_psb_placed.png
+	convert $(TOP_RESULTS)/place_full.png -resize x900 -colors 64 \
+	  -set comment "Generated by make image-top from the placed top" PNG8:doc/images/laumontite_psb_placed.png
+
+# Small picture of the routed top, before fill, for the README
+image-top-routed: $(TOP_RESULTS)/5_route.odb
+	KIT_DIR=$(KIT_DIR) PARTITION_LEF=$(TOP_PARTITION_LEF) LAYOUT_DEF=$(TOP_RESULTS)/5_route.def \
+	  IMAGE=$(TOP_RESULTS)/route_full.png \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CORES) openroad -exit -no_splash -no_init flow/laumontite_psb/image.tcl
+	convert $(TOP_RESULTS)/route_full.png -resize x900 -colors 64 \
+	  -set comment "Generated by make image-top-routed from the routed top" PNG8:doc/images/laumontite_psb.png

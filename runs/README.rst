@@ -214,3 +214,19 @@ are in the run's record.
      - 0
      - 0
      - 3886
+   * - 014_top_ir (top, denser grid over the west strip, slow and fast corners)
+     - final
+     - +29.4
+     - 0
+     - +8.3
+     - 1
+     - 0
+     - 3890
+   * - 015_partition_signoff (sign-off, whole run, SIGNOFF PASS)
+     - final
+     - +98.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 1997

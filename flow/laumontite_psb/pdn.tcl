@@ -41,8 +41,11 @@ if {$strip_pairs > 0} {
     -offset [expr {$m7_offset + $strip_pitch}] -number_of_straps $strip_pairs -starts_with POWER
 }
 
-# M8 and M9 straps run under the bumps of their net: VDD first on M8 (horizontal),
-# VSS first on M9 (vertical), both at the bump grid's pitch.
+# M8 and M9 straps
+# VSS leads on M9 (vertical) under the bumps of its net, at the bump grid's pitch.
+# M8 (horizontal) is five times denser than the bump rows: it carries the west
+# strip's current across to the strip's one M9 strap of each net, and a 50 um
+# pitch there left 25 um runs of M7 between the SRAMs and M8.
 lassign $::env(TOP_STRAP_M8) m8_width m8_spacing m8_pitch
 lassign $::env(TOP_STRAP_M9) m9_width m9_spacing m9_pitch
 set m8_offset [offset_for [expr {[lindex $vdd_bumps 0 1] - $m8_width / 2}] $core_y $m8_pitch]
@@ -64,12 +67,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells psb_partition -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: M5 straps over each macro tie its M4 rails to the M6 straps
+# SRAMs
+# M5 straps over each macro tie its M4 rails to the M6 straps, and M7 straps over
+# it take the macro's current straight up to M8. With only the strip's M7 pair
+# over it, the current ran up to 9 um along the thin M6 straps.
 lassign $::env(MACRO_STRAP_M5) macro_width macro_spacing macro_pitch
+lassign $::env(TOP_SRAM_STRAP_M7) sram_m7_width sram_m7_spacing sram_m7_pitch
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width $macro_width -spacing $macro_spacing -pitch $macro_pitch -offset [expr {$macro_pitch / 2}]
+add_pdn_stripe -grid sram -layer M7 -width $sram_m7_width -spacing $sram_m7_spacing -pitch $sram_m7_pitch -offset [expr {$sram_m7_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 
@@ -109,7 +119,8 @@ foreach {net bumps} [list VDD $vdd_bumps VSS $vss_bumps] {
 }
 
 set sources [open $results/power_sources.toml w]
-puts $sources "# Feed points of the supply bumps, from flow/laumontite_psb/bumps.tcl"
+puts $sources "# Feed points of the supply bumps, written by the floorplan from flow/laumontite_psb/bumps.tcl"
+puts $sources "\[power\]"
 foreach {net bumps} [list VDD $vdd_bumps VSS $vss_bumps] {
   set boxes [m9_boxes $net]
   set points {}
