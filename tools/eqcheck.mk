@@ -6,8 +6,8 @@ EQ_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard
 EQ_PARTITION_NETLIST = $(firstword $(wildcard $(BUILD)/psb_partition/place.v) $(BUILD)/psb_partition/synth.v)
 EQ_PARTITION_DIR = $(BUILD)/eqcheck/psb_partition
 
-.PHONY: eqcheck-partition
-eqcheck-partition: $(EQ_PARTITION_NETLIST)
+.PHONY: equivalence-partition
+equivalence-partition: $(EQ_PARTITION_NETLIST)
 	rm -rf $(EQ_PARTITION_DIR)
 	mkdir -p $(EQ_PARTITION_DIR)/in
 	gatesyn ref --top psb_partition $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \

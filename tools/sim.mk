@@ -38,12 +38,12 @@ define sim_runs
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-.PHONY: test test-poppy
+.PHONY: test test-four-state
 test: SHELL := /bin/bash
 test: $(SIM_BUILD)/verilator/Vlaumontite_psb_tb
 	$(call sim_runs,verilator,$(SIM_BUILD)/verilator/Vlaumontite_psb_tb)
 
-test-poppy: SHELL := /bin/bash
-test-poppy:
+test-four-state: SHELL := /bin/bash
+test-four-state:
 	@mkdir -p $(SIM_BUILD)/poppy
 	$(call sim_runs,poppy,poppy sim --timescale 1ns/1ps --top laumontite_psb_tb --threads 1 --build-threads $(SIM_JOBS) --cache $(SIM_BUILD)/poppy/cache $(SIM_RTL) $(SIM_BENCH) $(SIM_CHECKS))
