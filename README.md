@@ -117,7 +117,7 @@ with a line `N passed, M failed`. Other targets:
 
 | target | what it does |
 |---|---|
-| `make test-poppy` | the same runs in four states |
+| `make test-four-state` | the same runs in four states |
 | `make model` | the two slot-ownership models (rumur, outside CI) |
 | `make synth` | synthesis of both levels |
 | `make place` | the partition through placement |
