@@ -64,7 +64,7 @@ TOP_ENV = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS),$(name)='$($(name
   PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIBERTY=$(TOP_PARTITION_LIBERTY) $(PNR_HOOKS)
 TOP_PNR = taskset -c $(TOP_CORES) $(PNR)
 
-TOP_SCRIPTS = flow/common/read_kit.tcl flow/common/set_parasitics.tcl flow/laumontite_psb/read_partition.tcl $(PNR_HOOK_FILES)
+TOP_SCRIPTS = flow/common/read_kit.tcl flow/common/set_parasitics.tcl flow/laumontite_psb/read_partition.tcl flow/laumontite_psb/test_ports.tcl $(PNR_HOOK_FILES)
 TOP_STAGE_SCRIPTS = $(TOP_SCRIPTS) flow/common/stages.tcl flow/laumontite_psb/clock.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBERTY) $(TOP_SCRIPTS) \
   flow/laumontite_psb/floorplan.tcl flow/laumontite_psb/pdn.tcl flow/laumontite_psb/bumps.tcl \
@@ -103,7 +103,7 @@ $(PROVISIONAL_VIEWS) &: $(PARTITION_RESULTS)/3_place.odb constraints/psb_partiti
 
 # Stages redo only when the content of their inputs or settings changes
 $(TOP_RESULTS)/floorplan.inputs $(TOP_RESULTS)/place.inputs: \
-  export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS),$(name)=$($(name))) $(PNR_VERSION)
+  export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS),$(name)=$($(name))) $(PNR_VERSION) $(PNR_HOOKS)
 
 # The partition's views are hashed but are no prerequisites here: the partition
 # has its own targets (layout-partition), and reaching them from the top would
@@ -128,9 +128,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/place.inputs
 
 # Clock tree and repair time both corners, with the partition's view of each
 $(TOP_RESULTS)/cts.inputs $(TOP_RESULTS)/route.inputs: \
-  export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS),$(name)=$($(name))) $(PNR_VERSION)
+  export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS),$(name)=$($(name))) $(PNR_VERSION) $(PNR_HOOKS)
 $(TOP_RESULTS)/finish.inputs: \
-  export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS) FILL_CELLS,$(name)=$($(name))) $(PNR_VERSION)
+  export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS) FILL_CELLS,$(name)=$($(name))) $(PNR_VERSION) $(PNR_HOOKS)
 
 $(TOP_RESULTS)/cts.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_CTS_INPUTS)) FORCE
 	$(call content_stamp,$(TOP_CTS_INPUTS))

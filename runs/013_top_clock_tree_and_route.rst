@@ -168,11 +168,11 @@ whole run:
      - Cause
      - Fix
    * - ``slew/func/SS``: 23 pins over, worst ``scan_enable_buffer_15/A`` 538 ps (320 allowed)
-     - ``scan_en`` and ``test_mode`` are held by case analysis, which repair skips
-       (RSZ-9702), so their port buffers drove the whole strip
+     - ``scan_en`` and ``test_mode`` are held by case analysis, which repair skips,
+       so their port buffers drove the whole strip
      - a ``scan_en`` trunk of its own (a BUFx12f root beside the port buffer
        and a BUFx8 for every four chain buffers) and BUFx12f port buffers, which
-       left 13 pins at up to 520 ps with ``repair_design -case_ports``; repair
+       left 13 pins at up to 520 ps with the router's repair of such ports; repair
        now runs with the case analysis lifted, and at global route with a 15%
        slew margin and a 150 um bound on wire, which left none over in the
        flow's own check of the final layout

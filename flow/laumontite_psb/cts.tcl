@@ -1,6 +1,7 @@
 # Top clock tree and timing repair at the slow and fast corners
 source flow/common/read_kit.tcl
 source flow/laumontite_psb/read_partition.tcl
+source flow/laumontite_psb/test_ports.tcl
 source flow/common/stages.tcl
 source flow/laumontite_psb/clock.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
@@ -105,7 +106,7 @@ report_top_clock_arrivals $reports/4_cts_tree.rpt $liberty_of
 # Sign-off holds the test ports' nets to the slew limit although case analysis
 # holds them still, and repair leaves constant nets alone, so they switch here
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports
+repair_design {*}[test_port_repair_options]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 unset_dont_use $::env(TOP_HOLD_CELLS)

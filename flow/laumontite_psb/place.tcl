@@ -1,6 +1,7 @@
 # Top placement: first placement, scan stitching, timing-driven placement
 source flow/common/read_kit.tcl
 source flow/laumontite_psb/read_partition.tcl
+source flow/laumontite_psb/test_ports.tcl
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
 source flow/common/set_parasitics.tcl
@@ -20,7 +21,7 @@ estimate_parasitics -placement
 # Sign-off holds the test ports' nets to the slew limit although case analysis
 # holds them still, and repair leaves constant nets alone, so they switch here
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports
+repair_design {*}[test_port_repair_options]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 improve_placement

@@ -1,6 +1,7 @@
 # Top routing: global route, repair, detailed route up to M7, hold on routed wires
 source flow/common/read_kit.tcl
 source flow/laumontite_psb/read_partition.tcl
+source flow/laumontite_psb/test_ports.tcl
 source flow/common/stages.tcl
 source flow/laumontite_psb/clock.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
@@ -30,9 +31,10 @@ estimate_parasitics -global_routing
 # Sign-off holds the test ports' nets to the slew limit although case analysis
 # holds them still, and repair leaves constant nets alone, so they switch here.
 # The margin and the length bound cover what the routed wires add to these
-# long nets.
+# long nets: with a bound of 150 um the router's detour took one scan_en pin
+# to 374 ps against 320 ps (run 014).
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports -slew_margin 15 -max_wire_length 150
+repair_design {*}[test_port_repair_options] -slew_margin 15 -max_wire_length 100
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 detailed_placement
@@ -46,6 +48,10 @@ detailed_route {*}$route_layers -output_drc $reports/5_route_drc.rpt
 # in one incremental round
 read_extraction $results/5_route.spef
 global_route -start_incremental
+# The test ports' nets once more, now on extracted wires
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design {*}[test_port_repair_options] -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 set_dont_use $::env(TOP_HOLD_CELLS)
