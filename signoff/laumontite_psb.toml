@@ -19,8 +19,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 # build/laumontite_psb/power_sources.toml from flow/laumontite_psb/bumps.tcl,
 # copied here; copy them again when the bump list changes
 [power]
-sources.VDD = [["M9", 40, 8], ["M9", 40, 14], ["M9", 40, 20], ["M9", 90, 8], ["M9", 90, 14], ["M9", 90, 20], ["M9", 140, 8], ["M9", 140, 14], ["M9", 140, 20], ["M9", 190, 8], ["M9", 190, 14], ["M9", 190, 20], ["M9", 240, 8], ["M9", 240, 14], ["M9", 240, 20], ["M9", 290, 8], ["M9", 290, 14], ["M9", 290, 20], ["M9", 340, 8], ["M9", 340, 14], ["M9", 340, 20], ["M9", 40, 58], ["M9", 40, 64], ["M9", 40, 70], ["M9", 90, 58], ["M9", 90, 64], ["M9", 90, 70], ["M9", 140, 58], ["M9", 140, 64], ["M9", 140, 70], ["M9", 190, 58], ["M9", 190, 64], ["M9", 190, 70], ["M9", 240, 58], ["M9", 240, 64], ["M9", 240, 70], ["M9", 290, 58], ["M9", 290, 64], ["M9", 290, 70], ["M9", 340, 58], ["M9", 340, 64], ["M9", 340, 70], ["M9", 40, 108], ["M9", 40, 114], ["M9", 40, 120], ["M9", 90, 108], ["M9", 90, 114], ["M9", 90, 120], ["M9", 140, 108], ["M9", 140, 114], ["M9", 140, 120], ["M9", 190, 108], ["M9", 190, 114], ["M9", 190, 120], ["M9", 240, 108], ["M9", 240, 114], ["M9", 240, 120], ["M9", 290, 108], ["M9", 290, 114], ["M9", 290, 120], ["M9", 340, 108], ["M9", 340, 114], ["M9", 340, 120], ["M9", 40, 158], ["M9", 40, 164], ["M9", 40, 170], ["M9", 90, 158], ["M9", 90, 164], ["M9", 90, 170], ["M9", 140, 158], ["M9", 140, 164], ["M9", 140, 170], ["M9", 190, 158], ["M9", 190, 164], ["M9", 190, 170], ["M9", 240, 158], ["M9", 240, 164], ["M9", 240, 170], ["M9", 290, 158], ["M9", 290, 164], ["M9", 290, 170], ["M9", 340, 158], ["M9", 340, 164], ["M9", 340, 170], ["M9", 40, 208], ["M9", 40, 214], ["M9", 40, 220], ["M9", 90, 208], ["M9", 90, 214], ["M9", 90, 220], ["M9", 140, 208], ["M9", 140, 214], ["M9", 140, 220], ["M9", 190, 208], ["M9", 190, 214], ["M9", 190, 220], ["M9", 240, 208], ["M9", 240, 214], ["M9", 240, 220], ["M9", 290, 208], ["M9", 290, 214], ["M9", 290, 220], ["M9", 340, 208], ["M9", 340, 214], ["M9", 340, 220], ["M9", 40, 258], ["M9", 40, 264], ["M9", 40, 270], ["M9", 90, 258], ["M9", 90, 264], ["M9", 90, 270], ["M9", 140, 258], ["M9", 140, 264], ["M9", 140, 270], ["M9", 190, 258], ["M9", 190, 264], ["M9", 190, 270], ["M9", 240, 258], ["M9", 240, 264], ["M9", 240, 270], ["M9", 290, 258], ["M9", 290, 264], ["M9", 290, 270], ["M9", 340, 258], ["M9", 340, 264], ["M9", 340, 270], ["M9", 40, 308], ["M9", 40, 314], ["M9", 40, 320], ["M9", 90, 308], ["M9", 90, 314], ["M9", 90, 320], ["M9", 140, 308], ["M9", 140, 314], ["M9", 140, 320], ["M9", 190, 308], ["M9", 190, 314], ["M9", 190, 320], ["M9", 240, 308], ["M9", 240, 314], ["M9", 240, 320], ["M9", 290, 308], ["M9", 290, 314], ["M9", 290, 320], ["M9", 340, 308], ["M9", 340, 314], ["M9", 340, 320], ["M9", 40, 358], ["M9", 40, 364], ["M9", 40, 370], ["M9", 90, 358], ["M9", 90, 364], ["M9", 90, 370], ["M9", 140, 358], ["M9", 140, 364], ["M9", 140, 370], ["M9", 190, 358], ["M9", 190, 364], ["M9", 190, 370], ["M9", 240, 358], ["M9", 240, 364], ["M9", 240, 370], ["M9", 290, 358], ["M9", 290, 364], ["M9", 290, 370], ["M9", 340, 358], ["M9", 340, 364], ["M9", 340, 370], ["M9", 40, 408], ["M9", 40, 414], ["M9", 40, 420], ["M9", 90, 408], ["M9", 90, 414], ["M9", 90, 420], ["M9", 140, 408], ["M9", 140, 414], ["M9", 140, 420], ["M9", 190, 408], ["M9", 190, 414], ["M9", 190, 420], ["M9", 240, 408], ["M9", 240, 414], ["M9", 240, 420], ["M9", 290, 408], ["M9", 290, 414], ["M9", 290, 420], ["M9", 340, 408], ["M9", 340, 414], ["M9", 340, 420], ["M9", 40, 458], ["M9", 40, 464], ["M9", 40, 470], ["M9", 90, 458], ["M9", 90, 464], ["M9", 90, 470], ["M9", 140, 458], ["M9", 140, 464], ["M9", 140, 470], ["M9", 190, 458], ["M9", 190, 464], ["M9", 190, 470], ["M9", 240, 458], ["M9", 240, 464], ["M9", 240, 470], ["M9", 290, 458], ["M9", 290, 464], ["M9", 290, 470], ["M9", 340, 458], ["M9", 340, 464], ["M9", 340, 470], ["M9", 40, 508], ["M9", 40, 514], ["M9", 40, 520], ["M9", 90, 508], ["M9", 90, 514], ["M9", 90, 520], ["M9", 140, 508], ["M9", 140, 514], ["M9", 140, 520], ["M9", 190, 508], ["M9", 190, 514], ["M9", 190, 520], ["M9", 240, 508], ["M9", 240, 514], ["M9", 240, 520], ["M9", 290, 508], ["M9", 290, 514], ["M9", 290, 520], ["M9", 340, 508], ["M9", 340, 514], ["M9", 340, 520], ["M9", 40, 558], ["M9", 40, 564], ["M9", 40, 570], ["M9", 90, 558], ["M9", 90, 564], ["M9", 90, 570], ["M9", 140, 558], ["M9", 140, 564], ["M9", 140, 570], ["M9", 190, 558], ["M9", 190, 564], ["M9", 190, 570], ["M9", 240, 558], ["M9", 240, 564], ["M9", 240, 570], ["M9", 290, 558], ["M9", 290, 564], ["M9", 290, 570], ["M9", 340, 558], ["M9", 340, 564], ["M9", 340, 570], ["M9", 40, 608], ["M9", 40, 614], ["M9", 40, 620], ["M9", 90, 608], ["M9", 90, 614], ["M9", 90, 620], ["M9", 140, 608], ["M9", 140, 614], ["M9", 140, 620], ["M9", 190, 608], ["M9", 190, 614], ["M9", 190, 620], ["M9", 240, 608], ["M9", 240, 614], ["M9", 240, 620], ["M9", 290, 608], ["M9", 290, 614], ["M9", 290, 620], ["M9", 340, 608], ["M9", 340, 614], ["M9", 340, 620], ["M9", 40, 658], ["M9", 40, 664], ["M9", 40, 670], ["M9", 90, 658], ["M9", 90, 664], ["M9", 90, 670], ["M9", 140, 658], ["M9", 140, 664], ["M9", 140, 670], ["M9", 190, 658], ["M9", 190, 664], ["M9", 190, 670], ["M9", 240, 658], ["M9", 240, 664], ["M9", 240, 670], ["M9", 290, 658], ["M9", 290, 664], ["M9", 290, 670], ["M9", 340, 658], ["M9", 340, 664], ["M9", 340, 670], ["M9", 40, 708], ["M9", 40, 714], ["M9", 40, 720], ["M9", 90, 708], ["M9", 90, 714], ["M9", 90, 720], ["M9", 140, 708], ["M9", 140, 714], ["M9", 140, 720], ["M9", 190, 708], ["M9", 190, 714], ["M9", 190, 720], ["M9", 240, 708], ["M9", 240, 714], ["M9", 240, 720], ["M9", 290, 708], ["M9", 290, 714], ["M9", 290, 720], ["M9", 340, 708], ["M9", 340, 714], ["M9", 340, 720], ["M9", 40, 758], ["M9", 40, 764], ["M9", 40, 770], ["M9", 90, 758], ["M9", 90, 764], ["M9", 90, 770], ["M9", 140, 758], ["M9", 140, 764], ["M9", 140, 770], ["M9", 190, 758], ["M9", 190, 764], ["M9", 190, 770], ["M9", 240, 758], ["M9", 240, 764], ["M9", 240, 770], ["M9", 290, 758], ["M9", 290, 764], ["M9", 290, 770], ["M9", 340, 758], ["M9", 340, 764], ["M9", 340, 770], ["M9", 40, 808], ["M9", 40, 814], ["M9", 40, 820], ["M9", 90, 808], ["M9", 90, 814], ["M9", 90, 820], ["M9", 140, 808], ["M9", 140, 814], ["M9", 140, 820], ["M9", 190, 808], ["M9", 190, 814], ["M9", 190, 820], ["M9", 240, 808], ["M9", 240, 814], ["M9", 240, 820], ["M9", 290, 808], ["M9", 290, 814], ["M9", 290, 820], ["M9", 340, 808], ["M9", 340, 814], ["M9", 340, 820], ["M9", 40, 858], ["M9", 40, 864], ["M9", 40, 870], ["M9", 90, 858], ["M9", 90, 864], ["M9", 90, 870], ["M9", 140, 858], ["M9", 140, 864], ["M9", 140, 870], ["M9", 190, 858], ["M9", 190, 864], ["M9", 190, 870], ["M9", 240, 858], ["M9", 240, 864], ["M9", 240, 870], ["M9", 290, 858], ["M9", 290, 864], ["M9", 290, 870], ["M9", 340, 858], ["M9", 340, 864], ["M9", 340, 870], ["M9", 40, 33], ["M9", 40, 39], ["M9", 40, 45], ["M9", 40, 83], ["M9", 40, 89], ["M9", 40, 95], ["M9", 40, 133], ["M9", 40, 139], ["M9", 40, 145], ["M9", 40, 183], ["M9", 40, 189], ["M9", 40, 195], ["M9", 40, 233], ["M9", 40, 239], ["M9", 40, 245], ["M9", 40, 283], ["M9", 40, 289], ["M9", 40, 295], ["M9", 40, 333], ["M9", 40, 339], ["M9", 40, 345], ["M9", 40, 383], ["M9", 40, 389], ["M9", 40, 395], ["M9", 40, 433], ["M9", 40, 439], ["M9", 40, 445], ["M9", 40, 483], ["M9", 40, 489], ["M9", 40, 495], ["M9", 40, 533], ["M9", 40, 539], ["M9", 40, 545], ["M9", 40, 583], ["M9", 40, 589], ["M9", 40, 595], ["M9", 40, 633], ["M9", 40, 639], ["M9", 40, 645], ["M9", 40, 683], ["M9", 40, 689], ["M9", 40, 695], ["M9", 40, 733], ["M9", 40, 739], ["M9", 40, 745], ["M9", 40, 783], ["M9", 40, 789], ["M9", 40, 795], ["M9", 40, 833], ["M9", 40, 839], ["M9", 40, 845], ["M9", 40, 883], ["M9", 40, 889], ["M9", 40, 895]]
-sources.VSS = [["M9", 15, 33], ["M9", 15, 39], ["M9", 15, 45], ["M9", 65, 33], ["M9", 65, 39], ["M9", 65, 45], ["M9", 115, 33], ["M9", 115, 39], ["M9", 115, 45], ["M9", 165, 33], ["M9", 165, 39], ["M9", 165, 45], ["M9", 215, 33], ["M9", 215, 39], ["M9", 215, 45], ["M9", 265, 33], ["M9", 265, 39], ["M9", 265, 45], ["M9", 315, 33], ["M9", 315, 39], ["M9", 315, 45], ["M9", 365, 33], ["M9", 365, 39], ["M9", 365, 45], ["M9", 15, 83], ["M9", 15, 89], ["M9", 15, 95], ["M9", 65, 83], ["M9", 65, 89], ["M9", 65, 95], ["M9", 115, 83], ["M9", 115, 89], ["M9", 115, 95], ["M9", 165, 83], ["M9", 165, 89], ["M9", 165, 95], ["M9", 215, 83], ["M9", 215, 89], ["M9", 215, 95], ["M9", 265, 83], ["M9", 265, 89], ["M9", 265, 95], ["M9", 315, 83], ["M9", 315, 89], ["M9", 315, 95], ["M9", 365, 83], ["M9", 365, 89], ["M9", 365, 95], ["M9", 15, 133], ["M9", 15, 139], ["M9", 15, 145], ["M9", 65, 133], ["M9", 65, 139], ["M9", 65, 145], ["M9", 115, 133], ["M9", 115, 139], ["M9", 115, 145], ["M9", 165, 133], ["M9", 165, 139], ["M9", 165, 145], ["M9", 215, 133], ["M9", 215, 139], ["M9", 215, 145], ["M9", 265, 133], ["M9", 265, 139], ["M9", 265, 145], ["M9", 315, 133], ["M9", 315, 139], ["M9", 315, 145], ["M9", 365, 133], ["M9", 365, 139], ["M9", 365, 145], ["M9", 15, 183], ["M9", 15, 189], ["M9", 15, 195], ["M9", 65, 183], ["M9", 65, 189], ["M9", 65, 195], ["M9", 115, 183], ["M9", 115, 189], ["M9", 115, 195], ["M9", 165, 183], ["M9", 165, 189], ["M9", 165, 195], ["M9", 215, 183], ["M9", 215, 189], ["M9", 215, 195], ["M9", 265, 183], ["M9", 265, 189], ["M9", 265, 195], ["M9", 315, 183], ["M9", 315, 189], ["M9", 315, 195], ["M9", 365, 183], ["M9", 365, 189], ["M9", 365, 195], ["M9", 15, 233], ["M9", 15, 239], ["M9", 15, 245], ["M9", 65, 233], ["M9", 65, 239], ["M9", 65, 245], ["M9", 115, 233], ["M9", 115, 239], ["M9", 115, 245], ["M9", 165, 233], ["M9", 165, 239], ["M9", 165, 245], ["M9", 215, 233], ["M9", 215, 239], ["M9", 215, 245], ["M9", 265, 233], ["M9", 265, 239], ["M9", 265, 245], ["M9", 315, 233], ["M9", 315, 239], ["M9", 315, 245], ["M9", 365, 233], ["M9", 365, 239], ["M9", 365, 245], ["M9", 15, 283], ["M9", 15, 289], ["M9", 15, 295], ["M9", 65, 283], ["M9", 65, 289], ["M9", 65, 295], ["M9", 115, 283], ["M9", 115, 289], ["M9", 115, 295], ["M9", 165, 283], ["M9", 165, 289], ["M9", 165, 295], ["M9", 215, 283], ["M9", 215, 289], ["M9", 215, 295], ["M9", 265, 283], ["M9", 265, 289], ["M9", 265, 295], ["M9", 315, 283], ["M9", 315, 289], ["M9", 315, 295], ["M9", 365, 283], ["M9", 365, 289], ["M9", 365, 295], ["M9", 15, 333], ["M9", 15, 339], ["M9", 15, 345], ["M9", 65, 333], ["M9", 65, 339], ["M9", 65, 345], ["M9", 115, 333], ["M9", 115, 339], ["M9", 115, 345], ["M9", 165, 333], ["M9", 165, 339], ["M9", 165, 345], ["M9", 215, 333], ["M9", 215, 339], ["M9", 215, 345], ["M9", 265, 333], ["M9", 265, 339], ["M9", 265, 345], ["M9", 315, 333], ["M9", 315, 339], ["M9", 315, 345], ["M9", 365, 333], ["M9", 365, 339], ["M9", 365, 345], ["M9", 15, 383], ["M9", 15, 389], ["M9", 15, 395], ["M9", 65, 383], ["M9", 65, 389], ["M9", 65, 395], ["M9", 115, 383], ["M9", 115, 389], ["M9", 115, 395], ["M9", 165, 383], ["M9", 165, 389], ["M9", 165, 395], ["M9", 215, 383], ["M9", 215, 389], ["M9", 215, 395], ["M9", 265, 383], ["M9", 265, 389], ["M9", 265, 395], ["M9", 315, 383], ["M9", 315, 389], ["M9", 315, 395], ["M9", 365, 383], ["M9", 365, 389], ["M9", 365, 395], ["M9", 15, 433], ["M9", 15, 439], ["M9", 15, 445], ["M9", 65, 433], ["M9", 65, 439], ["M9", 65, 445], ["M9", 115, 433], ["M9", 115, 439], ["M9", 115, 445], ["M9", 165, 433], ["M9", 165, 439], ["M9", 165, 445], ["M9", 215, 433], ["M9", 215, 439], ["M9", 215, 445], ["M9", 265, 433], ["M9", 265, 439], ["M9", 265, 445], ["M9", 315, 433], ["M9", 315, 439], ["M9", 315, 445], ["M9", 365, 433], ["M9", 365, 439], ["M9", 365, 445], ["M9", 15, 483], ["M9", 15, 489], ["M9", 15, 495], ["M9", 65, 483], ["M9", 65, 489], ["M9", 65, 495], ["M9", 115, 483], ["M9", 115, 489], ["M9", 115, 495], ["M9", 165, 483], ["M9", 165, 489], ["M9", 165, 495], ["M9", 215, 483], ["M9", 215, 489], ["M9", 215, 495], ["M9", 265, 483], ["M9", 265, 489], ["M9", 265, 495], ["M9", 315, 483], ["M9", 315, 489], ["M9", 315, 495], ["M9", 365, 483], ["M9", 365, 489], ["M9", 365, 495], ["M9", 15, 533], ["M9", 15, 539], ["M9", 15, 545], ["M9", 65, 533], ["M9", 65, 539], ["M9", 65, 545], ["M9", 115, 533], ["M9", 115, 539], ["M9", 115, 545], ["M9", 165, 533], ["M9", 165, 539], ["M9", 165, 545], ["M9", 215, 533], ["M9", 215, 539], ["M9", 215, 545], ["M9", 265, 533], ["M9", 265, 539], ["M9", 265, 545], ["M9", 315, 533], ["M9", 315, 539], ["M9", 315, 545], ["M9", 365, 533], ["M9", 365, 539], ["M9", 365, 545], ["M9", 15, 583], ["M9", 15, 589], ["M9", 15, 595], ["M9", 65, 583], ["M9", 65, 589], ["M9", 65, 595], ["M9", 115, 583], ["M9", 115, 589], ["M9", 115, 595], ["M9", 165, 583], ["M9", 165, 589], ["M9", 165, 595], ["M9", 215, 583], ["M9", 215, 589], ["M9", 215, 595], ["M9", 265, 583], ["M9", 265, 589], ["M9", 265, 595], ["M9", 315, 583], ["M9", 315, 589], ["M9", 315, 595], ["M9", 365, 583], ["M9", 365, 589], ["M9", 365, 595], ["M9", 15, 633], ["M9", 15, 639], ["M9", 15, 645], ["M9", 65, 633], ["M9", 65, 639], ["M9", 65, 645], ["M9", 115, 633], ["M9", 115, 639], ["M9", 115, 645], ["M9", 165, 633], ["M9", 165, 639], ["M9", 165, 645], ["M9", 215, 633], ["M9", 215, 639], ["M9", 215, 645], ["M9", 265, 633], ["M9", 265, 639], ["M9", 265, 645], ["M9", 315, 633], ["M9", 315, 639], ["M9", 315, 645], ["M9", 365, 633], ["M9", 365, 639], ["M9", 365, 645], ["M9", 15, 683], ["M9", 15, 689], ["M9", 15, 695], ["M9", 65, 683], ["M9", 65, 689], ["M9", 65, 695], ["M9", 115, 683], ["M9", 115, 689], ["M9", 115, 695], ["M9", 165, 683], ["M9", 165, 689], ["M9", 165, 695], ["M9", 215, 683], ["M9", 215, 689], ["M9", 215, 695], ["M9", 265, 683], ["M9", 265, 689], ["M9", 265, 695], ["M9", 315, 683], ["M9", 315, 689], ["M9", 315, 695], ["M9", 365, 683], ["M9", 365, 689], ["M9", 365, 695], ["M9", 15, 733], ["M9", 15, 739], ["M9", 15, 745], ["M9", 65, 733], ["M9", 65, 739], ["M9", 65, 745], ["M9", 115, 733], ["M9", 115, 739], ["M9", 115, 745], ["M9", 165, 733], ["M9", 165, 739], ["M9", 165, 745], ["M9", 215, 733], ["M9", 215, 739], ["M9", 215, 745], ["M9", 265, 733], ["M9", 265, 739], ["M9", 265, 745], ["M9", 315, 733], ["M9", 315, 739], ["M9", 315, 745], ["M9", 365, 733], ["M9", 365, 739], ["M9", 365, 745], ["M9", 15, 783], ["M9", 15, 789], ["M9", 15, 795], ["M9", 65, 783], ["M9", 65, 789], ["M9", 65, 795], ["M9", 115, 783], ["M9", 115, 789], ["M9", 115, 795], ["M9", 165, 783], ["M9", 165, 789], ["M9", 165, 795], ["M9", 215, 783], ["M9", 215, 789], ["M9", 215, 795], ["M9", 265, 783], ["M9", 265, 789], ["M9", 265, 795], ["M9", 315, 783], ["M9", 315, 789], ["M9", 315, 795], ["M9", 365, 783], ["M9", 365, 789], ["M9", 365, 795], ["M9", 15, 833], ["M9", 15, 839], ["M9", 15, 845], ["M9", 65, 833], ["M9", 65, 839], ["M9", 65, 845], ["M9", 115, 833], ["M9", 115, 839], ["M9", 115, 845], ["M9", 165, 833], ["M9", 165, 839], ["M9", 165, 845], ["M9", 215, 833], ["M9", 215, 839], ["M9", 215, 845], ["M9", 265, 833], ["M9", 265, 839], ["M9", 265, 845], ["M9", 315, 833], ["M9", 315, 839], ["M9", 315, 845], ["M9", 365, 833], ["M9", 365, 839], ["M9", 365, 845], ["M9", 15, 883], ["M9", 15, 889], ["M9", 15, 895], ["M9", 65, 883], ["M9", 65, 889], ["M9", 65, 895], ["M9", 115, 883], ["M9", 115, 889], ["M9", 115, 895], ["M9", 165, 883], ["M9", 165, 889], ["M9", 165, 895], ["M9", 215, 883], ["M9", 215, 889], ["M9", 215, 895], ["M9", 265, 883], ["M9", 265, 889], ["M9", 265, 895], ["M9", 315, 883], ["M9", 315, 889], ["M9", 315, 895], ["M9", 365, 883], ["M9", 365, 889], ["M9", 365, 895], ["M9", 15, 8], ["M9", 15, 14], ["M9", 15, 20], ["M9", 15, 58], ["M9", 15, 64], ["M9", 15, 70], ["M9", 15, 108], ["M9", 15, 114], ["M9", 15, 120], ["M9", 15, 158], ["M9", 15, 164], ["M9", 15, 170], ["M9", 15, 208], ["M9", 15, 214], ["M9", 15, 220], ["M9", 15, 258], ["M9", 15, 264], ["M9", 15, 270], ["M9", 15, 308], ["M9", 15, 314], ["M9", 15, 320], ["M9", 15, 358], ["M9", 15, 364], ["M9", 15, 370], ["M9", 15, 408], ["M9", 15, 414], ["M9", 15, 420], ["M9", 15, 458], ["M9", 15, 464], ["M9", 15, 470], ["M9", 15, 508], ["M9", 15, 514], ["M9", 15, 520], ["M9", 15, 558], ["M9", 15, 564], ["M9", 15, 570], ["M9", 15, 608], ["M9", 15, 614], ["M9", 15, 620], ["M9", 15, 658], ["M9", 15, 664], ["M9", 15, 670], ["M9", 15, 708], ["M9", 15, 714], ["M9", 15, 720], ["M9", 15, 758], ["M9", 15, 764], ["M9", 15, 770], ["M9", 15, 808], ["M9", 15, 814], ["M9", 15, 820], ["M9", 15, 858], ["M9", 15, 864], ["M9", 15, 870]]
+sources.VDD = [["M9", 44, 8], ["M9", 44, 14], ["M9", 44, 20], ["M9", 94, 8], ["M9", 94, 14], ["M9", 94, 20], ["M9", 144, 8], ["M9", 144, 14], ["M9", 144, 20], ["M9", 194, 8], ["M9", 194, 14], ["M9", 194, 20], ["M9", 244, 8], ["M9", 244, 14], ["M9", 244, 20], ["M9", 294, 8], ["M9", 294, 14], ["M9", 294, 20], ["M9", 344, 8], ["M9", 344, 14], ["M9", 344, 20], ["M9", 44, 58], ["M9", 44, 64], ["M9", 44, 70], ["M9", 94, 58], ["M9", 94, 64], ["M9", 94, 70], ["M9", 144, 58], ["M9", 144, 64], ["M9", 144, 70], ["M9", 194, 58], ["M9", 194, 64], ["M9", 194, 70], ["M9", 244, 58], ["M9", 244, 64], ["M9", 244, 70], ["M9", 294, 58], ["M9", 294, 64], ["M9", 294, 70], ["M9", 344, 58], ["M9", 344, 64], ["M9", 344, 70], ["M9", 44, 108], ["M9", 44, 114], ["M9", 44, 120], ["M9", 94, 108], ["M9", 94, 114], ["M9", 94, 120], ["M9", 144, 108], ["M9", 144, 114], ["M9", 144, 120], ["M9", 194, 108], ["M9", 194, 114], ["M9", 194, 120], ["M9", 244, 108], ["M9", 244, 114], ["M9", 244, 120], ["M9", 294, 108], ["M9", 294, 114], ["M9", 294, 120], ["M9", 344, 108], ["M9", 344, 114], ["M9", 344, 120], ["M9", 44, 158], ["M9", 44, 164], ["M9", 44, 170], ["M9", 94, 158], ["M9", 94, 164], ["M9", 94, 170], ["M9", 144, 158], ["M9", 144, 164], ["M9", 144, 170], ["M9", 194, 158], ["M9", 194, 164], ["M9", 194, 170], ["M9", 244, 158], ["M9", 244, 164], ["M9", 244, 170], ["M9", 294, 158], ["M9", 294, 164], ["M9", 294, 170], ["M9", 344, 158], ["M9", 344, 164], ["M9", 344, 170], ["M9", 44, 208], ["M9", 44, 214], ["M9", 44, 220], ["M9", 94, 208], ["M9", 94, 214], ["M9", 94, 220], ["M9", 144, 208], ["M9", 144, 214], ["M9", 144, 220], ["M9", 194, 208], ["M9", 194, 214], ["M9", 194, 220], ["M9", 244, 208], ["M9", 244, 214], ["M9", 244, 220], ["M9", 294, 208], ["M9", 294, 214], ["M9", 294, 220], ["M9", 344, 208], ["M9", 344, 214], ["M9", 344, 220], ["M9", 44, 258], ["M9", 44, 264], ["M9", 44, 270], ["M9", 94, 258], ["M9", 94, 264], ["M9", 94, 270], ["M9", 144, 258], ["M9", 144, 264], ["M9", 144, 270], ["M9", 194, 258], ["M9", 194, 264], ["M9", 194, 270], ["M9", 244, 258], ["M9", 244, 264], ["M9", 244, 270], ["M9", 294, 258], ["M9", 294, 264], ["M9", 294, 270], ["M9", 344, 258], ["M9", 344, 264], ["M9", 344, 270], ["M9", 44, 308], ["M9", 44, 314], ["M9", 44, 320], ["M9", 94, 308], ["M9", 94, 314], ["M9", 94, 320], ["M9", 144, 308], ["M9", 144, 314], ["M9", 144, 320], ["M9", 194, 308], ["M9", 194, 314], ["M9", 194, 320], ["M9", 244, 308], ["M9", 244, 314], ["M9", 244, 320], ["M9", 294, 308], ["M9", 294, 314], ["M9", 294, 320], ["M9", 344, 308], ["M9", 344, 314], ["M9", 344, 320], ["M9", 44, 358], ["M9", 44, 364], ["M9", 44, 370], ["M9", 94, 358], ["M9", 94, 364], ["M9", 94, 370], ["M9", 144, 358], ["M9", 144, 364], ["M9", 144, 370], ["M9", 194, 358], ["M9", 194, 364], ["M9", 194, 370], ["M9", 244, 358], ["M9", 244, 364], ["M9", 244, 370], ["M9", 294, 358], ["M9", 294, 364], ["M9", 294, 370], ["M9", 344, 358], ["M9", 344, 364], ["M9", 344, 370], ["M9", 44, 408], ["M9", 44, 414], ["M9", 44, 420], ["M9", 94, 408], ["M9", 94, 414], ["M9", 94, 420], ["M9", 144, 408], ["M9", 144, 414], ["M9", 144, 420], ["M9", 194, 408], ["M9", 194, 414], ["M9", 194, 420], ["M9", 244, 408], ["M9", 244, 414], ["M9", 244, 420], ["M9", 294, 408], ["M9", 294, 414], ["M9", 294, 420], ["M9", 344, 408], ["M9", 344, 414], ["M9", 344, 420], ["M9", 44, 458], ["M9", 44, 464], ["M9", 44, 470], ["M9", 94, 458], ["M9", 94, 464], ["M9", 94, 470], ["M9", 144, 458], ["M9", 144, 464], ["M9", 144, 470], ["M9", 194, 458], ["M9", 194, 464], ["M9", 194, 470], ["M9", 244, 458], ["M9", 244, 464], ["M9", 244, 470], ["M9", 294, 458], ["M9", 294, 464], ["M9", 294, 470], ["M9", 344, 458], ["M9", 344, 464], ["M9", 344, 470], ["M9", 44, 508], ["M9", 44, 514], ["M9", 44, 520], ["M9", 94, 508], ["M9", 94, 514], ["M9", 94, 520], ["M9", 144, 508], ["M9", 144, 514], ["M9", 144, 520], ["M9", 194, 508], ["M9", 194, 514], ["M9", 194, 520], ["M9", 244, 508], ["M9", 244, 514], ["M9", 244, 520], ["M9", 294, 508], ["M9", 294, 514], ["M9", 294, 520], ["M9", 344, 508], ["M9", 344, 514], ["M9", 344, 520], ["M9", 44, 558], ["M9", 44, 564], ["M9", 44, 570], ["M9", 94, 558], ["M9", 94, 564], ["M9", 94, 570], ["M9", 144, 558], ["M9", 144, 564], ["M9", 144, 570], ["M9", 194, 558], ["M9", 194, 564], ["M9", 194, 570], ["M9", 244, 558], ["M9", 244, 564], ["M9", 244, 570], ["M9", 294, 558], ["M9", 294, 564], ["M9", 294, 570], ["M9", 344, 558], ["M9", 344, 564], ["M9", 344, 570], ["M9", 44, 608], ["M9", 44, 614], ["M9", 44, 620], ["M9", 94, 608], ["M9", 94, 614], ["M9", 94, 620], ["M9", 144, 608], ["M9", 144, 614], ["M9", 144, 620], ["M9", 194, 608], ["M9", 194, 614], ["M9", 194, 620], ["M9", 244, 608], ["M9", 244, 614], ["M9", 244, 620], ["M9", 294, 608], ["M9", 294, 614], ["M9", 294, 620], ["M9", 344, 608], ["M9", 344, 614], ["M9", 344, 620], ["M9", 44, 658], ["M9", 44, 664], ["M9", 44, 670], ["M9", 94, 658], ["M9", 94, 664], ["M9", 94, 670], ["M9", 144, 658], ["M9", 144, 664], ["M9", 144, 670], ["M9", 194, 658], ["M9", 194, 664], ["M9", 194, 670], ["M9", 244, 658], ["M9", 244, 664], ["M9", 244, 670], ["M9", 294, 658], ["M9", 294, 664], ["M9", 294, 670], ["M9", 344, 658], ["M9", 344, 664], ["M9", 344, 670], ["M9", 44, 708], ["M9", 44, 714], ["M9", 44, 720], ["M9", 94, 708], ["M9", 94, 714], ["M9", 94, 720], ["M9", 144, 708], ["M9", 144, 714], ["M9", 144, 720], ["M9", 194, 708], ["M9", 194, 714], ["M9", 194, 720], ["M9", 244, 708], ["M9", 244, 714], ["M9", 244, 720], ["M9", 294, 708], ["M9", 294, 714], ["M9", 294, 720], ["M9", 344, 708], ["M9", 344, 714], ["M9", 344, 720], ["M9", 44, 758], ["M9", 44, 764], ["M9", 44, 770], ["M9", 94, 758], ["M9", 94, 764], ["M9", 94, 770], ["M9", 144, 758], ["M9", 144, 764], ["M9", 144, 770], ["M9", 194, 758], ["M9", 194, 764], ["M9", 194, 770], ["M9", 244, 758], ["M9", 244, 764], ["M9", 244, 770], ["M9", 294, 758], ["M9", 294, 764], ["M9", 294, 770], ["M9", 344, 758], ["M9", 344, 764], ["M9", 344, 770], ["M9", 44, 808], ["M9", 44, 814], ["M9", 44, 820], ["M9", 94, 808], ["M9", 94, 814], ["M9", 94, 820], ["M9", 144, 808], ["M9", 144, 814], ["M9", 144, 820], ["M9", 194, 808], ["M9", 194, 814], ["M9", 194, 820], ["M9", 244, 808], ["M9", 244, 814], ["M9", 244, 820], ["M9", 294, 808], ["M9", 294, 814], ["M9", 294, 820], ["M9", 344, 808], ["M9", 344, 814], ["M9", 344, 820], ["M9", 44, 858], ["M9", 44, 864], ["M9", 44, 870], ["M9", 94, 858], ["M9", 94, 864], ["M9", 94, 870], ["M9", 144, 858], ["M9", 144, 864], ["M9", 144, 870], ["M9", 194, 858], ["M9", 194, 864], ["M9", 194, 870], ["M9", 244, 858], ["M9", 244, 864], ["M9", 244, 870], ["M9", 294, 858], ["M9", 294, 864], ["M9", 294, 870], ["M9", 344, 858], ["M9", 344, 864], ["M9", 344, 870], ["M9", 44, 33], ["M9", 44, 39], ["M9", 44, 45], ["M9", 194, 33], ["M9", 194, 39], ["M9", 194, 45], ["M9", 44, 83], ["M9", 44, 89], ["M9", 44, 95], ["M9", 194, 83], ["M9", 194, 89], ["M9", 194, 95], ["M9", 44, 133], ["M9", 44, 139], ["M9", 44, 145], ["M9", 194, 133], ["M9", 194, 139], ["M9", 194, 145], ["M9", 44, 183], ["M9", 44, 189], ["M9", 44, 195], ["M9", 194, 183], ["M9", 194, 189], ["M9", 194, 195], ["M9", 44, 233], ["M9", 44, 239], ["M9", 44, 245], ["M9", 194, 233], ["M9", 194, 239], ["M9", 194, 245], ["M9", 44, 283], ["M9", 44, 289], ["M9", 44, 295], ["M9", 194, 283], ["M9", 194, 289], ["M9", 194, 295], ["M9", 44, 333], ["M9", 44, 339], ["M9", 44, 345], ["M9", 194, 333], ["M9", 194, 339], ["M9", 194, 345], ["M9", 44, 383], ["M9", 44, 389], ["M9", 44, 395], ["M9", 194, 383], ["M9", 194, 389], ["M9", 194, 395], ["M9", 44, 433], ["M9", 44, 439], ["M9", 44, 445], ["M9", 194, 433], ["M9", 194, 439], ["M9", 194, 445], ["M9", 44, 483], ["M9", 44, 489], ["M9", 44, 495], ["M9", 194, 483], ["M9", 194, 489], ["M9", 194, 495], ["M9", 44, 533], ["M9", 44, 539], ["M9", 44, 545], ["M9", 194, 533], ["M9", 194, 539], ["M9", 194, 545], ["M9", 44, 583], ["M9", 44, 589], ["M9", 44, 595], ["M9", 194, 583], ["M9", 194, 589], ["M9", 194, 595], ["M9", 44, 633], ["M9", 44, 639], ["M9", 44, 645], ["M9", 194, 633], ["M9", 194, 639], ["M9", 194, 645], ["M9", 44, 683], ["M9", 44, 689], ["M9", 44, 695], ["M9", 194, 683], ["M9", 194, 689], ["M9", 194, 695], ["M9", 44, 733], ["M9", 44, 739], ["M9", 44, 745], ["M9", 194, 733], ["M9", 194, 739], ["M9", 194, 745], ["M9", 44, 783], ["M9", 44, 789], ["M9", 44, 795], ["M9", 194, 783], ["M9", 194, 789], ["M9", 194, 795], ["M9", 44, 833], ["M9", 44, 839], ["M9", 44, 845], ["M9", 194, 833], ["M9", 194, 839], ["M9", 194, 845], ["M9", 44, 883], ["M9", 44, 889], ["M9", 44, 895], ["M9", 194, 883], ["M9", 194, 889], ["M9", 194, 895]]
+sources.VSS = [["M9", 19, 33], ["M9", 19, 39], ["M9", 19, 45], ["M9", 69, 33], ["M9", 69, 39], ["M9", 69, 45], ["M9", 119, 33], ["M9", 119, 39], ["M9", 119, 45], ["M9", 169, 33], ["M9", 169, 39], ["M9", 169, 45], ["M9", 219, 33], ["M9", 219, 39], ["M9", 219, 45], ["M9", 269, 33], ["M9", 269, 39], ["M9", 269, 45], ["M9", 319, 33], ["M9", 319, 39], ["M9", 319, 45], ["M9", 369, 33], ["M9", 369, 39], ["M9", 369, 45], ["M9", 19, 83], ["M9", 19, 89], ["M9", 19, 95], ["M9", 69, 83], ["M9", 69, 89], ["M9", 69, 95], ["M9", 119, 83], ["M9", 119, 89], ["M9", 119, 95], ["M9", 169, 83], ["M9", 169, 89], ["M9", 169, 95], ["M9", 219, 83], ["M9", 219, 89], ["M9", 219, 95], ["M9", 269, 83], ["M9", 269, 89], ["M9", 269, 95], ["M9", 319, 83], ["M9", 319, 89], ["M9", 319, 95], ["M9", 369, 83], ["M9", 369, 89], ["M9", 369, 95], ["M9", 19, 133], ["M9", 19, 139], ["M9", 19, 145], ["M9", 69, 133], ["M9", 69, 139], ["M9", 69, 145], ["M9", 119, 133], ["M9", 119, 139], ["M9", 119, 145], ["M9", 169, 133], ["M9", 169, 139], ["M9", 169, 145], ["M9", 219, 133], ["M9", 219, 139], ["M9", 219, 145], ["M9", 269, 133], ["M9", 269, 139], ["M9", 269, 145], ["M9", 319, 133], ["M9", 319, 139], ["M9", 319, 145], ["M9", 369, 133], ["M9", 369, 139], ["M9", 369, 145], ["M9", 19, 183], ["M9", 19, 189], ["M9", 19, 195], ["M9", 69, 183], ["M9", 69, 189], ["M9", 69, 195], ["M9", 119, 183], ["M9", 119, 189], ["M9", 119, 195], ["M9", 169, 183], ["M9", 169, 189], ["M9", 169, 195], ["M9", 219, 183], ["M9", 219, 189], ["M9", 219, 195], ["M9", 269, 183], ["M9", 269, 189], ["M9", 269, 195], ["M9", 319, 183], ["M9", 319, 189], ["M9", 319, 195], ["M9", 369, 183], ["M9", 369, 189], ["M9", 369, 195], ["M9", 19, 233], ["M9", 19, 239], ["M9", 19, 245], ["M9", 69, 233], ["M9", 69, 239], ["M9", 69, 245], ["M9", 119, 233], ["M9", 119, 239], ["M9", 119, 245], ["M9", 169, 233], ["M9", 169, 239], ["M9", 169, 245], ["M9", 219, 233], ["M9", 219, 239], ["M9", 219, 245], ["M9", 269, 233], ["M9", 269, 239], ["M9", 269, 245], ["M9", 319, 233], ["M9", 319, 239], ["M9", 319, 245], ["M9", 369, 233], ["M9", 369, 239], ["M9", 369, 245], ["M9", 19, 283], ["M9", 19, 289], ["M9", 19, 295], ["M9", 69, 283], ["M9", 69, 289], ["M9", 69, 295], ["M9", 119, 283], ["M9", 119, 289], ["M9", 119, 295], ["M9", 169, 283], ["M9", 169, 289], ["M9", 169, 295], ["M9", 219, 283], ["M9", 219, 289], ["M9", 219, 295], ["M9", 269, 283], ["M9", 269, 289], ["M9", 269, 295], ["M9", 319, 283], ["M9", 319, 289], ["M9", 319, 295], ["M9", 369, 283], ["M9", 369, 289], ["M9", 369, 295], ["M9", 19, 333], ["M9", 19, 339], ["M9", 19, 345], ["M9", 69, 333], ["M9", 69, 339], ["M9", 69, 345], ["M9", 119, 333], ["M9", 119, 339], ["M9", 119, 345], ["M9", 169, 333], ["M9", 169, 339], ["M9", 169, 345], ["M9", 219, 333], ["M9", 219, 339], ["M9", 219, 345], ["M9", 269, 333], ["M9", 269, 339], ["M9", 269, 345], ["M9", 319, 333], ["M9", 319, 339], ["M9", 319, 345], ["M9", 369, 333], ["M9", 369, 339], ["M9", 369, 345], ["M9", 19, 383], ["M9", 19, 389], ["M9", 19, 395], ["M9", 69, 383], ["M9", 69, 389], ["M9", 69, 395], ["M9", 119, 383], ["M9", 119, 389], ["M9", 119, 395], ["M9", 169, 383], ["M9", 169, 389], ["M9", 169, 395], ["M9", 219, 383], ["M9", 219, 389], ["M9", 219, 395], ["M9", 269, 383], ["M9", 269, 389], ["M9", 269, 395], ["M9", 319, 383], ["M9", 319, 389], ["M9", 319, 395], ["M9", 369, 383], ["M9", 369, 389], ["M9", 369, 395], ["M9", 19, 433], ["M9", 19, 439], ["M9", 19, 445], ["M9", 69, 433], ["M9", 69, 439], ["M9", 69, 445], ["M9", 119, 433], ["M9", 119, 439], ["M9", 119, 445], ["M9", 169, 433], ["M9", 169, 439], ["M9", 169, 445], ["M9", 219, 433], ["M9", 219, 439], ["M9", 219, 445], ["M9", 269, 433], ["M9", 269, 439], ["M9", 269, 445], ["M9", 319, 433], ["M9", 319, 439], ["M9", 319, 445], ["M9", 369, 433], ["M9", 369, 439], ["M9", 369, 445], ["M9", 19, 483], ["M9", 19, 489], ["M9", 19, 495], ["M9", 69, 483], ["M9", 69, 489], ["M9", 69, 495], ["M9", 119, 483], ["M9", 119, 489], ["M9", 119, 495], ["M9", 169, 483], ["M9", 169, 489], ["M9", 169, 495], ["M9", 219, 483], ["M9", 219, 489], ["M9", 219, 495], ["M9", 269, 483], ["M9", 269, 489], ["M9", 269, 495], ["M9", 319, 483], ["M9", 319, 489], ["M9", 319, 495], ["M9", 369, 483], ["M9", 369, 489], ["M9", 369, 495], ["M9", 19, 533], ["M9", 19, 539], ["M9", 19, 545], ["M9", 69, 533], ["M9", 69, 539], ["M9", 69, 545], ["M9", 119, 533], ["M9", 119, 539], ["M9", 119, 545], ["M9", 169, 533], ["M9", 169, 539], ["M9", 169, 545], ["M9", 219, 533], ["M9", 219, 539], ["M9", 219, 545], ["M9", 269, 533], ["M9", 269, 539], ["M9", 269, 545], ["M9", 319, 533], ["M9", 319, 539], ["M9", 319, 545], ["M9", 369, 533], ["M9", 369, 539], ["M9", 369, 545], ["M9", 19, 583], ["M9", 19, 589], ["M9", 19, 595], ["M9", 69, 583], ["M9", 69, 589], ["M9", 69, 595], ["M9", 119, 583], ["M9", 119, 589], ["M9", 119, 595], ["M9", 169, 583], ["M9", 169, 589], ["M9", 169, 595], ["M9", 219, 583], ["M9", 219, 589], ["M9", 219, 595], ["M9", 269, 583], ["M9", 269, 589], ["M9", 269, 595], ["M9", 319, 583], ["M9", 319, 589], ["M9", 319, 595], ["M9", 369, 583], ["M9", 369, 589], ["M9", 369, 595], ["M9", 19, 633], ["M9", 19, 639], ["M9", 19, 645], ["M9", 69, 633], ["M9", 69, 639], ["M9", 69, 645], ["M9", 119, 633], ["M9", 119, 639], ["M9", 119, 645], ["M9", 169, 633], ["M9", 169, 639], ["M9", 169, 645], ["M9", 219, 633], ["M9", 219, 639], ["M9", 219, 645], ["M9", 269, 633], ["M9", 269, 639], ["M9", 269, 645], ["M9", 319, 633], ["M9", 319, 639], ["M9", 319, 645], ["M9", 369, 633], ["M9", 369, 639], ["M9", 369, 645], ["M9", 19, 683], ["M9", 19, 689], ["M9", 19, 695], ["M9", 69, 683], ["M9", 69, 689], ["M9", 69, 695], ["M9", 119, 683], ["M9", 119, 689], ["M9", 119, 695], ["M9", 169, 683], ["M9", 169, 689], ["M9", 169, 695], ["M9", 219, 683], ["M9", 219, 689], ["M9", 219, 695], ["M9", 269, 683], ["M9", 269, 689], ["M9", 269, 695], ["M9", 319, 683], ["M9", 319, 689], ["M9", 319, 695], ["M9", 369, 683], ["M9", 369, 689], ["M9", 369, 695], ["M9", 19, 733], ["M9", 19, 739], ["M9", 19, 745], ["M9", 69, 733], ["M9", 69, 739], ["M9", 69, 745], ["M9", 119, 733], ["M9", 119, 739], ["M9", 119, 745], ["M9", 169, 733], ["M9", 169, 739], ["M9", 169, 745], ["M9", 219, 733], ["M9", 219, 739], ["M9", 219, 745], ["M9", 269, 733], ["M9", 269, 739], ["M9", 269, 745], ["M9", 319, 733], ["M9", 319, 739], ["M9", 319, 745], ["M9", 369, 733], ["M9", 369, 739], ["M9", 369, 745], ["M9", 19, 783], ["M9", 19, 789], ["M9", 19, 795], ["M9", 69, 783], ["M9", 69, 789], ["M9", 69, 795], ["M9", 119, 783], ["M9", 119, 789], ["M9", 119, 795], ["M9", 169, 783], ["M9", 169, 789], ["M9", 169, 795], ["M9", 219, 783], ["M9", 219, 789], ["M9", 219, 795], ["M9", 269, 783], ["M9", 269, 789], ["M9", 269, 795], ["M9", 319, 783], ["M9", 319, 789], ["M9", 319, 795], ["M9", 369, 783], ["M9", 369, 789], ["M9", 369, 795], ["M9", 19, 833], ["M9", 19, 839], ["M9", 19, 845], ["M9", 69, 833], ["M9", 69, 839], ["M9", 69, 845], ["M9", 119, 833], ["M9", 119, 839], ["M9", 119, 845], ["M9", 169, 833], ["M9", 169, 839], ["M9", 169, 845], ["M9", 219, 833], ["M9", 219, 839], ["M9", 219, 845], ["M9", 269, 833], ["M9", 269, 839], ["M9", 269, 845], ["M9", 319, 833], ["M9", 319, 839], ["M9", 319, 845], ["M9", 369, 833], ["M9", 369, 839], ["M9", 369, 845], ["M9", 19, 883], ["M9", 19, 889], ["M9", 19, 895], ["M9", 69, 883], ["M9", 69, 889], ["M9", 69, 895], ["M9", 119, 883], ["M9", 119, 889], ["M9", 119, 895], ["M9", 169, 883], ["M9", 169, 889], ["M9", 169, 895], ["M9", 219, 883], ["M9", 219, 889], ["M9", 219, 895], ["M9", 269, 883], ["M9", 269, 889], ["M9", 269, 895], ["M9", 319, 883], ["M9", 319, 889], ["M9", 319, 895], ["M9", 369, 883], ["M9", 369, 889], ["M9", 369, 895], ["M9", 19, 8], ["M9", 19, 14], ["M9", 19, 20], ["M9", 219, 8], ["M9", 219, 14], ["M9", 219, 20], ["M9", 19, 58], ["M9", 19, 64], ["M9", 19, 70], ["M9", 219, 58], ["M9", 219, 64], ["M9", 219, 70], ["M9", 19, 108], ["M9", 19, 114], ["M9", 19, 120], ["M9", 219, 108], ["M9", 219, 114], ["M9", 219, 120], ["M9", 19, 158], ["M9", 19, 164], ["M9", 19, 170], ["M9", 219, 158], ["M9", 219, 164], ["M9", 219, 170], ["M9", 19, 208], ["M9", 19, 214], ["M9", 19, 220], ["M9", 219, 208], ["M9", 219, 214], ["M9", 219, 220], ["M9", 19, 258], ["M9", 19, 264], ["M9", 19, 270], ["M9", 219, 258], ["M9", 219, 264], ["M9", 219, 270], ["M9", 19, 308], ["M9", 19, 314], ["M9", 19, 320], ["M9", 219, 308], ["M9", 219, 314], ["M9", 219, 320], ["M9", 19, 358], ["M9", 19, 364], ["M9", 19, 370], ["M9", 219, 358], ["M9", 219, 364], ["M9", 219, 370], ["M9", 19, 408], ["M9", 19, 414], ["M9", 19, 420], ["M9", 219, 408], ["M9", 219, 414], ["M9", 219, 420], ["M9", 19, 458], ["M9", 19, 464], ["M9", 19, 470], ["M9", 219, 458], ["M9", 219, 464], ["M9", 219, 470], ["M9", 19, 508], ["M9", 19, 514], ["M9", 19, 520], ["M9", 219, 508], ["M9", 219, 514], ["M9", 219, 520], ["M9", 19, 558], ["M9", 19, 564], ["M9", 19, 570], ["M9", 219, 558], ["M9", 219, 564], ["M9", 219, 570], ["M9", 19, 608], ["M9", 19, 614], ["M9", 19, 620], ["M9", 219, 608], ["M9", 219, 614], ["M9", 219, 620], ["M9", 19, 658], ["M9", 19, 664], ["M9", 19, 670], ["M9", 219, 658], ["M9", 219, 664], ["M9", 219, 670], ["M9", 19, 708], ["M9", 19, 714], ["M9", 19, 720], ["M9", 219, 708], ["M9", 219, 714], ["M9", 219, 720], ["M9", 19, 758], ["M9", 19, 764], ["M9", 19, 770], ["M9", 219, 758], ["M9", 219, 764], ["M9", 219, 770], ["M9", 19, 808], ["M9", 19, 814], ["M9", 19, 820], ["M9", 219, 808], ["M9", 219, 814], ["M9", 219, 820], ["M9", 19, 858], ["M9", 19, 864], ["M9", 19, 870], ["M9", 219, 858], ["M9", 219, 864], ["M9", 219, 870]]
 
 # The hardened partition, four copies
 [[macro]]

@@ -1,54 +1,36 @@
 # Supply bumps of the top, centres in um
-# VDD and VSS bumps each stand on a 50 um grid, the two grids 25 um apart in x and
-# y. Each bump is a 16 um pad over the M9 strap of its net, and is fed at three
-# points on that strap, at its centre and 6 um above and below it. These points
-# are the power sources of the top's IR analysis.
+# VDD and VSS bumps each stand on a 50 um grid, the two grids 25 um apart in x
+# and y. Each bump is a 16 um pad over the M9 strap of its net, and is fed at
+# three points on that strap, at its centre and 6 um above and below it. These
+# points are the power sources of the top's IR analysis.
+#
+# The columns stand 4 um east of a grid from x = 15 um, so that the VDD column
+# at x = 194 um and the VSS column at x = 219 um lie 12.4 and 12.6 um either
+# side of the partitions' middle (x = 206.4 um). The sign-off analysis draws
+# each partition's current at that line (run 016).
 set bump_pad 16
 set bump_feed_offsets {-6 0 6}
+set bump_pitch 50
+set bump_rows 18
+set vdd_columns {44 94 144 194 244 294 344}
+set vss_columns {19 69 119 169 219 269 319 369}
+set vdd_first_row 14
+set vss_first_row 39
 
-set vdd_bumps {
-  {40 14} {90 14} {140 14} {190 14} {240 14} {290 14} {340 14}
-  {40 64} {90 64} {140 64} {190 64} {240 64} {290 64} {340 64}
-  {40 114} {90 114} {140 114} {190 114} {240 114} {290 114} {340 114}
-  {40 164} {90 164} {140 164} {190 164} {240 164} {290 164} {340 164}
-  {40 214} {90 214} {140 214} {190 214} {240 214} {290 214} {340 214}
-  {40 264} {90 264} {140 264} {190 264} {240 264} {290 264} {340 264}
-  {40 314} {90 314} {140 314} {190 314} {240 314} {290 314} {340 314}
-  {40 364} {90 364} {140 364} {190 364} {240 364} {290 364} {340 364}
-  {40 414} {90 414} {140 414} {190 414} {240 414} {290 414} {340 414}
-  {40 464} {90 464} {140 464} {190 464} {240 464} {290 464} {340 464}
-  {40 514} {90 514} {140 514} {190 514} {240 514} {290 514} {340 514}
-  {40 564} {90 564} {140 564} {190 564} {240 564} {290 564} {340 564}
-  {40 614} {90 614} {140 614} {190 614} {240 614} {290 614} {340 614}
-  {40 664} {90 664} {140 664} {190 664} {240 664} {290 664} {340 664}
-  {40 714} {90 714} {140 714} {190 714} {240 714} {290 714} {340 714}
-  {40 764} {90 764} {140 764} {190 764} {240 764} {290 764} {340 764}
-  {40 814} {90 814} {140 814} {190 814} {240 814} {290 814} {340 814}
-  {40 864} {90 864} {140 864} {190 864} {240 864} {290 864} {340 864}
+set vdd_bumps {}
+set vss_bumps {}
+for {set row 0} {$row < $bump_rows} {incr row} {
+  foreach x $vdd_columns { lappend vdd_bumps [list $x [expr {$vdd_first_row + $row * $bump_pitch}]] }
+  foreach x $vss_columns { lappend vss_bumps [list $x [expr {$vss_first_row + $row * $bump_pitch}]] }
 }
 
-set vss_bumps {
-  {15 39} {65 39} {115 39} {165 39} {215 39} {265 39} {315 39} {365 39}
-  {15 89} {65 89} {115 89} {165 89} {215 89} {265 89} {315 89} {365 89}
-  {15 139} {65 139} {115 139} {165 139} {215 139} {265 139} {315 139} {365 139}
-  {15 189} {65 189} {115 189} {165 189} {215 189} {265 189} {315 189} {365 189}
-  {15 239} {65 239} {115 239} {165 239} {215 239} {265 239} {315 239} {365 239}
-  {15 289} {65 289} {115 289} {165 289} {215 289} {265 289} {315 289} {365 289}
-  {15 339} {65 339} {115 339} {165 339} {215 339} {265 339} {315 339} {365 339}
-  {15 389} {65 389} {115 389} {165 389} {215 389} {265 389} {315 389} {365 389}
-  {15 439} {65 439} {115 439} {165 439} {215 439} {265 439} {315 439} {365 439}
-  {15 489} {65 489} {115 489} {165 489} {215 489} {265 489} {315 489} {365 489}
-  {15 539} {65 539} {115 539} {165 539} {215 539} {265 539} {315 539} {365 539}
-  {15 589} {65 589} {115 589} {165 589} {215 589} {265 589} {315 589} {365 589}
-  {15 639} {65 639} {115 639} {165 639} {215 639} {265 639} {315 639} {365 639}
-  {15 689} {65 689} {115 689} {165 689} {215 689} {265 689} {315 689} {365 689}
-  {15 739} {65 739} {115 739} {165 739} {215 739} {265 739} {315 739} {365 739}
-  {15 789} {65 789} {115 789} {165 789} {215 789} {265 789} {315 789} {365 789}
-  {15 839} {65 839} {115 839} {165 839} {215 839} {265 839} {315 839} {365 839}
-  {15 889} {65 889} {115 889} {165 889} {215 889} {265 889} {315 889} {365 889}
+# Columns with a bump every 25 um: the west strip's two (over the SRAMs and the
+# top's logic), so that no M8 strap there is more than 12.5 um of M9 from a
+# bump, and the two beside the partitions' middle line. The extra bumps take
+# the rows of the other net, 25 um from a bump of that net on either side.
+set dense_vdd_columns {44 194}
+set dense_vss_columns {19 219}
+for {set row 0} {$row < $bump_rows} {incr row} {
+  foreach x $dense_vdd_columns { lappend vdd_bumps [list $x [expr {$vss_first_row + $row * $bump_pitch}]] }
+  foreach x $dense_vss_columns { lappend vss_bumps [list $x [expr {$vdd_first_row + $row * $bump_pitch}]] }
 }
-
-# The west strip's two columns, over the SRAMs and the top's logic, get a bump
-# every 25 um, so that no M8 strap there is more than 12.5 um of M9 from a bump.
-lappend vdd_bumps {40 39} {40 89} {40 139} {40 189} {40 239} {40 289} {40 339} {40 389} {40 439} {40 489} {40 539} {40 589} {40 639} {40 689} {40 739} {40 789} {40 839} {40 889}
-lappend vss_bumps {15 14} {15 64} {15 114} {15 164} {15 214} {15 264} {15 314} {15 364} {15 414} {15 464} {15 514} {15 564} {15 614} {15 664} {15 714} {15 764} {15 814} {15 864}

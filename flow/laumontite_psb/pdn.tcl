@@ -41,11 +41,33 @@ if {$strip_pairs > 0} {
     -offset [expr {$m7_offset + $strip_pitch}] -number_of_straps $strip_pairs -starts_with POWER
 }
 
+# The sign-off analysis draws each partition's current from its M6 pins at one
+# line, the partition's middle. A VDD strap on that line and a VSS strap
+# 0.8 um to either side of it take the current straight up to M8; with the
+# nearest strap of the 40 um set 4.8 um away, that short run of the 0.288 um
+# M6 pins alone dropped about 25 mV (run 014).
+set partition_middle {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "psb_partition"} {
+    set middle [expr {([microns [[$inst getBBox] xMin]] + [microns [[$inst getBBox] xMax]]) / 2.0}]
+    if {$partition_middle ne "" && abs($middle - $partition_middle) > 0.001} {
+      error "the partitions do not share one middle line ($partition_middle, $middle)"
+    }
+    set partition_middle $middle
+  }
+}
+set middle_pitch [expr {$m7_width + $m7_spacing}]
+add_pdn_stripe -grid core -layer M7 -nets VDD -width $m7_width -pitch [expr {2 * $middle_pitch}] \
+  -offset [expr {$partition_middle - $m7_width / 2 - $core_x}] -number_of_straps 1
+add_pdn_stripe -grid core -layer M7 -nets VSS -width $m7_width -pitch [expr {2 * $middle_pitch}] \
+  -offset [expr {$partition_middle - $middle_pitch - $m7_width / 2 - $core_x}] -number_of_straps 2
+
 # M8 and M9 straps
 # VSS leads on M9 (vertical) under the bumps of its net, at the bump grid's pitch.
-# M8 (horizontal) is five times denser than the bump rows: it carries the west
-# strip's current across to the strip's one M9 strap of each net, and a 50 um
-# pitch there left 25 um runs of M7 between the SRAMs and M8.
+# M8 (horizontal) carries the current across to the M9 straps: the west strip's
+# to the strip's one M9 strap of each net, and the partitions' to their middle
+# line. Its straps are as wide (2.0 um) and as close (1.0 um, the spacing of
+# long M8 edges) as the kit allows.
 lassign $::env(TOP_STRAP_M8) m8_width m8_spacing m8_pitch
 lassign $::env(TOP_STRAP_M9) m9_width m9_spacing m9_pitch
 set m8_offset [offset_for [expr {[lindex $vdd_bumps 0 1] - $m8_width / 2}] $core_y $m8_pitch]
