@@ -191,7 +191,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
   $out_term connect $out_net
-  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+  # The chain may end up to a strip's width and more from its port, and the
+  # buffer is kept as placed: a BUFx2 there drove chain 0's port at 326 ps
+  # against 320 ps (run 016), so the stronger buffer drives every scan output.
+  set out_buffer [odb::dbInst_create $block $strong_buffer "scan_out_buffer_$chain"]
   [$out_buffer findITerm A] connect $shift_net
   [$out_buffer findITerm Y] connect $out_net
   place_at $out_buffer [centre [list [lindex $order end]]]
