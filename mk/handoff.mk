@@ -42,10 +42,15 @@ handoff: $(PARTITION_RESULTS)/final.gds $(PARTITION_RESULTS)/psb_partition.lef \
 # Both levels to GDS, the sign-off command on each (partition first, since the
 # top's levels check needs its run), then the project's own checks. Every step
 # runs, and the target fails if any of them failed.
+# SIGNOFF_JOBS sets the command's cores; SIGNOFF_FLAGS may add --record. The
+# partition's IR fed only under the top's M7 straps (DR-10) runs on its own.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	@failed=0; \
-	signoff run signoff/psb_partition.toml || failed=1; \
-	signoff run signoff/laumontite_psb.toml || failed=1; \
+	signoff run signoff/psb_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/psb_partition_feed.toml --only ir -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/laumontite_psb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in flat-timing clock-report checks scan-sim xprop; do \
 	  $(MAKE) $$check || failed=1; \
 	done; \
