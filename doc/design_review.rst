@@ -78,7 +78,7 @@ commit they were made on.
      - medium
      - M7 straps at a 40 um pitch over the partitions. The partition's analysis is fed only at the M6 points under them.
      - partition IR run (against one fed at every M6 pin)
-     - open: the partition IR run so far was fed at every M6 pin (run 012)
+     - done: fed at the 351 VDD and 390 VSS points under the top's M7 straps, 0.78% against 0.30% fed at every M6 pin (run 016)
    * - DR-11
      - Partitions flush with the east edge leave no room for the buffer that the electrical check asks for on each of the 744 channel ports.
      - medium

@@ -451,12 +451,31 @@ powers used for the analysis are 2.0 mW for each 256x128 and 1.2 mW for each
 estimates, since the SRAM model has no real power data. The logic's power
 comes from the workload run's activity.
 
+The sign-off analysis counts more than that. It adds these figures to each
+SRAM's power from its Liberty view on the workload (3.0 mW), so a 256x128
+draws 5.0 mW and a 256x64 4.19 mW, and it gives each partition at the top
+its own whole run's power, 123.8 mW, so the top carries about 510 mW. It draws a partition's current
+from its M6 pins on the partition's middle line. The top's grid is therefore
+built for these figures (run 016):
+
+- over the partitions, besides the 40 um set, a VDD M7 strap on their middle
+  line and a VSS strap 0.8 um either side of it;
+- M8 straps 2.0 um wide, one of each net every 6 um (the kit's widest strap,
+  at its spacing for long M8 edges), and M9 straps 2.0 um wide under each
+  bump column;
+- bumps of 16 um on a 50 um grid for each net, the two grids 25 um apart;
+  the columns over the west strip and the two beside the partitions' middle
+  line get a bump every 25 um;
+- over each top SRAM, M7 straps every 4 um joined to M6 and M8.
+
 The partition's own analysis is fed only at the M6 points under the top's
 M7 straps, so the drop along its M6 straps between them is counted in its
 1.0%. Between two feed points the drop grows with the square of their
 spacing. At a 100 um pitch it was estimated at about 8 mV, 1.2%, which
-would break the partition's share alone. At 40 um it falls by (40/100)^2 to
-about 1.3 mV, 0.2%.
+would break the partition's share alone. At 40 um the sign-off check fed at
+those points reads 0.78% (5.4 mV), against 0.30% fed at every M6 pin
+(``signoff/psb_partition_feed.toml``, written by ``make partition-feed``
+from the top's floorplan; run 016).
 
 Scan and modes
 --------------
