@@ -230,3 +230,27 @@ are in the run's record.
      - 0
      - 0
      - 1997
+   * - 016_top_grid_over_partitions (top, placement, new grid)
+     - placement
+     - -35.7
+     - -70.6
+     - +22.2
+     - not run
+     - n/a
+     - n/a
+   * - 016_top_grid_over_partitions (top, slow and fast corners)
+     - clock tree
+     - +10.9
+     - 0
+     - +5.8
+     - n/a
+     - n/a
+     - n/a
+   * - 016_top_grid_over_partitions (top, flow's extraction, slow and fast corners, layout of record)
+     - final
+     - +69.4
+     - 0
+     - +7.3
+     - 1
+     - 0
+     - 4165
