@@ -241,6 +241,9 @@ Targets of the netlists and DEFs
    * - scan chains, top
      - as above, through the partition pins, and no chain holding flops of two levels or two partitions
      - 64 chains of 80 to 356 flops, 16,320 flops, each within one level or one partition: pass
+   * - power sources (added in run 016)
+     - the feed points under ``[power]`` in ``signoff/laumontite_psb.toml``, a copy, equal those that the top's floorplan writes from the bump list to ``power_sources.toml``
+     - 486 VDD and 540 VSS points, none missing or extra (run 016's layout): pass
 
 The aspect miss is real. At 12 bank pairs the plan expected a 362 x 192 um
 outline (1.9), and the layout has grown taller to 212.8 um, so it is 1.49
@@ -252,6 +255,9 @@ every RVT cell renamed to its SLVT twin gave 94.0% in the partition and
 69.9% flat (fail). A copy with the scan input of
 ``u_gearbox0.spare_data[24]$_DFF_P_`` tied to 0 cut chain 3 after 100 flops
 and left 127 scan flops on no chain (fail).
+The configuration with one VDD feed point deleted gave 485 against 486,
+one missing (fail), and the configuration of commit ``45828eb``, from before
+the bumps moved, had 486 of 486 VDD points missing (fail).
 
 Scan shift simulation
 ---------------------

@@ -65,6 +65,7 @@ checks:
 	python3 scripts/check_targets.py channels --top-def $(CHECK_TOP)/final.def --partition-lef $(CHECK_PARTITION)/psb_partition.lef || status=1; \
 	python3 scripts/check_targets.py chains --partition $(CHECK_PARTITION)/final.v || status=1; \
 	python3 scripts/check_targets.py chains --partition $(CHECK_PARTITION)/final.v --top $(CHECK_TOP)/final.v || status=1; \
+	python3 scripts/check_targets.py sources --config signoff/laumontite_psb.toml --floorplan $(CHECK_TOP)/power_sources.toml || status=1; \
 	test $$status -eq 0 && echo "checks: PASS" || { echo "checks: FAIL"; exit 1; }
 
 # Scan shift through every chain: the partition alone, then the whole design

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Targets that the sign-off command does not measure: SLVT share, partition aspect, channels, scan chains."""
+"""Targets that the sign-off command does not measure: SLVT share, partition aspect, channels, scan chains,
+and the sign-off configuration's power sources against the floorplan's bumps."""
 
 import argparse
 import json
 import os
 import re
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
@@ -174,6 +176,29 @@ def check_chains(checker, arguments):
             json.dump({"design": top_name, "chains": chains, "problems": problems}, handle, indent=1)
 
 
+def power_sources(path):
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    sources = data.get("power", {}).get("sources", {})
+    return {net: sorted(tuple(point) for point in points) for net, points in sources.items()}
+
+
+def check_sources(checker, arguments):
+    """The configuration's feed points are a copy of those that the floorplan writes from the bump list."""
+    if not require(checker, "sources", arguments.config, arguments.floorplan):
+        return
+    config, floorplan = power_sources(arguments.config), power_sources(arguments.floorplan)
+    if not floorplan:
+        checker.report(False, "sources", "%s holds no power sources" % arguments.floorplan)
+        return
+    for net in sorted(set(config) | set(floorplan)):
+        theirs, ours = floorplan.get(net, []), config.get(net, [])
+        missing, extra = len(set(theirs) - set(ours)), len(set(ours) - set(theirs))
+        checker.report(not missing and not extra and len(ours) == len(theirs), "sources %s" % net,
+                       "%d feed points in the configuration, %d from the floorplan, %d missing, %d extra"
+                       % (len(ours), len(theirs), missing, extra))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -194,13 +219,17 @@ def main():
     chains.add_argument("--top", help="top netlist; without it the partition alone")
     chains.add_argument("--limit", type=int, default=400)
     chains.add_argument("--json", help="file for the chains' lengths and inversions")
+    sources = commands.add_parser("sources", help="the configuration's power sources against the floorplan's")
+    sources.add_argument("--config", required=True)
+    sources.add_argument("--floorplan", required=True)
     arguments = parser.parse_args()
 
     checker = Checker()
     try:
-        {"slvt": check_slvt, "aspect": check_aspect, "channels": check_channels, "chains": check_chains}[
+        {"slvt": check_slvt, "aspect": check_aspect, "channels": check_channels, "chains": check_chains,
+         "sources": check_sources}[
             arguments.command](checker, arguments)
-    except (netlist.NetlistError, ValueError, AttributeError, KeyError) as error:
+    except (netlist.NetlistError, ValueError, AttributeError, KeyError, tomllib.TOMLDecodeError) as error:
         checker.report(False, arguments.command, "could not run: %s" % error)
     return 1 if checker.misses else 0
 
