@@ -165,9 +165,12 @@ layout (``ir,grid,routing,slack,clocks,electrical``) and on the layout of
 record (``slack,electrical,clocks,routing``, from a copy of the
 configuration pointing at its build folder)::
 
-   first layout:    PASS grid 7 of 7; PASS slack 42 of 42; electrical 13 of 13 real items
-                    (the 14th asked to remove the pending row); ir VDD 12.2 mV (1.74%)
-   layout of record: PASS electrical 13 of 13; PASS slack 42 of 42
+   first layout:     PASS grid 7 of 7; PASS slack 42 of 42; PASS routing 6 of 6;
+                     electrical and ir passed every item of their own, and failed only on
+                     the item that asked to remove their pending rows (since removed);
+                     ir VDD 12.2 mV (1.74%), VSS 11.8 mV (1.69%)
+   layout of record: PASS electrical 13 of 13; PASS slack 42 of 42; PASS clocks 16 of 16;
+                     PASS routing 6 of 6; setup_slack_ns=0.066982 hold_slack_ns=0.006212
 
 A drc run on the first layout was stopped after 19 of its 692 windows to
 free the cores; in those windows, with markers outside each window's own
