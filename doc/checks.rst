@@ -247,7 +247,8 @@ Targets of the netlists and DEFs
 
 The aspect miss is real. At 12 bank pairs the plan expected a 362 x 192 um
 outline (1.9), and the layout has grown taller to 212.8 um, so it is 1.49
-times as wide as tall.
+times as wide as tall. Run 018's trials show that a narrower middle band
+routes (1.79 and 1.98); the outline was not changed in this session.
 
 Seen to fail: a copy of the top DEF with ``u_partition0`` moved 2.16 um north
 gave a channel of 14.104 um (fail). A copy of the partition netlist with

@@ -233,8 +233,12 @@ read tree and write bus of 12 pairs need. With the measured cells (2,000 um2
 rather than 3,100) the outline at 53% is then 316.0 x 212.8 um (core
 313.8 x 210.6 um, 53.3% at the floorplan), 1.49 times as wide as tall. That
 misses "about twice as wide as tall": at 53% a 2:1 outline would be 183 um
-high, leaving 15 um for the middle and outer bands together. We keep 53% and
-the bands and list the aspect as open.
+high, leaving 15 um for the middle and outer bands together. We kept 53% and
+the bands and list the aspect as open. Run 018 tried narrower middle bands:
+17.3 um (1.79) and 7.4 um (1.98) both routed with no router violation and
+positive slack, the latter with 100 to 155 ps more clock insertion, so an
+outline of about 1.85 is the next step (it needs the top's floorplan, bumps
+and grid again).
 
 Partition pins
 ~~~~~~~~~~~~~~
