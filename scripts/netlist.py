@@ -3,8 +3,8 @@
 import re
 
 SCAN_FLOP = re.compile(r"^SDF")
-BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 SKIPPED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
 
