@@ -13,7 +13,9 @@ CORE_ASPECT = 2.0
 DIE_MARGIN = 1.08
 EAST_COLUMN = 20
 SOUTH_BAND = 35
-MIDDLE_BAND = 36
+# Middle band between the two macro rows: 13 um gives a 354.5 x 189.8 um
+# partition, 1.87 wide to 1 tall; 36 um gave 1.49 (run 018 tried 17.3 and 7.4)
+MIDDLE_BAND = 13
 OUTER_BAND = 3.24
 PIN_GAP = 3.5
 MACRO_HALO = 2.0 1.08
