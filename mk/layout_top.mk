@@ -18,7 +18,9 @@ PROVISIONAL_VIEWS = $(TOP_RESULTS)/provisional/psb_partition.lef \
 
 # Top floorplan
 TOP_WEST_STRIP = 48
-TOP_EAST_COLUMN = 14
+# East column for the channel-port buffers; 18.4 um lets the VDD bump column
+# at x = 413.1 um fit its pad inside the die
+TOP_EAST_COLUMN = 18.4
 TOP_CHANNEL = 12
 TOP_EDGE = 8
 TOP_MACRO_GAP = 36

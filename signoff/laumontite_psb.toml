@@ -19,8 +19,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 # build/laumontite_psb/power_sources.toml from flow/laumontite_psb/bumps.tcl,
 # copied here; copy them again when the bump list changes
 [power]
-sources.VDD = [["M9", 44, 8], ["M9", 44, 14], ["M9", 44, 20], ["M9", 94, 8], ["M9", 94, 14], ["M9", 94, 20], ["M9", 144, 8], ["M9", 144, 14], ["M9", 144, 20], ["M9", 194, 8], ["M9", 194, 14], ["M9", 194, 20], ["M9", 244, 8], ["M9", 244, 14], ["M9", 244, 20], ["M9", 294, 8], ["M9", 294, 14], ["M9", 294, 20], ["M9", 344, 8], ["M9", 344, 14], ["M9", 344, 20], ["M9", 44, 58], ["M9", 44, 64], ["M9", 44, 70], ["M9", 94, 58], ["M9", 94, 64], ["M9", 94, 70], ["M9", 144, 58], ["M9", 144, 64], ["M9", 144, 70], ["M9", 194, 58], ["M9", 194, 64], ["M9", 194, 70], ["M9", 244, 58], ["M9", 244, 64], ["M9", 244, 70], ["M9", 294, 58], ["M9", 294, 64], ["M9", 294, 70], ["M9", 344, 58], ["M9", 344, 64], ["M9", 344, 70], ["M9", 44, 108], ["M9", 44, 114], ["M9", 44, 120], ["M9", 94, 108], ["M9", 94, 114], ["M9", 94, 120], ["M9", 144, 108], ["M9", 144, 114], ["M9", 144, 120], ["M9", 194, 108], ["M9", 194, 114], ["M9", 194, 120], ["M9", 244, 108], ["M9", 244, 114], ["M9", 244, 120], ["M9", 294, 108], ["M9", 294, 114], ["M9", 294, 120], ["M9", 344, 108], ["M9", 344, 114], ["M9", 344, 120], ["M9", 44, 158], ["M9", 44, 164], ["M9", 44, 170], ["M9", 94, 158], ["M9", 94, 164], ["M9", 94, 170], ["M9", 144, 158], ["M9", 144, 164], ["M9", 144, 170], ["M9", 194, 158], ["M9", 194, 164], ["M9", 194, 170], ["M9", 244, 158], ["M9", 244, 164], ["M9", 244, 170], ["M9", 294, 158], ["M9", 294, 164], ["M9", 294, 170], ["M9", 344, 158], ["M9", 344, 164], ["M9", 344, 170], ["M9", 44, 208], ["M9", 44, 214], ["M9", 44, 220], ["M9", 94, 208], ["M9", 94, 214], ["M9", 94, 220], ["M9", 144, 208], ["M9", 144, 214], ["M9", 144, 220], ["M9", 194, 208], ["M9", 194, 214], ["M9", 194, 220], ["M9", 244, 208], ["M9", 244, 214], ["M9", 244, 220], ["M9", 294, 208], ["M9", 294, 214], ["M9", 294, 220], ["M9", 344, 208], ["M9", 344, 214], ["M9", 344, 220], ["M9", 44, 258], ["M9", 44, 264], ["M9", 44, 270], ["M9", 94, 258], ["M9", 94, 264], ["M9", 94, 270], ["M9", 144, 258], ["M9", 144, 264], ["M9", 144, 270], ["M9", 194, 258], ["M9", 194, 264], ["M9", 194, 270], ["M9", 244, 258], ["M9", 244, 264], ["M9", 244, 270], ["M9", 294, 258], ["M9", 294, 264], ["M9", 294, 270], ["M9", 344, 258], ["M9", 344, 264], ["M9", 344, 270], ["M9", 44, 308], ["M9", 44, 314], ["M9", 44, 320], ["M9", 94, 308], ["M9", 94, 314], ["M9", 94, 320], ["M9", 144, 308], ["M9", 144, 314], ["M9", 144, 320], ["M9", 194, 308], ["M9", 194, 314], ["M9", 194, 320], ["M9", 244, 308], ["M9", 244, 314], ["M9", 244, 320], ["M9", 294, 308], ["M9", 294, 314], ["M9", 294, 320], ["M9", 344, 308], ["M9", 344, 314], ["M9", 344, 320], ["M9", 44, 358], ["M9", 44, 364], ["M9", 44, 370], ["M9", 94, 358], ["M9", 94, 364], ["M9", 94, 370], ["M9", 144, 358], ["M9", 144, 364], ["M9", 144, 370], ["M9", 194, 358], ["M9", 194, 364], ["M9", 194, 370], ["M9", 244, 358], ["M9", 244, 364], ["M9", 244, 370], ["M9", 294, 358], ["M9", 294, 364], ["M9", 294, 370], ["M9", 344, 358], ["M9", 344, 364], ["M9", 344, 370], ["M9", 44, 408], ["M9", 44, 414], ["M9", 44, 420], ["M9", 94, 408], ["M9", 94, 414], ["M9", 94, 420], ["M9", 144, 408], ["M9", 144, 414], ["M9", 144, 420], ["M9", 194, 408], ["M9", 194, 414], ["M9", 194, 420], ["M9", 244, 408], ["M9", 244, 414], ["M9", 244, 420], ["M9", 294, 408], ["M9", 294, 414], ["M9", 294, 420], ["M9", 344, 408], ["M9", 344, 414], ["M9", 344, 420], ["M9", 44, 458], ["M9", 44, 464], ["M9", 44, 470], ["M9", 94, 458], ["M9", 94, 464], ["M9", 94, 470], ["M9", 144, 458], ["M9", 144, 464], ["M9", 144, 470], ["M9", 194, 458], ["M9", 194, 464], ["M9", 194, 470], ["M9", 244, 458], ["M9", 244, 464], ["M9", 244, 470], ["M9", 294, 458], ["M9", 294, 464], ["M9", 294, 470], ["M9", 344, 458], ["M9", 344, 464], ["M9", 344, 470], ["M9", 44, 508], ["M9", 44, 514], ["M9", 44, 520], ["M9", 94, 508], ["M9", 94, 514], ["M9", 94, 520], ["M9", 144, 508], ["M9", 144, 514], ["M9", 144, 520], ["M9", 194, 508], ["M9", 194, 514], ["M9", 194, 520], ["M9", 244, 508], ["M9", 244, 514], ["M9", 244, 520], ["M9", 294, 508], ["M9", 294, 514], ["M9", 294, 520], ["M9", 344, 508], ["M9", 344, 514], ["M9", 344, 520], ["M9", 44, 558], ["M9", 44, 564], ["M9", 44, 570], ["M9", 94, 558], ["M9", 94, 564], ["M9", 94, 570], ["M9", 144, 558], ["M9", 144, 564], ["M9", 144, 570], ["M9", 194, 558], ["M9", 194, 564], ["M9", 194, 570], ["M9", 244, 558], ["M9", 244, 564], ["M9", 244, 570], ["M9", 294, 558], ["M9", 294, 564], ["M9", 294, 570], ["M9", 344, 558], ["M9", 344, 564], ["M9", 344, 570], ["M9", 44, 608], ["M9", 44, 614], ["M9", 44, 620], ["M9", 94, 608], ["M9", 94, 614], ["M9", 94, 620], ["M9", 144, 608], ["M9", 144, 614], ["M9", 144, 620], ["M9", 194, 608], ["M9", 194, 614], ["M9", 194, 620], ["M9", 244, 608], ["M9", 244, 614], ["M9", 244, 620], ["M9", 294, 608], ["M9", 294, 614], ["M9", 294, 620], ["M9", 344, 608], ["M9", 344, 614], ["M9", 344, 620], ["M9", 44, 658], ["M9", 44, 664], ["M9", 44, 670], ["M9", 94, 658], ["M9", 94, 664], ["M9", 94, 670], ["M9", 144, 658], ["M9", 144, 664], ["M9", 144, 670], ["M9", 194, 658], ["M9", 194, 664], ["M9", 194, 670], ["M9", 244, 658], ["M9", 244, 664], ["M9", 244, 670], ["M9", 294, 658], ["M9", 294, 664], ["M9", 294, 670], ["M9", 344, 658], ["M9", 344, 664], ["M9", 344, 670], ["M9", 44, 708], ["M9", 44, 714], ["M9", 44, 720], ["M9", 94, 708], ["M9", 94, 714], ["M9", 94, 720], ["M9", 144, 708], ["M9", 144, 714], ["M9", 144, 720], ["M9", 194, 708], ["M9", 194, 714], ["M9", 194, 720], ["M9", 244, 708], ["M9", 244, 714], ["M9", 244, 720], ["M9", 294, 708], ["M9", 294, 714], ["M9", 294, 720], ["M9", 344, 708], ["M9", 344, 714], ["M9", 344, 720], ["M9", 44, 758], ["M9", 44, 764], ["M9", 44, 770], ["M9", 94, 758], ["M9", 94, 764], ["M9", 94, 770], ["M9", 144, 758], ["M9", 144, 764], ["M9", 144, 770], ["M9", 194, 758], ["M9", 194, 764], ["M9", 194, 770], ["M9", 244, 758], ["M9", 244, 764], ["M9", 244, 770], ["M9", 294, 758], ["M9", 294, 764], ["M9", 294, 770], ["M9", 344, 758], ["M9", 344, 764], ["M9", 344, 770], ["M9", 44, 808], ["M9", 44, 814], ["M9", 44, 820], ["M9", 94, 808], ["M9", 94, 814], ["M9", 94, 820], ["M9", 144, 808], ["M9", 144, 814], ["M9", 144, 820], ["M9", 194, 808], ["M9", 194, 814], ["M9", 194, 820], ["M9", 244, 808], ["M9", 244, 814], ["M9", 244, 820], ["M9", 294, 808], ["M9", 294, 814], ["M9", 294, 820], ["M9", 344, 808], ["M9", 344, 814], ["M9", 344, 820], ["M9", 44, 858], ["M9", 44, 864], ["M9", 44, 870], ["M9", 94, 858], ["M9", 94, 864], ["M9", 94, 870], ["M9", 144, 858], ["M9", 144, 864], ["M9", 144, 870], ["M9", 194, 858], ["M9", 194, 864], ["M9", 194, 870], ["M9", 244, 858], ["M9", 244, 864], ["M9", 244, 870], ["M9", 294, 858], ["M9", 294, 864], ["M9", 294, 870], ["M9", 344, 858], ["M9", 344, 864], ["M9", 344, 870], ["M9", 44, 33], ["M9", 44, 39], ["M9", 44, 45], ["M9", 194, 33], ["M9", 194, 39], ["M9", 194, 45], ["M9", 44, 83], ["M9", 44, 89], ["M9", 44, 95], ["M9", 194, 83], ["M9", 194, 89], ["M9", 194, 95], ["M9", 44, 133], ["M9", 44, 139], ["M9", 44, 145], ["M9", 194, 133], ["M9", 194, 139], ["M9", 194, 145], ["M9", 44, 183], ["M9", 44, 189], ["M9", 44, 195], ["M9", 194, 183], ["M9", 194, 189], ["M9", 194, 195], ["M9", 44, 233], ["M9", 44, 239], ["M9", 44, 245], ["M9", 194, 233], ["M9", 194, 239], ["M9", 194, 245], ["M9", 44, 283], ["M9", 44, 289], ["M9", 44, 295], ["M9", 194, 283], ["M9", 194, 289], ["M9", 194, 295], ["M9", 44, 333], ["M9", 44, 339], ["M9", 44, 345], ["M9", 194, 333], ["M9", 194, 339], ["M9", 194, 345], ["M9", 44, 383], ["M9", 44, 389], ["M9", 44, 395], ["M9", 194, 383], ["M9", 194, 389], ["M9", 194, 395], ["M9", 44, 433], ["M9", 44, 439], ["M9", 44, 445], ["M9", 194, 433], ["M9", 194, 439], ["M9", 194, 445], ["M9", 44, 483], ["M9", 44, 489], ["M9", 44, 495], ["M9", 194, 483], ["M9", 194, 489], ["M9", 194, 495], ["M9", 44, 533], ["M9", 44, 539], ["M9", 44, 545], ["M9", 194, 533], ["M9", 194, 539], ["M9", 194, 545], ["M9", 44, 583], ["M9", 44, 589], ["M9", 44, 595], ["M9", 194, 583], ["M9", 194, 589], ["M9", 194, 595], ["M9", 44, 633], ["M9", 44, 639], ["M9", 44, 645], ["M9", 194, 633], ["M9", 194, 639], ["M9", 194, 645], ["M9", 44, 683], ["M9", 44, 689], ["M9", 44, 695], ["M9", 194, 683], ["M9", 194, 689], ["M9", 194, 695], ["M9", 44, 733], ["M9", 44, 739], ["M9", 44, 745], ["M9", 194, 733], ["M9", 194, 739], ["M9", 194, 745], ["M9", 44, 783], ["M9", 44, 789], ["M9", 44, 795], ["M9", 194, 783], ["M9", 194, 789], ["M9", 194, 795], ["M9", 44, 833], ["M9", 44, 839], ["M9", 44, 845], ["M9", 194, 833], ["M9", 194, 839], ["M9", 194, 845], ["M9", 44, 883], ["M9", 44, 889], ["M9", 44, 895], ["M9", 194, 883], ["M9", 194, 889], ["M9", 194, 895]]
-sources.VSS = [["M9", 19, 33], ["M9", 19, 39], ["M9", 19, 45], ["M9", 69, 33], ["M9", 69, 39], ["M9", 69, 45], ["M9", 119, 33], ["M9", 119, 39], ["M9", 119, 45], ["M9", 169, 33], ["M9", 169, 39], ["M9", 169, 45], ["M9", 219, 33], ["M9", 219, 39], ["M9", 219, 45], ["M9", 269, 33], ["M9", 269, 39], ["M9", 269, 45], ["M9", 319, 33], ["M9", 319, 39], ["M9", 319, 45], ["M9", 369, 33], ["M9", 369, 39], ["M9", 369, 45], ["M9", 19, 83], ["M9", 19, 89], ["M9", 19, 95], ["M9", 69, 83], ["M9", 69, 89], ["M9", 69, 95], ["M9", 119, 83], ["M9", 119, 89], ["M9", 119, 95], ["M9", 169, 83], ["M9", 169, 89], ["M9", 169, 95], ["M9", 219, 83], ["M9", 219, 89], ["M9", 219, 95], ["M9", 269, 83], ["M9", 269, 89], ["M9", 269, 95], ["M9", 319, 83], ["M9", 319, 89], ["M9", 319, 95], ["M9", 369, 83], ["M9", 369, 89], ["M9", 369, 95], ["M9", 19, 133], ["M9", 19, 139], ["M9", 19, 145], ["M9", 69, 133], ["M9", 69, 139], ["M9", 69, 145], ["M9", 119, 133], ["M9", 119, 139], ["M9", 119, 145], ["M9", 169, 133], ["M9", 169, 139], ["M9", 169, 145], ["M9", 219, 133], ["M9", 219, 139], ["M9", 219, 145], ["M9", 269, 133], ["M9", 269, 139], ["M9", 269, 145], ["M9", 319, 133], ["M9", 319, 139], ["M9", 319, 145], ["M9", 369, 133], ["M9", 369, 139], ["M9", 369, 145], ["M9", 19, 183], ["M9", 19, 189], ["M9", 19, 195], ["M9", 69, 183], ["M9", 69, 189], ["M9", 69, 195], ["M9", 119, 183], ["M9", 119, 189], ["M9", 119, 195], ["M9", 169, 183], ["M9", 169, 189], ["M9", 169, 195], ["M9", 219, 183], ["M9", 219, 189], ["M9", 219, 195], ["M9", 269, 183], ["M9", 269, 189], ["M9", 269, 195], ["M9", 319, 183], ["M9", 319, 189], ["M9", 319, 195], ["M9", 369, 183], ["M9", 369, 189], ["M9", 369, 195], ["M9", 19, 233], ["M9", 19, 239], ["M9", 19, 245], ["M9", 69, 233], ["M9", 69, 239], ["M9", 69, 245], ["M9", 119, 233], ["M9", 119, 239], ["M9", 119, 245], ["M9", 169, 233], ["M9", 169, 239], ["M9", 169, 245], ["M9", 219, 233], ["M9", 219, 239], ["M9", 219, 245], ["M9", 269, 233], ["M9", 269, 239], ["M9", 269, 245], ["M9", 319, 233], ["M9", 319, 239], ["M9", 319, 245], ["M9", 369, 233], ["M9", 369, 239], ["M9", 369, 245], ["M9", 19, 283], ["M9", 19, 289], ["M9", 19, 295], ["M9", 69, 283], ["M9", 69, 289], ["M9", 69, 295], ["M9", 119, 283], ["M9", 119, 289], ["M9", 119, 295], ["M9", 169, 283], ["M9", 169, 289], ["M9", 169, 295], ["M9", 219, 283], ["M9", 219, 289], ["M9", 219, 295], ["M9", 269, 283], ["M9", 269, 289], ["M9", 269, 295], ["M9", 319, 283], ["M9", 319, 289], ["M9", 319, 295], ["M9", 369, 283], ["M9", 369, 289], ["M9", 369, 295], ["M9", 19, 333], ["M9", 19, 339], ["M9", 19, 345], ["M9", 69, 333], ["M9", 69, 339], ["M9", 69, 345], ["M9", 119, 333], ["M9", 119, 339], ["M9", 119, 345], ["M9", 169, 333], ["M9", 169, 339], ["M9", 169, 345], ["M9", 219, 333], ["M9", 219, 339], ["M9", 219, 345], ["M9", 269, 333], ["M9", 269, 339], ["M9", 269, 345], ["M9", 319, 333], ["M9", 319, 339], ["M9", 319, 345], ["M9", 369, 333], ["M9", 369, 339], ["M9", 369, 345], ["M9", 19, 383], ["M9", 19, 389], ["M9", 19, 395], ["M9", 69, 383], ["M9", 69, 389], ["M9", 69, 395], ["M9", 119, 383], ["M9", 119, 389], ["M9", 119, 395], ["M9", 169, 383], ["M9", 169, 389], ["M9", 169, 395], ["M9", 219, 383], ["M9", 219, 389], ["M9", 219, 395], ["M9", 269, 383], ["M9", 269, 389], ["M9", 269, 395], ["M9", 319, 383], ["M9", 319, 389], ["M9", 319, 395], ["M9", 369, 383], ["M9", 369, 389], ["M9", 369, 395], ["M9", 19, 433], ["M9", 19, 439], ["M9", 19, 445], ["M9", 69, 433], ["M9", 69, 439], ["M9", 69, 445], ["M9", 119, 433], ["M9", 119, 439], ["M9", 119, 445], ["M9", 169, 433], ["M9", 169, 439], ["M9", 169, 445], ["M9", 219, 433], ["M9", 219, 439], ["M9", 219, 445], ["M9", 269, 433], ["M9", 269, 439], ["M9", 269, 445], ["M9", 319, 433], ["M9", 319, 439], ["M9", 319, 445], ["M9", 369, 433], ["M9", 369, 439], ["M9", 369, 445], ["M9", 19, 483], ["M9", 19, 489], ["M9", 19, 495], ["M9", 69, 483], ["M9", 69, 489], ["M9", 69, 495], ["M9", 119, 483], ["M9", 119, 489], ["M9", 119, 495], ["M9", 169, 483], ["M9", 169, 489], ["M9", 169, 495], ["M9", 219, 483], ["M9", 219, 489], ["M9", 219, 495], ["M9", 269, 483], ["M9", 269, 489], ["M9", 269, 495], ["M9", 319, 483], ["M9", 319, 489], ["M9", 319, 495], ["M9", 369, 483], ["M9", 369, 489], ["M9", 369, 495], ["M9", 19, 533], ["M9", 19, 539], ["M9", 19, 545], ["M9", 69, 533], ["M9", 69, 539], ["M9", 69, 545], ["M9", 119, 533], ["M9", 119, 539], ["M9", 119, 545], ["M9", 169, 533], ["M9", 169, 539], ["M9", 169, 545], ["M9", 219, 533], ["M9", 219, 539], ["M9", 219, 545], ["M9", 269, 533], ["M9", 269, 539], ["M9", 269, 545], ["M9", 319, 533], ["M9", 319, 539], ["M9", 319, 545], ["M9", 369, 533], ["M9", 369, 539], ["M9", 369, 545], ["M9", 19, 583], ["M9", 19, 589], ["M9", 19, 595], ["M9", 69, 583], ["M9", 69, 589], ["M9", 69, 595], ["M9", 119, 583], ["M9", 119, 589], ["M9", 119, 595], ["M9", 169, 583], ["M9", 169, 589], ["M9", 169, 595], ["M9", 219, 583], ["M9", 219, 589], ["M9", 219, 595], ["M9", 269, 583], ["M9", 269, 589], ["M9", 269, 595], ["M9", 319, 583], ["M9", 319, 589], ["M9", 319, 595], ["M9", 369, 583], ["M9", 369, 589], ["M9", 369, 595], ["M9", 19, 633], ["M9", 19, 639], ["M9", 19, 645], ["M9", 69, 633], ["M9", 69, 639], ["M9", 69, 645], ["M9", 119, 633], ["M9", 119, 639], ["M9", 119, 645], ["M9", 169, 633], ["M9", 169, 639], ["M9", 169, 645], ["M9", 219, 633], ["M9", 219, 639], ["M9", 219, 645], ["M9", 269, 633], ["M9", 269, 639], ["M9", 269, 645], ["M9", 319, 633], ["M9", 319, 639], ["M9", 319, 645], ["M9", 369, 633], ["M9", 369, 639], ["M9", 369, 645], ["M9", 19, 683], ["M9", 19, 689], ["M9", 19, 695], ["M9", 69, 683], ["M9", 69, 689], ["M9", 69, 695], ["M9", 119, 683], ["M9", 119, 689], ["M9", 119, 695], ["M9", 169, 683], ["M9", 169, 689], ["M9", 169, 695], ["M9", 219, 683], ["M9", 219, 689], ["M9", 219, 695], ["M9", 269, 683], ["M9", 269, 689], ["M9", 269, 695], ["M9", 319, 683], ["M9", 319, 689], ["M9", 319, 695], ["M9", 369, 683], ["M9", 369, 689], ["M9", 369, 695], ["M9", 19, 733], ["M9", 19, 739], ["M9", 19, 745], ["M9", 69, 733], ["M9", 69, 739], ["M9", 69, 745], ["M9", 119, 733], ["M9", 119, 739], ["M9", 119, 745], ["M9", 169, 733], ["M9", 169, 739], ["M9", 169, 745], ["M9", 219, 733], ["M9", 219, 739], ["M9", 219, 745], ["M9", 269, 733], ["M9", 269, 739], ["M9", 269, 745], ["M9", 319, 733], ["M9", 319, 739], ["M9", 319, 745], ["M9", 369, 733], ["M9", 369, 739], ["M9", 369, 745], ["M9", 19, 783], ["M9", 19, 789], ["M9", 19, 795], ["M9", 69, 783], ["M9", 69, 789], ["M9", 69, 795], ["M9", 119, 783], ["M9", 119, 789], ["M9", 119, 795], ["M9", 169, 783], ["M9", 169, 789], ["M9", 169, 795], ["M9", 219, 783], ["M9", 219, 789], ["M9", 219, 795], ["M9", 269, 783], ["M9", 269, 789], ["M9", 269, 795], ["M9", 319, 783], ["M9", 319, 789], ["M9", 319, 795], ["M9", 369, 783], ["M9", 369, 789], ["M9", 369, 795], ["M9", 19, 833], ["M9", 19, 839], ["M9", 19, 845], ["M9", 69, 833], ["M9", 69, 839], ["M9", 69, 845], ["M9", 119, 833], ["M9", 119, 839], ["M9", 119, 845], ["M9", 169, 833], ["M9", 169, 839], ["M9", 169, 845], ["M9", 219, 833], ["M9", 219, 839], ["M9", 219, 845], ["M9", 269, 833], ["M9", 269, 839], ["M9", 269, 845], ["M9", 319, 833], ["M9", 319, 839], ["M9", 319, 845], ["M9", 369, 833], ["M9", 369, 839], ["M9", 369, 845], ["M9", 19, 883], ["M9", 19, 889], ["M9", 19, 895], ["M9", 69, 883], ["M9", 69, 889], ["M9", 69, 895], ["M9", 119, 883], ["M9", 119, 889], ["M9", 119, 895], ["M9", 169, 883], ["M9", 169, 889], ["M9", 169, 895], ["M9", 219, 883], ["M9", 219, 889], ["M9", 219, 895], ["M9", 269, 883], ["M9", 269, 889], ["M9", 269, 895], ["M9", 319, 883], ["M9", 319, 889], ["M9", 319, 895], ["M9", 369, 883], ["M9", 369, 889], ["M9", 369, 895], ["M9", 19, 8], ["M9", 19, 14], ["M9", 19, 20], ["M9", 219, 8], ["M9", 219, 14], ["M9", 219, 20], ["M9", 19, 58], ["M9", 19, 64], ["M9", 19, 70], ["M9", 219, 58], ["M9", 219, 64], ["M9", 219, 70], ["M9", 19, 108], ["M9", 19, 114], ["M9", 19, 120], ["M9", 219, 108], ["M9", 219, 114], ["M9", 219, 120], ["M9", 19, 158], ["M9", 19, 164], ["M9", 19, 170], ["M9", 219, 158], ["M9", 219, 164], ["M9", 219, 170], ["M9", 19, 208], ["M9", 19, 214], ["M9", 19, 220], ["M9", 219, 208], ["M9", 219, 214], ["M9", 219, 220], ["M9", 19, 258], ["M9", 19, 264], ["M9", 19, 270], ["M9", 219, 258], ["M9", 219, 264], ["M9", 219, 270], ["M9", 19, 308], ["M9", 19, 314], ["M9", 19, 320], ["M9", 219, 308], ["M9", 219, 314], ["M9", 219, 320], ["M9", 19, 358], ["M9", 19, 364], ["M9", 19, 370], ["M9", 219, 358], ["M9", 219, 364], ["M9", 219, 370], ["M9", 19, 408], ["M9", 19, 414], ["M9", 19, 420], ["M9", 219, 408], ["M9", 219, 414], ["M9", 219, 420], ["M9", 19, 458], ["M9", 19, 464], ["M9", 19, 470], ["M9", 219, 458], ["M9", 219, 464], ["M9", 219, 470], ["M9", 19, 508], ["M9", 19, 514], ["M9", 19, 520], ["M9", 219, 508], ["M9", 219, 514], ["M9", 219, 520], ["M9", 19, 558], ["M9", 19, 564], ["M9", 19, 570], ["M9", 219, 558], ["M9", 219, 564], ["M9", 219, 570], ["M9", 19, 608], ["M9", 19, 614], ["M9", 19, 620], ["M9", 219, 608], ["M9", 219, 614], ["M9", 219, 620], ["M9", 19, 658], ["M9", 19, 664], ["M9", 19, 670], ["M9", 219, 658], ["M9", 219, 664], ["M9", 219, 670], ["M9", 19, 708], ["M9", 19, 714], ["M9", 19, 720], ["M9", 219, 708], ["M9", 219, 714], ["M9", 219, 720], ["M9", 19, 758], ["M9", 19, 764], ["M9", 19, 770], ["M9", 219, 758], ["M9", 219, 764], ["M9", 219, 770], ["M9", 19, 808], ["M9", 19, 814], ["M9", 19, 820], ["M9", 219, 808], ["M9", 219, 814], ["M9", 219, 820], ["M9", 19, 858], ["M9", 19, 864], ["M9", 19, 870], ["M9", 219, 858], ["M9", 219, 864], ["M9", 219, 870]]
+sources.VDD = [["M9", 13.139, 8], ["M9", 13.139, 14], ["M9", 13.139, 20], ["M9", 63.139, 8], ["M9", 63.139, 14], ["M9", 63.139, 20], ["M9", 113.139, 8], ["M9", 113.139, 14], ["M9", 113.139, 20], ["M9", 163.139, 8], ["M9", 163.139, 14], ["M9", 163.139, 20], ["M9", 213.139, 8], ["M9", 213.139, 14], ["M9", 213.139, 20], ["M9", 263.139, 8], ["M9", 263.139, 14], ["M9", 263.139, 20], ["M9", 313.139, 8], ["M9", 313.139, 14], ["M9", 313.139, 20], ["M9", 363.139, 8], ["M9", 363.139, 14], ["M9", 363.139, 20], ["M9", 413.139, 8], ["M9", 413.139, 14], ["M9", 413.139, 20], ["M9", 13.139, 58], ["M9", 13.139, 64], ["M9", 13.139, 70], ["M9", 63.139, 58], ["M9", 63.139, 64], ["M9", 63.139, 70], ["M9", 113.139, 58], ["M9", 113.139, 64], ["M9", 113.139, 70], ["M9", 163.139, 58], ["M9", 163.139, 64], ["M9", 163.139, 70], ["M9", 213.139, 58], ["M9", 213.139, 64], ["M9", 213.139, 70], ["M9", 263.139, 58], ["M9", 263.139, 64], ["M9", 263.139, 70], ["M9", 313.139, 58], ["M9", 313.139, 64], ["M9", 313.139, 70], ["M9", 363.139, 58], ["M9", 363.139, 64], ["M9", 363.139, 70], ["M9", 413.139, 58], ["M9", 413.139, 64], ["M9", 413.139, 70], ["M9", 13.139, 108], ["M9", 13.139, 114], ["M9", 13.139, 120], ["M9", 63.139, 108], ["M9", 63.139, 114], ["M9", 63.139, 120], ["M9", 113.139, 108], ["M9", 113.139, 114], ["M9", 113.139, 120], ["M9", 163.139, 108], ["M9", 163.139, 114], ["M9", 163.139, 120], ["M9", 213.139, 108], ["M9", 213.139, 114], ["M9", 213.139, 120], ["M9", 263.139, 108], ["M9", 263.139, 114], ["M9", 263.139, 120], ["M9", 313.139, 108], ["M9", 313.139, 114], ["M9", 313.139, 120], ["M9", 363.139, 108], ["M9", 363.139, 114], ["M9", 363.139, 120], ["M9", 413.139, 108], ["M9", 413.139, 114], ["M9", 413.139, 120], ["M9", 13.139, 158], ["M9", 13.139, 164], ["M9", 13.139, 170], ["M9", 63.139, 158], ["M9", 63.139, 164], ["M9", 63.139, 170], ["M9", 113.139, 158], ["M9", 113.139, 164], ["M9", 113.139, 170], ["M9", 163.139, 158], ["M9", 163.139, 164], ["M9", 163.139, 170], ["M9", 213.139, 158], ["M9", 213.139, 164], ["M9", 213.139, 170], ["M9", 263.139, 158], ["M9", 263.139, 164], ["M9", 263.139, 170], ["M9", 313.139, 158], ["M9", 313.139, 164], ["M9", 313.139, 170], ["M9", 363.139, 158], ["M9", 363.139, 164], ["M9", 363.139, 170], ["M9", 413.139, 158], ["M9", 413.139, 164], ["M9", 413.139, 170], ["M9", 13.139, 208], ["M9", 13.139, 214], ["M9", 13.139, 220], ["M9", 63.139, 208], ["M9", 63.139, 214], ["M9", 63.139, 220], ["M9", 113.139, 208], ["M9", 113.139, 214], ["M9", 113.139, 220], ["M9", 163.139, 208], ["M9", 163.139, 214], ["M9", 163.139, 220], ["M9", 213.139, 208], ["M9", 213.139, 214], ["M9", 213.139, 220], ["M9", 263.139, 208], ["M9", 263.139, 214], ["M9", 263.139, 220], ["M9", 313.139, 208], ["M9", 313.139, 214], ["M9", 313.139, 220], ["M9", 363.139, 208], ["M9", 363.139, 214], ["M9", 363.139, 220], ["M9", 413.139, 208], ["M9", 413.139, 214], ["M9", 413.139, 220], ["M9", 13.139, 258], ["M9", 13.139, 264], ["M9", 13.139, 270], ["M9", 63.139, 258], ["M9", 63.139, 264], ["M9", 63.139, 270], ["M9", 113.139, 258], ["M9", 113.139, 264], ["M9", 113.139, 270], ["M9", 163.139, 258], ["M9", 163.139, 264], ["M9", 163.139, 270], ["M9", 213.139, 258], ["M9", 213.139, 264], ["M9", 213.139, 270], ["M9", 263.139, 258], ["M9", 263.139, 264], ["M9", 263.139, 270], ["M9", 313.139, 258], ["M9", 313.139, 264], ["M9", 313.139, 270], ["M9", 363.139, 258], ["M9", 363.139, 264], ["M9", 363.139, 270], ["M9", 413.139, 258], ["M9", 413.139, 264], ["M9", 413.139, 270], ["M9", 13.139, 308], ["M9", 13.139, 314], ["M9", 13.139, 320], ["M9", 63.139, 308], ["M9", 63.139, 314], ["M9", 63.139, 320], ["M9", 113.139, 308], ["M9", 113.139, 314], ["M9", 113.139, 320], ["M9", 163.139, 308], ["M9", 163.139, 314], ["M9", 163.139, 320], ["M9", 213.139, 308], ["M9", 213.139, 314], ["M9", 213.139, 320], ["M9", 263.139, 308], ["M9", 263.139, 314], ["M9", 263.139, 320], ["M9", 313.139, 308], ["M9", 313.139, 314], ["M9", 313.139, 320], ["M9", 363.139, 308], ["M9", 363.139, 314], ["M9", 363.139, 320], ["M9", 413.139, 308], ["M9", 413.139, 314], ["M9", 413.139, 320], ["M9", 13.139, 358], ["M9", 13.139, 364], ["M9", 13.139, 370], ["M9", 63.139, 358], ["M9", 63.139, 364], ["M9", 63.139, 370], ["M9", 113.139, 358], ["M9", 113.139, 364], ["M9", 113.139, 370], ["M9", 163.139, 358], ["M9", 163.139, 364], ["M9", 163.139, 370], ["M9", 213.139, 358], ["M9", 213.139, 364], ["M9", 213.139, 370], ["M9", 263.139, 358], ["M9", 263.139, 364], ["M9", 263.139, 370], ["M9", 313.139, 358], ["M9", 313.139, 364], ["M9", 313.139, 370], ["M9", 363.139, 358], ["M9", 363.139, 364], ["M9", 363.139, 370], ["M9", 413.139, 358], ["M9", 413.139, 364], ["M9", 413.139, 370], ["M9", 13.139, 408], ["M9", 13.139, 414], ["M9", 13.139, 420], ["M9", 63.139, 408], ["M9", 63.139, 414], ["M9", 63.139, 420], ["M9", 113.139, 408], ["M9", 113.139, 414], ["M9", 113.139, 420], ["M9", 163.139, 408], ["M9", 163.139, 414], ["M9", 163.139, 420], ["M9", 213.139, 408], ["M9", 213.139, 414], ["M9", 213.139, 420], ["M9", 263.139, 408], ["M9", 263.139, 414], ["M9", 263.139, 420], ["M9", 313.139, 408], ["M9", 313.139, 414], ["M9", 313.139, 420], ["M9", 363.139, 408], ["M9", 363.139, 414], ["M9", 363.139, 420], ["M9", 413.139, 408], ["M9", 413.139, 414], ["M9", 413.139, 420], ["M9", 13.139, 458], ["M9", 13.139, 464], ["M9", 13.139, 470], ["M9", 63.139, 458], ["M9", 63.139, 464], ["M9", 63.139, 470], ["M9", 113.139, 458], ["M9", 113.139, 464], ["M9", 113.139, 470], ["M9", 163.139, 458], ["M9", 163.139, 464], ["M9", 163.139, 470], ["M9", 213.139, 458], ["M9", 213.139, 464], ["M9", 213.139, 470], ["M9", 263.139, 458], ["M9", 263.139, 464], ["M9", 263.139, 470], ["M9", 313.139, 458], ["M9", 313.139, 464], ["M9", 313.139, 470], ["M9", 363.139, 458], ["M9", 363.139, 464], ["M9", 363.139, 470], ["M9", 413.139, 458], ["M9", 413.139, 464], ["M9", 413.139, 470], ["M9", 13.139, 508], ["M9", 13.139, 514], ["M9", 13.139, 520], ["M9", 63.139, 508], ["M9", 63.139, 514], ["M9", 63.139, 520], ["M9", 113.139, 508], ["M9", 113.139, 514], ["M9", 113.139, 520], ["M9", 163.139, 508], ["M9", 163.139, 514], ["M9", 163.139, 520], ["M9", 213.139, 508], ["M9", 213.139, 514], ["M9", 213.139, 520], ["M9", 263.139, 508], ["M9", 263.139, 514], ["M9", 263.139, 520], ["M9", 313.139, 508], ["M9", 313.139, 514], ["M9", 313.139, 520], ["M9", 363.139, 508], ["M9", 363.139, 514], ["M9", 363.139, 520], ["M9", 413.139, 508], ["M9", 413.139, 514], ["M9", 413.139, 520], ["M9", 13.139, 558], ["M9", 13.139, 564], ["M9", 13.139, 570], ["M9", 63.139, 558], ["M9", 63.139, 564], ["M9", 63.139, 570], ["M9", 113.139, 558], ["M9", 113.139, 564], ["M9", 113.139, 570], ["M9", 163.139, 558], ["M9", 163.139, 564], ["M9", 163.139, 570], ["M9", 213.139, 558], ["M9", 213.139, 564], ["M9", 213.139, 570], ["M9", 263.139, 558], ["M9", 263.139, 564], ["M9", 263.139, 570], ["M9", 313.139, 558], ["M9", 313.139, 564], ["M9", 313.139, 570], ["M9", 363.139, 558], ["M9", 363.139, 564], ["M9", 363.139, 570], ["M9", 413.139, 558], ["M9", 413.139, 564], ["M9", 413.139, 570], ["M9", 13.139, 608], ["M9", 13.139, 614], ["M9", 13.139, 620], ["M9", 63.139, 608], ["M9", 63.139, 614], ["M9", 63.139, 620], ["M9", 113.139, 608], ["M9", 113.139, 614], ["M9", 113.139, 620], ["M9", 163.139, 608], ["M9", 163.139, 614], ["M9", 163.139, 620], ["M9", 213.139, 608], ["M9", 213.139, 614], ["M9", 213.139, 620], ["M9", 263.139, 608], ["M9", 263.139, 614], ["M9", 263.139, 620], ["M9", 313.139, 608], ["M9", 313.139, 614], ["M9", 313.139, 620], ["M9", 363.139, 608], ["M9", 363.139, 614], ["M9", 363.139, 620], ["M9", 413.139, 608], ["M9", 413.139, 614], ["M9", 413.139, 620], ["M9", 13.139, 658], ["M9", 13.139, 664], ["M9", 13.139, 670], ["M9", 63.139, 658], ["M9", 63.139, 664], ["M9", 63.139, 670], ["M9", 113.139, 658], ["M9", 113.139, 664], ["M9", 113.139, 670], ["M9", 163.139, 658], ["M9", 163.139, 664], ["M9", 163.139, 670], ["M9", 213.139, 658], ["M9", 213.139, 664], ["M9", 213.139, 670], ["M9", 263.139, 658], ["M9", 263.139, 664], ["M9", 263.139, 670], ["M9", 313.139, 658], ["M9", 313.139, 664], ["M9", 313.139, 670], ["M9", 363.139, 658], ["M9", 363.139, 664], ["M9", 363.139, 670], ["M9", 413.139, 658], ["M9", 413.139, 664], ["M9", 413.139, 670], ["M9", 13.139, 708], ["M9", 13.139, 714], ["M9", 13.139, 720], ["M9", 63.139, 708], ["M9", 63.139, 714], ["M9", 63.139, 720], ["M9", 113.139, 708], ["M9", 113.139, 714], ["M9", 113.139, 720], ["M9", 163.139, 708], ["M9", 163.139, 714], ["M9", 163.139, 720], ["M9", 213.139, 708], ["M9", 213.139, 714], ["M9", 213.139, 720], ["M9", 263.139, 708], ["M9", 263.139, 714], ["M9", 263.139, 720], ["M9", 313.139, 708], ["M9", 313.139, 714], ["M9", 313.139, 720], ["M9", 363.139, 708], ["M9", 363.139, 714], ["M9", 363.139, 720], ["M9", 413.139, 708], ["M9", 413.139, 714], ["M9", 413.139, 720], ["M9", 13.139, 758], ["M9", 13.139, 764], ["M9", 13.139, 770], ["M9", 63.139, 758], ["M9", 63.139, 764], ["M9", 63.139, 770], ["M9", 113.139, 758], ["M9", 113.139, 764], ["M9", 113.139, 770], ["M9", 163.139, 758], ["M9", 163.139, 764], ["M9", 163.139, 770], ["M9", 213.139, 758], ["M9", 213.139, 764], ["M9", 213.139, 770], ["M9", 263.139, 758], ["M9", 263.139, 764], ["M9", 263.139, 770], ["M9", 313.139, 758], ["M9", 313.139, 764], ["M9", 313.139, 770], ["M9", 363.139, 758], ["M9", 363.139, 764], ["M9", 363.139, 770], ["M9", 413.139, 758], ["M9", 413.139, 764], ["M9", 413.139, 770], ["M9", 213.139, 33], ["M9", 213.139, 39], ["M9", 213.139, 45], ["M9", 213.139, 83], ["M9", 213.139, 89], ["M9", 213.139, 95], ["M9", 213.139, 133], ["M9", 213.139, 139], ["M9", 213.139, 145], ["M9", 213.139, 183], ["M9", 213.139, 189], ["M9", 213.139, 195], ["M9", 213.139, 233], ["M9", 213.139, 239], ["M9", 213.139, 245], ["M9", 213.139, 283], ["M9", 213.139, 289], ["M9", 213.139, 295], ["M9", 213.139, 333], ["M9", 213.139, 339], ["M9", 213.139, 345], ["M9", 213.139, 383], ["M9", 213.139, 389], ["M9", 213.139, 395], ["M9", 213.139, 433], ["M9", 213.139, 439], ["M9", 213.139, 445], ["M9", 213.139, 483], ["M9", 213.139, 489], ["M9", 213.139, 495], ["M9", 213.139, 533], ["M9", 213.139, 539], ["M9", 213.139, 545], ["M9", 213.139, 583], ["M9", 213.139, 589], ["M9", 213.139, 595], ["M9", 213.139, 633], ["M9", 213.139, 639], ["M9", 213.139, 645], ["M9", 213.139, 683], ["M9", 213.139, 689], ["M9", 213.139, 695], ["M9", 213.139, 733], ["M9", 213.139, 739], ["M9", 213.139, 745], ["M9", 213.139, 783], ["M9", 213.139, 789], ["M9", 213.139, 795], ["M9", 13.139, 33], ["M9", 13.139, 39], ["M9", 13.139, 45], ["M9", 13.139, 83], ["M9", 13.139, 89], ["M9", 13.139, 95], ["M9", 13.139, 133], ["M9", 13.139, 139], ["M9", 13.139, 145], ["M9", 13.139, 183], ["M9", 13.139, 189], ["M9", 13.139, 195], ["M9", 13.139, 233], ["M9", 13.139, 239], ["M9", 13.139, 245], ["M9", 13.139, 283], ["M9", 13.139, 289], ["M9", 13.139, 295], ["M9", 13.139, 333], ["M9", 13.139, 339], ["M9", 13.139, 345], ["M9", 13.139, 383], ["M9", 13.139, 389], ["M9", 13.139, 395], ["M9", 13.139, 433], ["M9", 13.139, 439], ["M9", 13.139, 445], ["M9", 13.139, 483], ["M9", 13.139, 489], ["M9", 13.139, 495], ["M9", 13.139, 533], ["M9", 13.139, 539], ["M9", 13.139, 545], ["M9", 13.139, 583], ["M9", 13.139, 589], ["M9", 13.139, 595], ["M9", 13.139, 633], ["M9", 13.139, 639], ["M9", 13.139, 645], ["M9", 13.139, 683], ["M9", 13.139, 689], ["M9", 13.139, 695], ["M9", 13.139, 733], ["M9", 13.139, 739], ["M9", 13.139, 745], ["M9", 13.139, 783], ["M9", 13.139, 789], ["M9", 13.139, 795]]
+sources.VSS = [["M9", 38.139, 33], ["M9", 38.139, 39], ["M9", 38.139, 45], ["M9", 88.139, 33], ["M9", 88.139, 39], ["M9", 88.139, 45], ["M9", 138.139, 33], ["M9", 138.139, 39], ["M9", 138.139, 45], ["M9", 188.139, 33], ["M9", 188.139, 39], ["M9", 188.139, 45], ["M9", 238.139, 33], ["M9", 238.139, 39], ["M9", 238.139, 45], ["M9", 288.139, 33], ["M9", 288.139, 39], ["M9", 288.139, 45], ["M9", 338.139, 33], ["M9", 338.139, 39], ["M9", 338.139, 45], ["M9", 388.139, 33], ["M9", 388.139, 39], ["M9", 388.139, 45], ["M9", 38.139, 83], ["M9", 38.139, 89], ["M9", 38.139, 95], ["M9", 88.139, 83], ["M9", 88.139, 89], ["M9", 88.139, 95], ["M9", 138.139, 83], ["M9", 138.139, 89], ["M9", 138.139, 95], ["M9", 188.139, 83], ["M9", 188.139, 89], ["M9", 188.139, 95], ["M9", 238.139, 83], ["M9", 238.139, 89], ["M9", 238.139, 95], ["M9", 288.139, 83], ["M9", 288.139, 89], ["M9", 288.139, 95], ["M9", 338.139, 83], ["M9", 338.139, 89], ["M9", 338.139, 95], ["M9", 388.139, 83], ["M9", 388.139, 89], ["M9", 388.139, 95], ["M9", 38.139, 133], ["M9", 38.139, 139], ["M9", 38.139, 145], ["M9", 88.139, 133], ["M9", 88.139, 139], ["M9", 88.139, 145], ["M9", 138.139, 133], ["M9", 138.139, 139], ["M9", 138.139, 145], ["M9", 188.139, 133], ["M9", 188.139, 139], ["M9", 188.139, 145], ["M9", 238.139, 133], ["M9", 238.139, 139], ["M9", 238.139, 145], ["M9", 288.139, 133], ["M9", 288.139, 139], ["M9", 288.139, 145], ["M9", 338.139, 133], ["M9", 338.139, 139], ["M9", 338.139, 145], ["M9", 388.139, 133], ["M9", 388.139, 139], ["M9", 388.139, 145], ["M9", 38.139, 183], ["M9", 38.139, 189], ["M9", 38.139, 195], ["M9", 88.139, 183], ["M9", 88.139, 189], ["M9", 88.139, 195], ["M9", 138.139, 183], ["M9", 138.139, 189], ["M9", 138.139, 195], ["M9", 188.139, 183], ["M9", 188.139, 189], ["M9", 188.139, 195], ["M9", 238.139, 183], ["M9", 238.139, 189], ["M9", 238.139, 195], ["M9", 288.139, 183], ["M9", 288.139, 189], ["M9", 288.139, 195], ["M9", 338.139, 183], ["M9", 338.139, 189], ["M9", 338.139, 195], ["M9", 388.139, 183], ["M9", 388.139, 189], ["M9", 388.139, 195], ["M9", 38.139, 233], ["M9", 38.139, 239], ["M9", 38.139, 245], ["M9", 88.139, 233], ["M9", 88.139, 239], ["M9", 88.139, 245], ["M9", 138.139, 233], ["M9", 138.139, 239], ["M9", 138.139, 245], ["M9", 188.139, 233], ["M9", 188.139, 239], ["M9", 188.139, 245], ["M9", 238.139, 233], ["M9", 238.139, 239], ["M9", 238.139, 245], ["M9", 288.139, 233], ["M9", 288.139, 239], ["M9", 288.139, 245], ["M9", 338.139, 233], ["M9", 338.139, 239], ["M9", 338.139, 245], ["M9", 388.139, 233], ["M9", 388.139, 239], ["M9", 388.139, 245], ["M9", 38.139, 283], ["M9", 38.139, 289], ["M9", 38.139, 295], ["M9", 88.139, 283], ["M9", 88.139, 289], ["M9", 88.139, 295], ["M9", 138.139, 283], ["M9", 138.139, 289], ["M9", 138.139, 295], ["M9", 188.139, 283], ["M9", 188.139, 289], ["M9", 188.139, 295], ["M9", 238.139, 283], ["M9", 238.139, 289], ["M9", 238.139, 295], ["M9", 288.139, 283], ["M9", 288.139, 289], ["M9", 288.139, 295], ["M9", 338.139, 283], ["M9", 338.139, 289], ["M9", 338.139, 295], ["M9", 388.139, 283], ["M9", 388.139, 289], ["M9", 388.139, 295], ["M9", 38.139, 333], ["M9", 38.139, 339], ["M9", 38.139, 345], ["M9", 88.139, 333], ["M9", 88.139, 339], ["M9", 88.139, 345], ["M9", 138.139, 333], ["M9", 138.139, 339], ["M9", 138.139, 345], ["M9", 188.139, 333], ["M9", 188.139, 339], ["M9", 188.139, 345], ["M9", 238.139, 333], ["M9", 238.139, 339], ["M9", 238.139, 345], ["M9", 288.139, 333], ["M9", 288.139, 339], ["M9", 288.139, 345], ["M9", 338.139, 333], ["M9", 338.139, 339], ["M9", 338.139, 345], ["M9", 388.139, 333], ["M9", 388.139, 339], ["M9", 388.139, 345], ["M9", 38.139, 383], ["M9", 38.139, 389], ["M9", 38.139, 395], ["M9", 88.139, 383], ["M9", 88.139, 389], ["M9", 88.139, 395], ["M9", 138.139, 383], ["M9", 138.139, 389], ["M9", 138.139, 395], ["M9", 188.139, 383], ["M9", 188.139, 389], ["M9", 188.139, 395], ["M9", 238.139, 383], ["M9", 238.139, 389], ["M9", 238.139, 395], ["M9", 288.139, 383], ["M9", 288.139, 389], ["M9", 288.139, 395], ["M9", 338.139, 383], ["M9", 338.139, 389], ["M9", 338.139, 395], ["M9", 388.139, 383], ["M9", 388.139, 389], ["M9", 388.139, 395], ["M9", 38.139, 433], ["M9", 38.139, 439], ["M9", 38.139, 445], ["M9", 88.139, 433], ["M9", 88.139, 439], ["M9", 88.139, 445], ["M9", 138.139, 433], ["M9", 138.139, 439], ["M9", 138.139, 445], ["M9", 188.139, 433], ["M9", 188.139, 439], ["M9", 188.139, 445], ["M9", 238.139, 433], ["M9", 238.139, 439], ["M9", 238.139, 445], ["M9", 288.139, 433], ["M9", 288.139, 439], ["M9", 288.139, 445], ["M9", 338.139, 433], ["M9", 338.139, 439], ["M9", 338.139, 445], ["M9", 388.139, 433], ["M9", 388.139, 439], ["M9", 388.139, 445], ["M9", 38.139, 483], ["M9", 38.139, 489], ["M9", 38.139, 495], ["M9", 88.139, 483], ["M9", 88.139, 489], ["M9", 88.139, 495], ["M9", 138.139, 483], ["M9", 138.139, 489], ["M9", 138.139, 495], ["M9", 188.139, 483], ["M9", 188.139, 489], ["M9", 188.139, 495], ["M9", 238.139, 483], ["M9", 238.139, 489], ["M9", 238.139, 495], ["M9", 288.139, 483], ["M9", 288.139, 489], ["M9", 288.139, 495], ["M9", 338.139, 483], ["M9", 338.139, 489], ["M9", 338.139, 495], ["M9", 388.139, 483], ["M9", 388.139, 489], ["M9", 388.139, 495], ["M9", 38.139, 533], ["M9", 38.139, 539], ["M9", 38.139, 545], ["M9", 88.139, 533], ["M9", 88.139, 539], ["M9", 88.139, 545], ["M9", 138.139, 533], ["M9", 138.139, 539], ["M9", 138.139, 545], ["M9", 188.139, 533], ["M9", 188.139, 539], ["M9", 188.139, 545], ["M9", 238.139, 533], ["M9", 238.139, 539], ["M9", 238.139, 545], ["M9", 288.139, 533], ["M9", 288.139, 539], ["M9", 288.139, 545], ["M9", 338.139, 533], ["M9", 338.139, 539], ["M9", 338.139, 545], ["M9", 388.139, 533], ["M9", 388.139, 539], ["M9", 388.139, 545], ["M9", 38.139, 583], ["M9", 38.139, 589], ["M9", 38.139, 595], ["M9", 88.139, 583], ["M9", 88.139, 589], ["M9", 88.139, 595], ["M9", 138.139, 583], ["M9", 138.139, 589], ["M9", 138.139, 595], ["M9", 188.139, 583], ["M9", 188.139, 589], ["M9", 188.139, 595], ["M9", 238.139, 583], ["M9", 238.139, 589], ["M9", 238.139, 595], ["M9", 288.139, 583], ["M9", 288.139, 589], ["M9", 288.139, 595], ["M9", 338.139, 583], ["M9", 338.139, 589], ["M9", 338.139, 595], ["M9", 388.139, 583], ["M9", 388.139, 589], ["M9", 388.139, 595], ["M9", 38.139, 633], ["M9", 38.139, 639], ["M9", 38.139, 645], ["M9", 88.139, 633], ["M9", 88.139, 639], ["M9", 88.139, 645], ["M9", 138.139, 633], ["M9", 138.139, 639], ["M9", 138.139, 645], ["M9", 188.139, 633], ["M9", 188.139, 639], ["M9", 188.139, 645], ["M9", 238.139, 633], ["M9", 238.139, 639], ["M9", 238.139, 645], ["M9", 288.139, 633], ["M9", 288.139, 639], ["M9", 288.139, 645], ["M9", 338.139, 633], ["M9", 338.139, 639], ["M9", 338.139, 645], ["M9", 388.139, 633], ["M9", 388.139, 639], ["M9", 388.139, 645], ["M9", 38.139, 683], ["M9", 38.139, 689], ["M9", 38.139, 695], ["M9", 88.139, 683], ["M9", 88.139, 689], ["M9", 88.139, 695], ["M9", 138.139, 683], ["M9", 138.139, 689], ["M9", 138.139, 695], ["M9", 188.139, 683], ["M9", 188.139, 689], ["M9", 188.139, 695], ["M9", 238.139, 683], ["M9", 238.139, 689], ["M9", 238.139, 695], ["M9", 288.139, 683], ["M9", 288.139, 689], ["M9", 288.139, 695], ["M9", 338.139, 683], ["M9", 338.139, 689], ["M9", 338.139, 695], ["M9", 388.139, 683], ["M9", 388.139, 689], ["M9", 388.139, 695], ["M9", 38.139, 733], ["M9", 38.139, 739], ["M9", 38.139, 745], ["M9", 88.139, 733], ["M9", 88.139, 739], ["M9", 88.139, 745], ["M9", 138.139, 733], ["M9", 138.139, 739], ["M9", 138.139, 745], ["M9", 188.139, 733], ["M9", 188.139, 739], ["M9", 188.139, 745], ["M9", 238.139, 733], ["M9", 238.139, 739], ["M9", 238.139, 745], ["M9", 288.139, 733], ["M9", 288.139, 739], ["M9", 288.139, 745], ["M9", 338.139, 733], ["M9", 338.139, 739], ["M9", 338.139, 745], ["M9", 388.139, 733], ["M9", 388.139, 739], ["M9", 388.139, 745], ["M9", 38.139, 783], ["M9", 38.139, 789], ["M9", 38.139, 795], ["M9", 88.139, 783], ["M9", 88.139, 789], ["M9", 88.139, 795], ["M9", 138.139, 783], ["M9", 138.139, 789], ["M9", 138.139, 795], ["M9", 188.139, 783], ["M9", 188.139, 789], ["M9", 188.139, 795], ["M9", 238.139, 783], ["M9", 238.139, 789], ["M9", 238.139, 795], ["M9", 288.139, 783], ["M9", 288.139, 789], ["M9", 288.139, 795], ["M9", 338.139, 783], ["M9", 338.139, 789], ["M9", 338.139, 795], ["M9", 388.139, 783], ["M9", 388.139, 789], ["M9", 388.139, 795], ["M9", 238.139, 8], ["M9", 238.139, 14], ["M9", 238.139, 20], ["M9", 238.139, 58], ["M9", 238.139, 64], ["M9", 238.139, 70], ["M9", 238.139, 108], ["M9", 238.139, 114], ["M9", 238.139, 120], ["M9", 238.139, 158], ["M9", 238.139, 164], ["M9", 238.139, 170], ["M9", 238.139, 208], ["M9", 238.139, 214], ["M9", 238.139, 220], ["M9", 238.139, 258], ["M9", 238.139, 264], ["M9", 238.139, 270], ["M9", 238.139, 308], ["M9", 238.139, 314], ["M9", 238.139, 320], ["M9", 238.139, 358], ["M9", 238.139, 364], ["M9", 238.139, 370], ["M9", 238.139, 408], ["M9", 238.139, 414], ["M9", 238.139, 420], ["M9", 238.139, 458], ["M9", 238.139, 464], ["M9", 238.139, 470], ["M9", 238.139, 508], ["M9", 238.139, 514], ["M9", 238.139, 520], ["M9", 238.139, 558], ["M9", 238.139, 564], ["M9", 238.139, 570], ["M9", 238.139, 608], ["M9", 238.139, 614], ["M9", 238.139, 620], ["M9", 238.139, 658], ["M9", 238.139, 664], ["M9", 238.139, 670], ["M9", 238.139, 708], ["M9", 238.139, 714], ["M9", 238.139, 720], ["M9", 238.139, 758], ["M9", 238.139, 764], ["M9", 238.139, 770], ["M9", 38.139, 8], ["M9", 38.139, 14], ["M9", 38.139, 20], ["M9", 38.139, 58], ["M9", 38.139, 64], ["M9", 38.139, 70], ["M9", 38.139, 108], ["M9", 38.139, 114], ["M9", 38.139, 120], ["M9", 38.139, 158], ["M9", 38.139, 164], ["M9", 38.139, 170], ["M9", 38.139, 208], ["M9", 38.139, 214], ["M9", 38.139, 220], ["M9", 38.139, 258], ["M9", 38.139, 264], ["M9", 38.139, 270], ["M9", 38.139, 308], ["M9", 38.139, 314], ["M9", 38.139, 320], ["M9", 38.139, 358], ["M9", 38.139, 364], ["M9", 38.139, 370], ["M9", 38.139, 408], ["M9", 38.139, 414], ["M9", 38.139, 420], ["M9", 38.139, 458], ["M9", 38.139, 464], ["M9", 38.139, 470], ["M9", 38.139, 508], ["M9", 38.139, 514], ["M9", 38.139, 520], ["M9", 38.139, 558], ["M9", 38.139, 564], ["M9", 38.139, 570], ["M9", 38.139, 608], ["M9", 38.139, 614], ["M9", 38.139, 620], ["M9", 38.139, 658], ["M9", 38.139, 664], ["M9", 38.139, 670], ["M9", 38.139, 708], ["M9", 38.139, 714], ["M9", 38.139, 720], ["M9", 38.139, 758], ["M9", 38.139, 764], ["M9", 38.139, 770]]
 
 # The hardened partition, four copies
 [[macro]]

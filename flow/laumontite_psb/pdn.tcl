@@ -46,16 +46,7 @@ if {$strip_pairs > 0} {
 # 0.8 um to either side of it take the current straight up to M8; with the
 # nearest strap of the 40 um set 4.8 um away, that short run of the 0.288 um
 # M6 pins alone dropped about 25 mV (run 014).
-set partition_middle {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "psb_partition"} {
-    set middle [expr {([microns [[$inst getBBox] xMin]] + [microns [[$inst getBBox] xMax]]) / 2.0}]
-    if {$partition_middle ne "" && abs($middle - $partition_middle) > 0.001} {
-      error "the partitions do not share one middle line ($partition_middle, $middle)"
-    }
-    set partition_middle $middle
-  }
-}
+# partition_middle is set by bumps.tcl
 set middle_pitch [expr {$m7_width + $m7_spacing}]
 add_pdn_stripe -grid core -layer M7 -nets VDD -width $m7_width -pitch [expr {2 * $middle_pitch}] \
   -offset [expr {$partition_middle - $m7_width / 2 - $core_x}] -number_of_straps 1
@@ -63,7 +54,7 @@ add_pdn_stripe -grid core -layer M7 -nets VSS -width $m7_width -pitch [expr {2 *
   -offset [expr {$partition_middle - $middle_pitch - $m7_width / 2 - $core_x}] -number_of_straps 2
 
 # M8 and M9 straps
-# VSS leads on M9 (vertical) under the bumps of its net, at the bump grid's pitch.
+# M9 (vertical) lies under the bump columns of each net, at the bump grid's pitch.
 # M8 (horizontal) carries the current across to the M9 straps: the west strip's
 # to the strip's one M9 strap of each net, and the partitions' to their middle
 # line. Its straps are as wide (2.0 um) and as close (1.0 um, the spacing of
@@ -71,9 +62,14 @@ add_pdn_stripe -grid core -layer M7 -nets VSS -width $m7_width -pitch [expr {2 *
 lassign $::env(TOP_STRAP_M8) m8_width m8_spacing m8_pitch
 lassign $::env(TOP_STRAP_M9) m9_width m9_spacing m9_pitch
 set m8_offset [offset_for [expr {[lindex $vdd_bumps 0 1] - $m8_width / 2}] $core_y $m8_pitch]
-set m9_offset [offset_for [expr {[lindex $vss_bumps 0 0] - $m9_width / 2}] $core_x $m9_pitch]
+# The M9 pairs start with the net whose bump column lies furthest west
+set first_vdd [tcl::mathfunc::min {*}[lmap bump $vdd_bumps {lindex $bump 0}]]
+set first_vss [tcl::mathfunc::min {*}[lmap bump $vss_bumps {lindex $bump 0}]]
+set m9_first [expr {min($first_vdd, $first_vss)}]
+set m9_starts [expr {$first_vdd < $first_vss ? "POWER" : "GROUND"}]
+set m9_offset [offset_for [expr {$m9_first - $m9_width / 2}] $core_x $m9_pitch]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset -starts_with $m9_starts
 
 # Vias
 # pdngen's default arrays from M6 up break the kit's via spacing, so the cut
