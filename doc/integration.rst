@@ -56,9 +56,9 @@ which the block's Liberty model carries as its clock insertion.
      - minimum 0
      - Inputs must hold until the mean clock edge, and the block's outputs do not change before it.
 
-Each channel port has one buffer between its pin and the partition, in a
-14 um column along the east edge. The ports of channels 2k and 2k + 1 lie
-within the 155 um span of partition k, and the controllers are placed
+Each channel port has one buffer between its pin and the partition, in an
+18.4 um column along the east edge. The ports of channels 2k and 2k + 1 lie
+within the 189.8 um span of partition k, and the controllers are placed
 against them.
 
 Resets

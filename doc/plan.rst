@@ -234,11 +234,13 @@ rather than 3,100) the outline at 53% is then 316.0 x 212.8 um (core
 313.8 x 210.6 um, 53.3% at the floorplan), 1.49 times as wide as tall. That
 misses "about twice as wide as tall": at 53% a 2:1 outline would be 183 um
 high, leaving 15 um for the middle and outer bands together. We kept 53% and
-the bands and list the aspect as open. Run 018 tried narrower middle bands:
-17.3 um (1.79) and 7.4 um (1.98) both routed with no router violation and
-positive slack, the latter with 100 to 155 ps more clock insertion, so an
-outline of about 1.85 is the next step (it needs the top's floorplan, bumps
-and grid again).
+the bands and listed the aspect as open. Run 018 tried narrower middle
+bands: 17.3 um (1.79) and 7.4 um (1.98) both routed with no router violation
+and positive slack, the latter with 100 to 155 ps more clock insertion. The
+partition is now built with a 13 um middle band (run 019): 354.5 x 189.8 um
+(core 352.35 x 187.65 um, 53.0% at the floorplan), 1.87 times as wide as
+tall. Its clock tree reaches the registers at 304 to 349 ps at SS (237 to
+260 ps with the 36 um band), and its hold cells are 8.4% of its cell area.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -286,9 +288,10 @@ Top
 
 The partitions stack north to south, ``u_partition0`` at the north, with
 12 um plain channels between them that carry only routing and power. They
-are set 14 um in from the east edge. That column holds one buffer for each
-of the 744 channel ports, and is as wide as it is so that its rows still get
-tap cells. The west strip holds the host, APB, clock and scan pins, the
+are set 18.4 um in from the east edge. That column holds one buffer for each
+of the 744 channel ports; it was 14 um, as narrow as still gets tap cells in
+its rows, and is 18.4 um so that the bump column at x = 413.1 um fits its pad
+inside the die (run 019). The west strip holds the host, APB, clock and scan pins, the
 ingress flops, both 256x64 macros at mid-height, the allocator, dispatch,
 completion queue and APB logic. The 256-bit write bus runs north and south
 along the strip's east side to every partition's ``wr_`` pins.
@@ -296,8 +299,9 @@ along the strip's east side to every partition's ``wr_`` pins.
 At 8 pairs the die would be 51 + 310 + 14 = 375 um wide (west strip,
 partition, east column) and 4 x 155 + 3 x 12 + 2 x 8 = 672 um tall
 (partitions, channels, and 8 um at the north and south edges). The built top
-at 12 pairs takes its size from the partition's LEF: 378.4 x 902.9 um, with
-a 48.4 um strip, 11.94 um channels and the 14 um column (run 009).
+at 12 pairs takes its size from the partition's LEF: 421.3 x 811.4 um, with
+a 48.4 um strip, 11.98 um channels and the 18.4 um column (run 019; with the
+36 um middle band it was 378.4 x 902.9 um, run 009).
 
 The west edge has 589 pins: ``host_wr_`` 274, ``host_desc_`` 66,
 ``host_cpl_`` 34, APB 81, clocks and resets 4, scan 130. The host pins are
@@ -467,9 +471,10 @@ built for these figures (run 016):
 - M8 straps 2.0 um wide, one of each net every 6 um (the kit's widest strap,
   at its spacing for long M8 edges), and M9 straps 2.0 um wide under each
   bump column;
-- bumps of 16 um on a 50 um grid for each net, the two grids 25 um apart;
-  the columns over the west strip and the two beside the partitions' middle
-  line get a bump every 25 um;
+- bumps of 16 um on a 50 um grid for each net, the two grids 25 um apart,
+  placed from the partitions' middle line (a VDD column 12.5 um west of it,
+  a VSS column 12.5 um east) out to the die's edges; the columns over the
+  west strip and the two beside the middle line get a bump every 25 um;
 - over each top SRAM, M7 straps every 4 um joined to M6 and M8.
 
 The partition's own analysis is fed only at the M6 points under the top's

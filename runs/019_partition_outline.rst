@@ -1,0 +1,96 @@
+019: partition outline 1.87 to 1, the top rebuilt around it
+============================================================
+
+Run 018's trials showed that the partition's middle band need not be 36 um.
+This run adopts a 13 um band (``MIDDLE_BAND``), which gives an outline inside
+the specification's "about twice as wide as tall" (1.80 to 2.20 in
+``make checks``), and takes the top through its floorplan, grid, bumps and
+layout again.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own, SS unless named)
+     - 36 um band (run 012)
+     - 13 um band
+   * - outline
+     - 316.0 x 212.8 um, 1.49
+     - 354.5 x 189.8 um, 1.87
+   * - utilization at the floorplan
+     - 53.3%
+     - 53.0%
+   * - setup WNS, placement / tree / final
+     - +35.5 / +56.9 / +88.7 ps
+     - -106.8 / +12.1 / +38.4 ps
+   * - hold WNS at FF, final
+     - +7.8 ps
+     - +8.1 ps
+   * - register insertion, skew
+     - 237.2 to 260.4 ps, 22.1 ps
+     - 304.5 to 349.1 ps, 42.0 ps
+   * - hold cells
+     - 6.5%
+     - 8.4%
+   * - power (sign-off, workload)
+     - 123.8 mW
+     - 124.1 mW
+
+Top
+---
+
+The top's floorplan takes its size from the partition's LEF: 421.3 x
+811.4 um (was 378.4 x 902.9 um), with 11.98 um channels. Two scripts had
+numbers that only fitted the old die, and were made general:
+
+- ``bumps.tcl`` now places the bump grid from the partitions' middle line
+  (a VDD column 12.5 um west of it, a VSS column 12.5 um east, as run 016
+  chose) out to the die's edges, and the rows from the south edge up, as far
+  as a whole 16 um pad fits; the dense columns are those over the west strip
+  and the two beside the middle line. On run 016's die it gives the same
+  columns within 0.12 um.
+- ``pdn.tcl`` starts the M9 pairs with the net whose column lies furthest
+  west (here VDD at x = 13.1 um).
+
+With the middle line at x = 225.6 um, the VDD columns fall at 13.1 + 50k um,
+and the last one that fits (363.1 um) left 53.8 um to the east edge, over the
+grid's own rule of one pitch. The east column for the channel-port buffers
+is therefore 18.4 um wide (was 14 um), so that a VDD column at 413.1 um fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own, SS unless named)
+     - run 017's layout
+     - this run
+   * - setup WNS, placement / tree / final
+     - -35.7 / +10.9 / +37.8 ps
+     - -60.1 / +11.2 / +2.8 ps
+   * - hold WNS at FF, final
+     - +7.3 ps
+     - +7.5 ps
+   * - hold cells
+     - 6.1%
+     - 6.6%
+   * - register insertion (top), SRAM insertion
+     - 450.6 to 465.7 ps, 500.6 to 503.3 ps
+     - 506.4 to 557.3 ps, 569.3 to 584.5 ps
+   * - bumps
+     - 162 VDD, 180 VSS
+     - 176 VDD, 160 VSS
+
+The final setup path is ``host_cpl_ready`` into the completion queue, whose
+three hold buffers (191 ps) come from the 20 ps of extra hold margin that run
+017 gave the core clock's input ports.
+
+Own checks on this layout (``make checks flat-timing clock-report``): the
+partition's aspect passes (1.87), the channels are 11.982 um and plain, SLVT
+is 6.3% / 2.7% / 5.3%; flat timing passes in both modes at both corners
+(setup +5.0 ps at SS, hold +7.5 ps at FF); the clock report passes, with
+584.5 ps insertion at the top's SRAMs (limit 600), 67.4 ps of skew at the
+top and 78.9 ps flat (limits 80 and 100), and 7.8% hold cells flat. The
+chain check first reported three partition chains broken at a CKINVDCx16
+that timing repair had put on them; the check now passes clock buffers and
+inverters too, and passes.
