@@ -245,10 +245,10 @@ Targets of the netlists and DEFs
      - the feed points under ``[power]`` in ``signoff/laumontite_psb.toml``, a copy, equal those that the top's floorplan writes from the bump list to ``power_sources.toml``
      - 486 VDD and 540 VSS points, none missing or extra (run 016's layout): pass
 
-The aspect miss is real. At 12 bank pairs the plan expected a 362 x 192 um
-outline (1.9), and the layout has grown taller to 212.8 um, so it is 1.49
-times as wide as tall. Run 018's trials show that a narrower middle band
-routes (1.79 and 1.98); the outline was not changed in this session.
+The aspect miss in the table was real: at 12 bank pairs the plan expected a
+362 x 192 um outline (1.9), and the layout had grown taller to 212.8 um, 1.49
+times as wide as tall. Run 018's trials showed that a narrower middle band
+routes, and since run 019 the partition is 354.5 x 189.8 um, 1.87 (pass).
 
 Seen to fail: a copy of the top DEF with ``u_partition0`` moved 2.16 um north
 gave a channel of 14.104 um (fail). A copy of the partition netlist with

@@ -72,7 +72,7 @@ commit they were made on.
      - high
      - Rows and outline derived from ``BANK_PAIRS``. Two rows facing a middle band at 10 and 12 pairs.
      - first synthesis at two ``BANK_PAIRS`` values, then floorplan and placement at the chosen value
-     - done (runs 003 and 010)
+     - done (runs 003 and 010); the middle band is 13 um since run 019, so the outline is 1.87 wide to 1 tall
    * - DR-10
      - Fed at every M6 pin, the partition's IR analysis misses the drop along its M6 straps between the top's M7 straps, about 1.2% at a 100 um pitch, so both levels pass while the rail drops 3.2%.
      - medium
