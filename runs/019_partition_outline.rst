@@ -94,3 +94,16 @@ top and 78.9 ps flat (limits 80 and 100), and 7.8% hold cells flat. The
 chain check first reported three partition chains broken at a CKINVDCx16
 that timing repair had put on them; the check now passes clock buffers and
 inverters too, and passes.
+
+Sign-off checks on this layout, each with ``--only`` before the whole run
+(run 020)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed      VDD 10.4 mV (1.49%), VSS 10.5 mV (1.50%)
+   psb_partition_feed (DR-10, 350 VDD and 385 VSS points under the top's M7 straps):
+   PASS  ir           2 of 2 items passed      VDD 5.30 mV, VSS 5.28 mV (0.76%)
+   psb_partition --only power: 124.12 mW
+
+A clean clone of this run's commit built both levels to the same DEFs, byte
+for byte (MD5 4ade956b... for the partition, 9a439da2... for the top).
