@@ -48,6 +48,8 @@ REPAIR_CORNERS = slow fast
 SETUP_MARGIN = 10
 HOLD_MARGIN = 5
 HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Buffer for a port whose buffer timing repair took out
+PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Routing
 MIN_ROUTING_LAYER = M2

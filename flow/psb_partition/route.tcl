@@ -1,6 +1,7 @@
 # Partition routing: global route, repair, detailed route up to M6, hold on routed wires
 source flow/common/read_kit.tcl
 source flow/common/stages.tcl
+source flow/psb_partition/port_buffers.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -20,6 +21,10 @@ global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Port buffers that repair took out go back, and setup repair then works round
+# them without taking any buffer out
+restore_port_buffers $::env(PORT_BUFFER) {core_clk scan_en test_mode}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 detailed_placement
 check_placement
 global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
@@ -34,6 +39,14 @@ global_route -start_incremental
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
+# Hold cells drive weakly: with the 13 um middle band eight of them drove their
+# nets at 327 to 467 ps against the 320 ps limit (run 019). Repair buffers such
+# nets, with the hold cells themselves kept as they are so that no faster cell
+# takes their place.
+set hold_insts [get_cells -filter "ref_name =~ HB*"]
+set_dont_touch $hold_insts
+repair_design
+unset_dont_touch $hold_insts
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_layers -output_drc $reports/5_route_drc.rpt
