@@ -27,7 +27,7 @@ PLACE_INPUTS = $(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_SDC) $(COMMON_SC
   flow/psb_partition/place.tcl flow/psb_partition/scan_stitch.tcl
 CTS_INPUTS = $(PARTITION_RESULTS)/3_place.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/cts.tcl
 ROUTE_INPUTS = $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/route.tcl \
-  flow/psb_partition/port_buffers.tcl
+  flow/psb_partition/port_buffers.tcl flow/common/test_ports.tcl
 FINISH_INPUTS = $(PARTITION_RESULTS)/5_route.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/finish.tcl
 GDS_INPUTS = $(PARTITION_RESULTS)/final.def scripts/stream_gds.py
 VIEWS_INPUTS = $(PARTITION_RESULTS)/final.odb $(PARTITION_SDC) $(COMMON_SCRIPTS) flow/psb_partition/views.tcl

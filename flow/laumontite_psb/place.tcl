@@ -1,7 +1,7 @@
 # Top placement: first placement, scan stitching, timing-driven placement
 source flow/common/read_kit.tcl
 source flow/laumontite_psb/read_partition.tcl
-source flow/laumontite_psb/test_ports.tcl
+source flow/common/test_ports.tcl
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
 source flow/common/set_parasitics.tcl

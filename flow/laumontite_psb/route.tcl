@@ -1,7 +1,7 @@
 # Top routing: global route, repair, detailed route up to M7, hold on routed wires
 source flow/common/read_kit.tcl
 source flow/laumontite_psb/read_partition.tcl
-source flow/laumontite_psb/test_ports.tcl
+source flow/common/test_ports.tcl
 source flow/common/stages.tcl
 source flow/laumontite_psb/clock.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb

@@ -2,6 +2,7 @@
 source flow/common/read_kit.tcl
 source flow/common/stages.tcl
 source flow/psb_partition/port_buffers.tcl
+source flow/common/test_ports.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -19,7 +20,13 @@ global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
 
 # Setup repair on global-route wires; hold waits for the routed wires
 estimate_parasitics -global_routing
-repair_design
+# Sign-off holds the test ports' nets to the slew limit although case analysis
+# holds them still: with the 13 um band ten scan enable pins were over it
+# (run 019), so their repair runs with the case analysis lifted, here and on
+# extracted wires below.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design {*}[test_port_repair_options] -slew_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Port buffers that repair took out go back, and setup repair then works round
 # them without taking any buffer out
@@ -45,7 +52,9 @@ set_dont_use $::env(HOLD_CELLS)
 # takes their place.
 set hold_insts [get_cells -filter "ref_name =~ HB*"]
 set_dont_touch $hold_insts
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design {*}[test_port_repair_options] -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 unset_dont_touch $hold_insts
 detailed_placement
 global_route -end_incremental
