@@ -107,3 +107,66 @@ Sign-off checks on this layout, each with ``--only`` before the whole run
 
 A clean clone of this run's commit built both levels to the same DEFs, byte
 for byte (MD5 4ade956b... for the partition, 9a439da2... for the top).
+
+Partition electrical, and the layouts of record
+-----------------------------------------------
+
+The first whole run of this outline from a clean checkout (``make signoff``
+at ``9f5f822``) built both levels to the same DEFs as above, and the
+partition's run then failed electrical::
+
+   fail slew/func/SS: 12 pins over; worst hold13307/Y 0.4571 ns (at most 0.32), hold13639/Y 0.4169 ns (at most 0.32)
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: prog_valid[0], prog_valid[1]
+
+(the flow's own final report had listed the same eight hold cells). The
+run was stopped in the top's run, after lock, size, coverage, design,
+structure, placement, crossings, equiv, grid, bench, rtl, parasitics,
+electrical, slack, corners, exceptions, clocks, constrained, sdc, macros,
+gatesim and power had passed there. Three changes to the partition's route
+stage followed, each checked with the partition's own sign-off
+``--only electrical,slack``:
+
+- after the routed hold repair, repair_design buffers the nets of weak hold
+  cells, with the hold cells kept as they are; this cleared the twelve
+  slews;
+- after setup repair at global route, the ports whose buffer repair had
+  taken out get one back (``flow/psb_partition/port_buffers.tcl``: here
+  ``prog_valid[0]`` and ``prog_valid[1]``), and setup repair runs again
+  without removing buffers; put back after the hold repair instead, the
+  buffers had left +1.2 ps of setup on the path into the ``prog`` clock gate;
+- the test ports' nets (``scan_en``, ``test_mode``) are repaired with the
+  case analysis lifted, as at the top, since sign-off then found ten scan
+  enable pins at up to 367 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - partition
+     - top
+   * - setup WNS at SS, flow / sign-off
+     - +25.4 / +30.0 ps
+     - +10.0 / +10.2 ps
+   * - hold WNS at FF, flow / sign-off
+     - +7.9 / +7.6 ps
+     - +7.3 / +7.3 ps
+   * - sign-off electrical
+     - 13 of 13
+     - 13 of 13
+   * - register insertion at SS, skew
+     - 299.2 to 351.8 ps, 49.5 ps
+     - 503.5 to 533.2 ps, 28.1 ps; SRAMs 558.3 to 560.3 ps
+   * - hold cells
+     - 8.3%
+     - 6.7%
+   * - global-route overflow at the end, router violations
+     - 1 track, 0
+     - 2 tracks, 0
+
+Own checks on these layouts: flat timing passes in both modes at both
+corners (setup +6.5 ps at SS, hold +7.3 ps at FF, 1,948 boundary paths);
+the clock report passes (insertion 560.3 ps at SS, skew 50.4 ps at the top
+and 64.9 ps flat, hold cells 7.8% flat); SLVT 6.4%, 3.4% and 5.6%; the
+partition's aspect 1.87; channels 11.982 um and plain; 12 and 64 chains of
+at most 356 flops; the power sources equal the floorplan's. The whole run
+of these layouts from a clean checkout is run 020.
