@@ -254,3 +254,51 @@ are in the run's record.
      - 1
      - 0
      - 4165
+   * - 018_partition_aspect_trial (partition, 17.3 um middle band, flow's extraction)
+     - route
+     - +75.2
+     - 0
+     - +11.5
+     - 2
+     - 0
+     - 2056
+   * - 018_partition_aspect_trial (partition, 7.4 um middle band, flow's extraction)
+     - route
+     - +28.9
+     - 0
+     - +7.9
+     - 1
+     - 0
+     - 2179
+   * - 019_partition_outline (partition, 13 um middle band, flow's extraction, layout of record)
+     - final
+     - +25.4
+     - 0
+     - +7.9
+     - 1
+     - 0
+     - 2152
+   * - 019_partition_outline (top, placement)
+     - placement
+     - -9.9
+     - -10.1
+     - +22.1
+     - not run
+     - n/a
+     - n/a
+   * - 019_partition_outline (top, slow and fast corners)
+     - clock tree
+     - +0.5
+     - 0
+     - +4.5
+     - n/a
+     - n/a
+     - n/a
+   * - 019_partition_outline (top, flow's extraction, slow and fast corners, layout of record)
+     - final
+     - +10.0
+     - 0
+     - +7.3
+     - 2
+     - 0
+     - 4316
