@@ -100,7 +100,8 @@ Sign-off checks on this layout, each with ``--only`` before the whole run
 
    PASS  slack        42 of 42 items passed
    PASS  electrical   13 of 13 items passed
-   PASS  ir           2 of 2 items passed      VDD 10.4 mV (1.49%), VSS 10.5 mV (1.50%)
+   PASS  ir           2 of 2 items passed      VDD 10.4 mV (1.49%), VSS 10.5 mV (1.50%),
+                                              but with the partitions at 0 W: see below
    psb_partition_feed (DR-10, 350 VDD and 385 VSS points under the top's M7 straps):
    PASS  ir           2 of 2 items passed      VDD 5.30 mV, VSS 5.28 mV (0.76%)
    psb_partition --only power: 124.12 mW
@@ -170,3 +171,16 @@ and 64.9 ps flat, hold cells 7.8% flat); SLVT 6.4%, 3.4% and 5.6%; the
 partition's aspect 1.87; channels 11.982 um and plain; 12 and 64 chains of
 at most 356 flops; the power sources equal the floorplan's. The whole run
 of these layouts from a clean checkout is run 020.
+
+Correction: the ir figures above
+--------------------------------
+
+The top's ``--only ir`` run above gave each partition 0 W: the partition's
+power had come from a ``--only power`` run, and sign-off takes a hardened
+block's power from its own whole run only, so its input file lists
+``"u_partition0" "0.0"``. The commit that brought the bump grid
+(``ea346e1``) quotes that 1.49%. With the partitions' 124.1 mW counted, in
+the whole run of run 020, the top reads VDD 1.91% (13.4 mV) and VSS 2.00%
+(1.998%, 14.0 mV at u_partition1's middle line) against 2.0%: a pass with
+no margin. Run 016's figures (1.74%, 1.69%) did count the partitions, from
+run 015's whole run.

@@ -302,3 +302,19 @@ are in the run's record.
      - 2
      - 0
      - 4316
+   * - 020_clean_signoff (partition, sign-off, whole run from a clean checkout, SIGNOFF PASS)
+     - final
+     - +30.0
+     - 0
+     - +7.6
+     - 1
+     - 0
+     - 2152
+   * - 020_clean_signoff (top, sign-off, whole run from a clean checkout, SIGNOFF PASS)
+     - final
+     - +10.2
+     - 0
+     - +7.3
+     - 2
+     - 0
+     - 3922

@@ -20,37 +20,39 @@ in [doc/model.rst](doc/model.rst).
 
 ## Status
 
-**Not signed off.** The partition passes its whole sign-off run; the top does
-not yet. The figures below come from the runs named in the table, made on
-commits up to `11c6888`; the run records are in [runs/](runs/README.rst).
-Figures that rest on the SRAMs' abstract timing and power model (fakeram,
-typical view only) are estimates.
+**Signed off.** Both levels pass their whole sign-off runs (SIGNOFF PASS),
+run from a clean checkout by one command, `make signoff` (run 020), and the
+project's own checks pass. signoff/pending is empty.
+
+The figures below come from the layouts of commit `2600b49`, built by
+`make signoff` in a clean clone (run 020), and from the runs named in the
+table; the run records are in [runs/](runs/README.rst). Figures that rest on
+the SRAMs' abstract timing and power model (fakeram, typical view only) are
+estimates.
 
 | target (specification) | partition | top | flat, both levels | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +98.7 ps | +75.4 ps | +77.8 ps | sign-off runs; `make flat-timing` |
-| hold at SS and FF, 10 ps uncertainty | +24.0 / +8.2 ps | +32.1 / +5.8 ps | +21.2 / +5.1 ps | sign-off runs; `make flat-timing` |
-| shift mode (10 ns), setup at SS | +5,626 ps | +190.6 ps | +177.6 ps | sign-off runs; `make flat-timing` |
-| port budgets: host 500 ps, channel 380 ps, APB 5 ns | met | met | met | `sdc` and `slack` checks |
-| SLVT at most 28% of cells | 4.0% | 5.7% | 4.5% | `make checks` |
-| insertion delay at most 600 ps (SS) | 267 ps | 502 ps | 502 ps | `make clock-report` |
-| skew at most 100 ps flat, 80 ps within a level (SS) | 29 ps | 71 ps | 78 ps | `make clock-report` |
-| hold buffers under 10% of cell area | 6.5% | 5.8% | 6.3% | `make clock-report` |
-| static IR drop: 1.0% partition, 2.0% top, 3% a rail (estimate) | 0.30%, fed at every M6 pin | **VDD 3.95%, VSS 2.65%** | not run | sign-off runs |
-| partition about twice as wide as tall, 53% at the floorplan | **1.49**, 53.3% | | | `make checks`, layout check |
-| channels between partitions at most 12 um | | 11.94 um | | `make checks` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +30.0 ps | +10.2 ps | +6.5 ps | sign-off runs; `make flat-timing` |
+| hold at SS and FF, 10 ps uncertainty | +24.4 / +7.6 ps | +20.9 / +7.3 ps | +21.7 / +7.3 ps | sign-off runs; `make flat-timing` |
+| shift mode (10 ns), setup at SS | +5,589 ps | +166.9 ps | +153.6 ps | sign-off runs; `make flat-timing` |
+| port budgets: host 500 ps, channel 380 ps, APB 5 ns | met | met | met | `sdc` and `slack` checks, flat boundary paths |
+| SLVT at most 28% of cells | 6.4% | 3.4% | 5.6% | `make checks` |
+| insertion delay at most 600 ps (SS) | 341 ps | 560 ps | 560 ps | `make clock-report` |
+| skew at most 100 ps flat, 80 ps within a level (SS) | 31 ps | 50 ps | 65 ps | `make clock-report` |
+| hold buffers under 10% of cell area | 8.3% | 6.7% | 7.8% | `make clock-report` |
+| static IR drop: 1.0% partition, 2.0% top, 3% a rail | 0.28% fed at every M6 pin, 0.76% fed under the top's M7 straps (DR-10) | VDD 1.91%, VSS 2.00% (1.998%) | 2.76% (sum of the levels) against 3% | sign-off `ir` checks |
+| partition about twice as wide as tall, 53% at the floorplan | 1.87, 53.0% | | | `make checks`, layout check |
+| channels between partitions at most 12 um | | 11.98 um | | `make checks` |
 | scan chains at most 400 flops, none crossing a partition | 227 to 228 | 80 to 356 | | `make checks`, `make scan-sim` |
 | one beat a cycle while slots are free, one program in 16 failing | | | 1000 per mille | bench `workload` |
 | no reserved slot lost | | | 0 | bench `workload` |
 | write and read latency at most 6 cycles | | | 80h 8 cycles after the last beat, first word 5 after 80h | bench `latency` |
-| cells (planned 24,000 a partition, 14,000 top) | 7,613 (13,727 placed) | 13,246 | | sign-off `size`, run 003 |
-| router violations, DRC, LVS | 0, clean, clean | 0, DRC not run to its end, LVS clean | | sign-off runs |
+| cells (planned 24,000 a partition, 14,000 top) | 7,660 synthesized | 13,250 synthesized; 43,548 over both levels | | sign-off `size`, run 003 |
+| router violations, DRC, LVS | 0, clean (137 of 684 windows), clean | 0, clean (706 of 3,526 windows), clean | | sign-off runs |
 
-The partition's figures come from its whole sign-off run (run 015, on the
-layout of run 012); the top's from the sign-off checks on the layout of run
-013 (its whole run was stopped in DRC, see below); the flat and clock figures
-from `make flat-timing clock-report checks` on those two layouts. Bold entries
-miss their target.
+Bold entries miss their target. The top's setup margin is thin: its worst
+path runs from `host_cpl_ready` through the hold buffers that the top's
+extra 20 ps of hold margin on input ports adds (run 017).
 
 ### Closed
 
@@ -59,51 +61,66 @@ miss their target.
 - Two Murphi models of slot ownership (`make model`), clean; their three
   counterexamples from cut-down variants are directed cases in `tests/cases/`.
 - The RTL of every unit. RTL freeze is declared at commit `87b6ea9`; later RTL
-  changes need a reason from a report, a review or a failing test.
+  changes need a reason from a report, a review or a failing test (none
+  since).
 - The testbench: twelve runs pass in two and four states, and the sign-off
   command's design, bench, coverage (lines 100%, branches above 97%) and
   mutants checks pass at both levels.
 - Constraints by level and mode; the early sign-off check passes at both
   levels in CI.
-- The partition from RTL to GDS with its views: its whole sign-off run gives
-  **SIGNOFF PASS** (run 015).
-- The top from RTL to GDS. Its slack, clocks, electrical, routing, LVS,
-  placement, macros, grid, power, equivalence, structure and crossings checks
-  pass.
-- The project's own checks: flat timing in both modes at SS and FF, the clock
-  report, SLVT share, channel width, chain lengths, a shift simulation of
-  every chain and a four-state reset run (all pass but the partition's
-  aspect).
+- Both levels from RTL to GDS with their views, rebuilt by one command from
+  a clean checkout (`make signoff`), byte for byte the same DEFs as the
+  working tree.
+- Sign-off: SIGNOFF PASS for `psb_partition` and for `laumontite_psb` in
+  one `make signoff` from a clean clone (run 020), with DR-10's ir check of
+  the partition fed under the top's straps; figures recorded in
+  [runs/signoff.csv](runs/signoff.csv).
+- CI (`.ci/run`) from a clean clone with an empty HOME and a bare
+  environment: bench (12 passed, 0 failed), the sign-off command's lock,
+  design, bench, coverage and mutants checks, the partition through
+  placement with its layout check and equivalence proof, and the early
+  checks of both levels (commit `bc44a4e`, code as `2600b49`).
+- The top's power grid over the partitions (runs 016 and 019): IR VDD 1.91%
+  and VSS 2.00% (1.998%) against 2.0% with each partition's own 124.1 mW
+  counted; DR-10, the partition fed only under the top's M7 straps, 0.76%
+  against 1.0%.
+- The partition's outline, 1.87 wide to 1 tall (run 019), after run 018
+  showed that the middle band need not be 36 um.
+- The project's own checks: flat timing in both modes at SS and FF, the
+  clock report, SLVT share, aspect, channel width, chain lengths, the
+  configuration's power sources, a shift simulation of every chain and a
+  four-state reset run.
 
 ### Open
 
-These stand in [signoff/pending](signoff/pending) with their figures.
+Nothing stands in [signoff/pending](signoff/pending). Weaknesses that
+pass their limits, and what was not done:
 
-- **Top IR drop**: VDD 3.95% and VSS 2.65% against the top's 2.0% on run
-  013's layout, in the west strip. The grid committed in run 014 brings the
-  strip's estimate to 1.55% and 1.44%, but with each partition's own
-  123.8 mW (counted since the partition's run was recorded) the estimate is
-  VDD 6.74%, so the grid over the partitions needs the next round.
-- **Top layout of record**: the top's figures above are run 013's layout. The
-  committed scripts now build run 014's grid, whose layout meets setup
-  (+29.4 ps) and hold (+8.3 ps) but misses one `scan_en` slew (374 ps against
-  320 ps), and whose IR, routing and DRC checks were not finished.
-- **Top DRC**: the whole run was stopped in DRC, which needs about three
-  hours on four cores at this die size; the windows checked held only the
-  classes that stock blocks break and 2,634 markers under an empty rule name
-  that were not judged. So the top's gatesim, goals, levels and record checks
-  were not reached in a whole run either.
-- **Partition aspect**: 1.49 wide to 1 tall against about 2. At 53% and 12
-  pairs a 2:1 outline leaves 15 um for the bands that the read tree and the
-  macro clock pins need.
-- **DR-10**: the partition's IR run fed only under the top's M7 straps has not
-  been run.
-- **`make signoff` from a clean checkout** has not been run end to end in this
-  session; every stage was run on its own from committed scripts, and CI's
-  part (bench, function checks, the partition through placement,
-  equivalence, early checks) was run from a clean clone with an empty HOME.
+- The top's IR drop passes with no margin: VSS 1.998% against 2.0% at the
+  partitions' middle line (run 020). An ir run during run 019 that read
+  1.50% had counted the partitions at 0 W (corrected in its record). The
+  next grid round should add margin there (more M7 on the middle line or
+  bumps on it).
+- The top's setup margin is thin: +10.2 ps at SS in sign-off and +6.5 ps
+  flat. Its worst path runs from `host_cpl_ready` through hold buffers that
+  the extra 20 ps of hold margin on the core clock's input ports adds (run
+  017); flat, the mean clock arrival that the port budgets start from
+  includes the partitions' registers.
+- The partition's hold cells are 8.3% of its cell area against 10%, and its
+  tree's insertion rose from about 250 to 340 ps with the wider outline
+  (run 019); the top's SRAM clock pins arrive at 560 ps against 600.
+- The sign-off DRC check runs the kit's deck on a fifth of each die's 10 um
+  windows (the draw favours those with most wires); the other windows were
+  not run. ASAP7 has no sign-off LVS deck: the check traces metal and vias
+  to the cells' pins.
+- The sign-off IR analysis draws a hardened block's current at its middle
+  line; the top's grid is built to meet that model (run 016), which is
+  pessimistic against a partition whose current spreads over its area.
+- The SRAMs are the kit's fakeram abstracts: their timing is a typical view
+  derated 10% either way, and their power is Liberty's plus the
+  specification's figure, so timing into them and power are estimates.
 - The cell estimate of the plan (24,000 a partition) was corrected to the
-  measured 7,600 rather than padded, and `BANK_PAIRS` is 12, so the design
+  measured 7,660 rather than padded, and `BANK_PAIRS` is 12, so the design
   holds 98 macros rather than the 66 of the planned 8 pairs.
 
 ## Building and testing
@@ -124,7 +141,8 @@ with a line `N passed, M failed`. Other targets:
 | `make finish-partition gds-partition views-partition` | the partition to GDS and its LEF, Liberty, netlist and SPEF |
 | `make finish-top gds-top` | the top to GDS |
 | `make flat-timing clock-report checks scan-sim xprop` | the project's own checks ([doc/checks.rst](doc/checks.rst)) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make partition-feed` | writes the partition's DR-10 configuration (`signoff/psb_partition_feed.toml`) from the top's floorplan; commit what it writes |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command (the partition, its DR-10 ir check, the top) and the own checks; `SIGNOFF_JOBS` (default 12) sets the command's cores, `SIGNOFF_FLAGS=--record` writes the run table |
 
 Every stage writes its database under `build/` (make it a link to a folder
 with room, for example under `/var/cache`) and is redone only when the content
