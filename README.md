@@ -50,9 +50,7 @@ estimates.
 | cells (planned 24,000 a partition, 14,000 top) | 7,660 synthesized | 13,250 synthesized; 43,548 over both levels | | sign-off `size`, run 003 |
 | router violations, DRC, LVS | 0, clean (137 of 684 windows), clean | 0, clean (706 of 3,526 windows), clean | | sign-off runs |
 
-Bold entries miss their target. The top's setup margin is thin: its worst
-path runs from `host_cpl_ready` through the hold buffers that the top's
-extra 20 ps of hold margin on input ports adds (run 017).
+No entry misses its target; the thin margins are listed under Open below.
 
 ### Closed
 
