@@ -59,3 +59,10 @@ min = 1000
 [[goal]]
 figure = "bench_reserved_slot_losses"
 max = 0
+
+# Outline, fixed at RTL freeze: four partitions of 354.5 x 189.8 um stacked
+# with three 12 um channels, the west strip and the east port column give a
+# 341,800 um2 die; 1% is left for a late change
+[[goal]]
+figure = "die_area_um2"
+max = 345000

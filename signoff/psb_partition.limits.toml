@@ -25,3 +25,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline, fixed at RTL freeze: 24 macros of 1,404.5 um2 and the synthesized
+# cells at 53% starting utilization give a 66,100 um2 core and a 67,300 um2
+# die; 1% is left for the cells of a late change
+[[goal]]
+figure = "die_area_um2"
+max = 68000
