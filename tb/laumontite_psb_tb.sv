@@ -1551,6 +1551,13 @@ module laumontite_psb_tb;
 
   task automatic finish_run();
     report_latencies();
+    foreach (model.check_count[name]) begin
+      if (model.check_count[name] == 0)
+        model.error($sformatf("%s: the bound check measured nothing in this run", name));
+      $display("%s: worst %0d cycles over %0d events, %0d more met contention and were not judged",
+               name, model.check_worst[name], model.check_count[name], model.check_waited[name]);
+      $display("FIGURE %s %0d", name, model.check_worst[name]);
+    end
     $display("run %s: %0d cycles, %0d beats, %0d data words and %0d completions checked", test_name,
              model.cycle - run_start_cycle, model.beats_accepted, model.words_checked, model.completions_seen);
     if (model.errors == 0) begin

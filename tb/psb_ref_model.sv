@@ -417,6 +417,11 @@ package psb_ref_model;
     int strays_sent[CHANNELS];
     psb_program last_completion;
 
+    // Worst latencies of the checks bound into the design (make test only), events judged and not
+    int check_worst[string];
+    longint check_count[string];
+    longint check_waited[string];
+
     function new(longint unsigned seed);
       cfg = new();
       host = new();
@@ -438,6 +443,26 @@ package psb_ref_model;
         error_prints++;
         $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
       end
+    endfunction
+
+    function void check_register(string name);
+      if (!check_count.exists(name)) begin
+        check_count[name] = 0;
+        check_waited[name] = 0;
+        check_worst[name] = 0;
+      end
+    endfunction
+
+    function void check_not_judged(string name);
+      check_register(name);
+      check_waited[name]++;
+    endfunction
+
+    function void check_measured(string name, int cycles);
+      check_register(name);
+      check_count[name]++;
+      if (cycles > check_worst[name])
+        check_worst[name] = cycles;
     endfunction
 
     function void clear_figures();
