@@ -1,6 +1,11 @@
-# Hand-off views of the top, and the whole sign-off from a clean checkout
+# Hand-off to chip integration, and the whole sign-off from a clean checkout
 
 HANDOFF = $(BUILD)/handoff
+HANDOFF_RUN ?= unnamed
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+HANDOFF_THREADS = 2
+HANDOFF_CHECK_CORNER = slow
 TOP_RESULTS ?= $(BUILD)/laumontite_psb
 PARTITION_RESULTS ?= $(BUILD)/psb_partition
 TOP_VIEWS_INPUTS = $(TOP_RESULTS)/final.odb constraints/laumontite_psb_func.sdc flow/laumontite_psb/views.tcl
@@ -18,31 +23,163 @@ $(TOP_RESULTS)/laumontite_psb_%.lib: $(TOP_RESULTS)/laumontite_psb_views.sdc
 
 $(TOP_RESULTS)/laumontite_psb.lef: $(TOP_RESULTS)/laumontite_psb_slow.lib ;
 
+# Parasitics come with the partition's views and with the top's final database
+$(PARTITION_RESULTS)/psb_partition_%.spef: $(PARTITION_RESULTS)/psb_partition_%.lib ;
+$(TOP_RESULTS)/laumontite_psb_%.spef: $(TOP_RESULTS)/final.odb ;
+
+handoff_copy = @mkdir -p $(@D) && cp $< $@ && echo "hand-off: $@"
+
+# One level's hand-off: $(1) the level, $(2) its layout results, $(3) the files
+# that its constraints are resolved from, $(4) the router's extra settings,
+# $(5) the netlists that its scan chains run through, $(6) the Liberty that
+# stands for its partitions
+define handoff_level
+HANDOFF_FILES += $$(foreach suffix,.odb .gds .lef .v \
+    $$(foreach corner,$$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef) \
+    $$(foreach mode,$$(HANDOFF_MODES),_$$(mode).sdc _$$(mode)_budgets.sdc),$$(HANDOFF)/$(1)/$(1)$$(suffix)) \
+  $$(HANDOFF)/$(1)/budgets.csv $$(HANDOFF)/$(1)/scan_chains.csv $$(HANDOFF)/$(1)/sdc_check.txt
+
+# Views as the layout wrote them
+$$(HANDOFF)/$(1)/$(1).odb: $(2)/final.odb ; $$(handoff_copy)
+$$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds ; $$(handoff_copy)
+$$(HANDOFF)/$(1)/$(1).v: $(2)/final.v ; $$(handoff_copy)
+$$(HANDOFF)/$(1)/$(1).lef: $(2)/$(1).lef ; $$(handoff_copy)
+$$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF)/$(1)/$(1)_$$(corner).lib): $$(HANDOFF)/$(1)/%: $(2)/% ; $$(handoff_copy)
+$$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF)/$(1)/$(1)_$$(corner).spef): $$(HANDOFF)/$(1)/%: $(2)/% ; $$(handoff_copy)
+
+# Constraints of each mode with the mean clock arrival resolved on the final
+# layout, every corner loaded; the router also writes them back whole, for the budgets
+$(2)/handoff_%.inputs: export STAMP_EXTRA = $$(PNR_VERSION) $$(KIT_DIR) $$(CELL_VTS) $$(HANDOFF_CORNERS)
+
+$$(foreach mode,$$(HANDOFF_MODES),$(2)/handoff_$$(mode).inputs): $(2)/handoff_%.inputs: $(3) constraints/$(1)_%.sdc FORCE
+	$$(call content_stamp,$(3) constraints/$(1)_$$*.sdc)
+
+# Private, so that no layout stage reached from here takes the setting, which its stamp holds
+$$(foreach mode,$$(HANDOFF_MODES),$(2)/handoff_$$(mode).sdc): private THREADS = $$(HANDOFF_THREADS)
+$$(foreach mode,$$(HANDOFF_MODES),$(2)/handoff_$$(mode).sdc): $(2)/handoff_%.sdc: $(2)/handoff_%.inputs
+	@mkdir -p $(2)/logs
+	KIT_DIR=$$(KIT_DIR) CELL_VTS='$$(CELL_VTS)' CORNERS='$$(HANDOFF_CORNERS)' RESULTS_DIR=$(2) $(4) \
+	  SDC_FILE=constraints/$(1)_$$*.sdc HANDOFF_SDC=$$@ FLAT_SDC=$(2)/handoff_$$*_flat.sdc \
+	  $$(PNR) -log $(2)/logs/8_handoff_$$*.log flow/$(1)/handoff_sdc.tcl > /dev/null \
+	  || { tail -5 $(2)/logs/8_handoff_$$*.log; rm -f $$@; exit 1; }
+
+$(2)/handoff_%_flat.sdc: $(2)/handoff_%.sdc ;
+
+$$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF)/$(1)/$(1)_$$(mode).sdc): $$(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/handoff_%.sdc
+	$$(handoff_copy)
+
+# Port budgets of both modes, as a table and as SDC
+$(2)/budgets.inputs: $(2)/final.v $$(foreach mode,$$(HANDOFF_MODES),$(2)/handoff_$$(mode)_flat.sdc) \
+  scripts/budgets.py scripts/netlist.py FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^))
+
+$$(HANDOFF)/$(1)/budgets.csv $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF)/$(1)/$(1)_$$(mode)_budgets.sdc) &: $(2)/budgets.inputs
+	@mkdir -p $$(HANDOFF)/$(1)
+	python3 scripts/budgets.py --level $(1) --netlist $(2)/final.v \
+	  $$(foreach mode,$$(HANDOFF_MODES),--mode $$(mode)=$(2)/handoff_$$(mode)_flat.sdc) \
+	  --csv $$(HANDOFF)/$(1)/budgets.csv --sdc-dir $$(HANDOFF)/$(1)
+
+# Scan chains traced from the final netlists
+$(2)/scan.inputs: $(5) scripts/scan_chains.py scripts/check_targets.py scripts/netlist.py FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^))
+
+$$(HANDOFF)/$(1)/scan_chains.csv: $(2)/scan.inputs
+	@mkdir -p $$(@D)
+	python3 scripts/scan_chains.py --partition $$(firstword $(5)) $$(addprefix --top ,$$(word 2,$(5))) \
+	  --limit $$(SCAN_CHAIN_MAX) --csv $$@ || { rm -f $$@; exit 1; }
+
+# Every SDC of the hand-off read by the timer alone against the hand-off netlist
+# and Liberty; any message while reading fails
+HANDOFF_SDC_$(1) = $$(foreach mode,$$(HANDOFF_MODES),$(1)_$$(mode) $(1)_$$(mode)_budgets)
+
+$$(foreach name,$$(HANDOFF_SDC_$(1)),$(2)/sdc_check_$$(name).inputs): $(2)/sdc_check_%.inputs: $$(HANDOFF)/$(1)/%.sdc \
+  $$(HANDOFF)/$(1)/$(1).v $(6) scripts/check_handoff_sdc.tcl FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^))
+
+$$(foreach name,$$(HANDOFF_SDC_$(1)),$(2)/sdc_check_$$(name).txt): $(2)/sdc_check_%.txt: $(2)/sdc_check_%.inputs
+	@mkdir -p $(2)/logs
+	KIT_DIR=$$(KIT_DIR) CELL_VTS='$$(CELL_VTS)' CORNER=$$(HANDOFF_CHECK_CORNER) DESIGN_TOP=$(1) \
+	  NETLISTS=$$(HANDOFF)/$(1)/$(1).v BLOCK_LIBERTY=$$(strip $(6)) SDC_FILE=$$(HANDOFF)/$(1)/$$*.sdc \
+	  sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(2)/logs/9_sdc_check_$$*.log 2>&1 \
+	  || { grep -A20 '^FAIL' $(2)/logs/9_sdc_check_$$*.log || tail -3 $(2)/logs/9_sdc_check_$$*.log; exit 1; }
+	grep -q '^PASS ' $(2)/logs/9_sdc_check_$$*.log
+	grep -E '^(PASS |check_setup: )' $(2)/logs/9_sdc_check_$$*.log > $$@
+
+$$(HANDOFF)/$(1)/sdc_check.txt: $$(foreach name,$$(HANDOFF_SDC_$(1)),$(2)/sdc_check_$$(name).txt)
+	cat $$^ > $$@
+endef
+
+# The partition first: the top's check reads its Liberty from the hand-off
+$(eval $(call handoff_level,psb_partition,$(PARTITION_RESULTS),\
+  $(PARTITION_RESULTS)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_RESULTS)/psb_partition_$(corner).spef) \
+  flow/common/read_kit.tcl flow/psb_partition/handoff_sdc.tcl scripts/resolve_sdc.tcl,,\
+  $(PARTITION_RESULTS)/final.v,))
+$(eval $(call handoff_level,laumontite_psb,$(TOP_RESULTS),\
+  $(TOP_RESULTS)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(TOP_RESULTS)/laumontite_psb_$(corner).spef) \
+  $(PARTITION_RESULTS)/psb_partition.lef $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_RESULTS)/psb_partition_$(corner).lib) \
+  flow/common/read_kit.tcl flow/laumontite_psb/read_partition.tcl flow/laumontite_psb/handoff_sdc.tcl scripts/resolve_sdc.tcl,\
+  PARTITION_LEF=$(PARTITION_RESULTS)/psb_partition.lef PARTITION_LIBERTY=$(PARTITION_RESULTS)/psb_partition_slow.lib,\
+  $(PARTITION_RESULTS)/final.v $(TOP_RESULTS)/final.v,\
+  $(HANDOFF)/psb_partition/psb_partition_$(HANDOFF_CHECK_CORNER).lib))
+
+# The run's flat timing and clock report, from the project's own check sessions.
+# They are run again whenever a netlist, parasitics, view, constraint or script
+# that they read has changed; a failing verdict is recorded, not fatal here.
+HANDOFF_FLAT_SESSIONS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+HANDOFF_CLOCK_SESSIONS = $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(level)_$(corner)))
+HANDOFF_FLAT_SUMMARIES = $(foreach session,$(HANDOFF_FLAT_SESSIONS),$(CHECKS_DIR)/flat_timing/$(session)/summary.tsv)
+HANDOFF_CLOCK_SUMMARIES = $(foreach session,$(HANDOFF_CLOCK_SESSIONS),$(CHECKS_DIR)/clock_report/$(session)/summary.tsv)
+HANDOFF_CHECKED = $(CHECK_PARTITION)/final.v $(CHECK_TOP)/final.v \
+  $(foreach corner,$(CHECK_CORNERS),$(call partition_spef,$(corner)) $(call top_spef,$(corner)) \
+    $(CHECK_PARTITION)/psb_partition_$(corner).lib) \
+  $(foreach mode,$(CHECK_MODES),constraints/laumontite_psb_$(mode).sdc) constraints/psb_partition_func.sdc \
+  scripts/read_design.tcl scripts/flat_timing.tcl scripts/clock_report.tcl $(filter %.tcl,$(subst =, ,$(FLAT_TIMING_HOOKS)))
+
+$(CHECKS_DIR)/handoff.inputs: export STAMP_EXTRA = $(PNR_VERSION) $(KIT_DIR) $(CELL_VTS)
+
+$(CHECKS_DIR)/handoff.inputs: $(HANDOFF_CHECKED) FORCE
+	$(call content_stamp,$(HANDOFF_CHECKED))
+
+$(HANDOFF_FLAT_SUMMARIES) $(HANDOFF_CLOCK_SUMMARIES) &: $(CHECKS_DIR)/handoff.inputs
+	-make --no-print-directory flat-timing
+	-make --no-print-directory clock-report
+
+HANDOFF_FILES += $(HANDOFF)/reports/flat_timing.txt $(HANDOFF)/reports/clock_report.txt
+
+$(HANDOFF)/reports/flat_timing.txt: $(HANDOFF_FLAT_SUMMARIES)
+	@mkdir -p $(@D)/flat_timing
+	$(foreach session,$(HANDOFF_FLAT_SESSIONS),cp $(CHECKS_DIR)/flat_timing/$(session)/summary.tsv $(@D)/flat_timing/$(session).tsv &&) true
+	python3 scripts/summarize_checks.py flat-timing $(CHECKS_DIR)/flat_timing $(HANDOFF_FLAT_SESSIONS) > $@.new; \
+	  grep -qE '^flat timing: (PASS|FAIL)$$' $@.new && mv $@.new $@
+
+$(HANDOFF)/reports/clock_report.txt: $(HANDOFF_CLOCK_SUMMARIES)
+	@mkdir -p $(@D)/clock_report
+	$(foreach session,$(HANDOFF_CLOCK_SESSIONS),cp $(CHECKS_DIR)/clock_report/$(session)/summary.tsv $(@D)/clock_report/$(session).tsv && \
+	  cp $(CHECKS_DIR)/clock_report/$(session)/arrivals.tsv $(@D)/clock_report/$(session)_arrivals.tsv &&) true
+	python3 scripts/summarize_checks.py clock-report $(CHECKS_DIR)/clock_report $(HANDOFF_CLOCK_SESSIONS) > $@.new; \
+	  grep -qE '^clock report: (PASS|FAIL)$$' $@.new && mv $@.new $@
+
+# Manifest: commit, run, the tools' versions asked now, contents, how each file
+# was made, the checks, and which figures are estimates
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
+	@{ $(TOOL_VERSION_QUERY) && \
+	  version=$$(sta -version) && echo "constraint check: OpenSTA $$version" && \
+	  version=$$(klayout -v) && echo "GDS merge: $$version" && \
+	  version=$$(signoff --version) && echo "sign-off: $$version" && \
+	  version=$$(python3 --version) && echo "scripts: $$version"; } > $(HANDOFF)/versions.txt
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --run '$(HANDOFF_RUN)' --versions $(HANDOFF)/versions.txt
+	@rm -f $(HANDOFF)/versions.txt
+
 .PHONY: handoff signoff
-# The partition comes first: the top reads its views but does not build them
-handoff: $(PARTITION_RESULTS)/final.gds $(PARTITION_RESULTS)/psb_partition.lef \
-  $(foreach corner,slow typical fast,$(PARTITION_RESULTS)/psb_partition_$(corner).lib) \
-  $(TOP_RESULTS)/final.gds $(TOP_RESULTS)/laumontite_psb.lef \
-  $(foreach corner,slow typical fast,$(TOP_RESULTS)/laumontite_psb_$(corner).lib)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/laumontite_psb $(HANDOFF)/psb_partition
-	cp $(TOP_RESULTS)/final.gds $(HANDOFF)/laumontite_psb/laumontite_psb.gds
-	cp $(TOP_RESULTS)/final.v $(HANDOFF)/laumontite_psb/laumontite_psb.v
-	cp $(TOP_RESULTS)/final.odb $(HANDOFF)/laumontite_psb/laumontite_psb.odb
-	cp $(TOP_RESULTS)/laumontite_psb.lef $(TOP_RESULTS)/laumontite_psb_*.lib $(HANDOFF)/laumontite_psb/
-	cp $(TOP_RESULTS)/laumontite_psb_*.spef $(HANDOFF)/laumontite_psb/
-	cp constraints/laumontite_psb_func.sdc constraints/laumontite_psb_shift.sdc $(HANDOFF)/laumontite_psb/
-	cp $(PARTITION_RESULTS)/final.gds $(HANDOFF)/psb_partition/psb_partition.gds
-	cp $(PARTITION_RESULTS)/final.v $(HANDOFF)/psb_partition/psb_partition.v
-	cp $(PARTITION_RESULTS)/final.odb $(HANDOFF)/psb_partition/psb_partition.odb
-	cp $(PARTITION_RESULTS)/psb_partition.lef $(PARTITION_RESULTS)/psb_partition_*.lib $(PARTITION_RESULTS)/psb_partition_*.spef $(HANDOFF)/psb_partition/
-	cp constraints/psb_partition_func.sdc constraints/psb_partition_shift.sdc $(HANDOFF)/psb_partition/
-	@echo "hand-off views in $(HANDOFF)"
+handoff: $(HANDOFF)/MANIFEST.txt
+	@echo "hand-off in $(HANDOFF)"
 
 # Both levels to GDS, the sign-off command on each (partition first, since the
 # top's levels check needs its run), then the project's own checks. Every step
 # runs, and the target fails if any of them failed.
-# SIGNOFF_JOBS sets the command's cores; SIGNOFF_FLAGS may add --record. The
+# The checks are called as plain make, not $(MAKE), so that make -n shows this
+# recipe without running it. SIGNOFF_JOBS sets the command's cores;
+# SIGNOFF_FLAGS may add --record. The
 # partition's IR fed only under the top's M7 straps (DR-10) runs on its own.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
@@ -52,6 +189,6 @@ signoff: handoff
 	signoff run signoff/psb_partition_feed.toml --only ir -j $(SIGNOFF_JOBS) || failed=1; \
 	signoff run signoff/laumontite_psb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in flat-timing clock-report checks scan-sim xprop; do \
-	  $(MAKE) $$check || failed=1; \
+	  make --no-print-directory $$check || failed=1; \
 	done; \
 	test $$failed -eq 0
