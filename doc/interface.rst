@@ -10,10 +10,10 @@ instances ``u_partition0`` to ``u_partition3`` from north to south). Partition
 k serves channels 2k and 2k+1, which it calls local channels 0 and 1.
 
 This document gives what can be seen at the ports and registers of both
-levels. Sizes follow the parameter ``BANK_PAIRS`` (8 at present, even, 6 to
-12). A partition has ``SLOTS`` = 2 x ``BANK_PAIRS`` slots of 4 KiB, and a slot
-number has ``SLOT_BITS`` = ceil(log2(``SLOTS``)) bits (4 at 8 pairs, 5 at 10
-or 12).
+levels. Sizes follow the parameter ``BANK_PAIRS`` (even, 6 to 12), which is
+12 in the built design. A partition has ``SLOTS`` = 2 x ``BANK_PAIRS`` slots
+of 4 KiB, 24 as built, and a slot number has ``SLOT_BITS`` =
+ceil(log2(``SLOTS``)) bits (4 at 6 or 8 pairs, 5 at 10 or 12).
 
 Clocks and conventions
 ----------------------
@@ -210,9 +210,10 @@ partition k's chains 0 to 11, wired straight through. In the RTL the scan
 outputs are tied low and ``scan_in`` is unread, because scan is inserted
 after synthesis.
 
-The top has 581 pins on its west edge (274 ``host_wr_``, 66 ``host_desc_``,
-34 ``host_cpl_``, 81 APB, 4 clock and reset, 122 scan) and 744 on its east
-edge (93 for each channel).
+In the layout of run 020 the top has 725 pins on its west edge (274
+``host_wr_``, 66 ``host_desc_``, 34 ``host_cpl_``, 81 APB, 4 clock and
+reset, 130 scan, and the 136 bits of ``ch<N>_cmd`` that are fixed at 0, 17
+for each channel) and 608 on its east edge (76 for each channel).
 
 Partition ports
 ---------------
@@ -222,7 +223,8 @@ output there is driven by a flop, so the paths between the top and a
 partition run from flop to flop through wire only. Each transfer is a
 one-cycle pulse. The east-edge ports ``ch0_*`` and ``ch1_*`` are the top's
 ``ch<2k>_*`` and ``ch<2k+1>_*`` ports, with the same widths and rules, and
-only a buffer between them at the top.
+only a buffer between them at the top. The exception is the command bits
+fixed at 0, which the top drives low itself.
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +327,9 @@ only a buffer between them at the top.
      - 12 each
      - the partition's scan chains
 
-At 8 bank pairs the west edge has 487 pins: 2 clock and reset, 268 ``wr_``,
-82 ``prog_``, 17 ``free_``, 60 ``done_``, 32 ``cfg_`` and 26 scan. The east
-edge has 186.
+At 12 bank pairs the west edge has 504 pins: 2 clock and reset, 269
+``wr_``, 90 ``prog_``, 25 ``free_``, 60 ``done_``, 32 ``cfg_`` and 26 scan.
+The east edge has 186 (run 020).
 
 Data formats
 ------------
@@ -729,12 +731,12 @@ register's fields are ignored on a write and read as 0.
 A write to ``RESERVE_c`` ends with ``apb_pslverr`` and leaves the register
 unchanged when the value is above 2 x ``BANK_PAIRS`` - 8, or when it would
 make ``RESERVE`` of channels 2k and 2k + 1 (the two channels of one
-partition) add up to more than 2 x ``BANK_PAIRS``. At 8 pairs the limit is 8
-and the sum 16, so 8 and 8 are accepted together. At 12 pairs the limit is
-16 and the sum 24, so with ``RESERVE_0`` = 16 a write of 9 to ``RESERVE_1``
-fails and a write of 8 is accepted. A reservation below the slots the
-channel holds now is accepted, and the allocator uses a new reservation
-from the cycle after the write.
+partition) add up to more than 2 x ``BANK_PAIRS``. At the built 12 pairs
+the limit is 16 and the sum 24, so with ``RESERVE_0`` = 16 a write of 9 to
+``RESERVE_1`` fails and a write of 8 is accepted. At 8 pairs the limit would
+be 8 and the sum 16, so 8 and 8 would be accepted together. A reservation
+below the slots the channel holds now is accepted, and the allocator uses a
+new reservation from the cycle after the write.
 
 ``RETRY_LIMIT``, ``RETRY_STRIDE`` and ``PLANE_BIT`` are static
 configuration. A partition samples them when its sequencer starts a

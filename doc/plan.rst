@@ -125,32 +125,37 @@ keeps one skid entry.
 Sizes
 -----
 
-The partition holds 2 x ``BANK_PAIRS`` macros of 256x128. Their Liberty area
-is 1,375.9 um2, but the floorplan uses the LEF outline, 16.72 x 84 um =
-1,404.5 um2, because nothing else can be placed inside it. The standard cells
-are estimated at 24,000 a partition, about 2,900 um2 with scan flops, and
-each bank pair adds an estimated 400 to 500 cells (about 50 um2). The core is
-sized for 53% utilization including the macros.
+The partition holds 2 x ``BANK_PAIRS`` macros of 256x128, 24 at the 12 pairs
+that were built. Their Liberty area is 1,375.9 um2, but the floorplan uses
+the LEF outline, 16.72 x 84 um = 1,404.5 um2, because nothing else can be
+placed inside it. The core is sized for 53% utilization including the
+macros.
 
-At 8 pairs the macros take 16 x 1,404.5 = 22,472 um2, so the core needs
-(22,472 + 2,900) / 0.53 = 47,870 um2. A 2:1 outline of that area is
-sqrt(2 x 47,870) = 309 um wide and 155 um tall. We use 310 x 155 um
-(48,050 um2), which gives 52.8%.
+At 12 pairs the macros take 24 x 1,404.5 = 33,708 um2 and the synthesized
+cells 1,303 um2, so the core needs (33,708 + 1,303) / 0.53 = 66,060 um2. Two
+macro rows and their bands set its height at 187.65 um (Floorplan), which
+leaves about 352 um of width. The built core is 352.35 x 187.65 um =
+66,118 um2, 53.0% at the floorplan, and with 1.08 um margins the partition is
+354.5 x 189.8 um, 1.87 times as wide as tall (run 020's floorplan). After
+scan, the clock tree, hold repair and port buffers its standard cells take
+2,152.1 um2 (run 020).
 
-The top holds its own logic (about 14,000 cells) and two 256x64 macros of
-16.72 x 42 um in a strip along the west edge. Flops are estimated at 3,500 a
-partition and 2,000 at the top.
+The top holds its own logic and two 256x64 macros of 16.72 x 42 um in a
+strip along the west edge.
 
-``BANK_PAIRS`` was set after the first synthesis. Run 003 synthesized the
-partition at 6, 8, 10 and 12 pairs: 6,573, 7,042, 7,489 and 7,568 cells,
-about 170 cells a pair (mostly each pair's term of the AND-OR read mux). The
-rest of the partition, about 5,600 cells, does not grow with the pairs. No
-legal value comes near the planned 24,000 cells, so ``BANK_PAIRS`` is 12, the
-nearest, and the planned size is corrected: a partition is about 7,600 cells
-(1,300 um2) after synthesis and 13,700 placed cells (2,000 um2) after scan,
-the clock tree, hold repair and port buffers (run 012). Nothing was added to
-reach the old estimate. The top measured 13,200 cells with 5,400 flops, most
-of them the dispatch tables, against 14,000 cells and 2,000 flops planned.
+``BANK_PAIRS`` was set after the first synthesis. The plan had estimated
+24,000 cells a partition (about 2,900 um2 with scan flops, each pair adding
+400 to 500 cells) and chosen 8 pairs in a 310 x 155 um outline. Run 003
+synthesized the partition at 6, 8, 10 and 12 pairs: 6,573, 7,042, 7,489 and
+7,568 cells, about 170 cells a pair (mostly each pair's term of the AND-OR
+read mux). The rest of the partition, about 5,600 cells, does not grow with
+the pairs. No legal value comes near the planned 24,000 cells, so
+``BANK_PAIRS`` is 12, the nearest, and the planned size is corrected.
+Nothing was added to reach the old estimate. In the layouts of record
+(run 020) a partition has 7,660 cells after synthesis, with 2,725 registers,
+and 15,775 placed cells. The top has 13,250 cells after synthesis, with
+5,426 registers, most of them the dispatch tables, against 14,000 cells and
+2,000 flops planned, and 25,034 placed cells.
 
 Floorplan
 ---------
@@ -158,26 +163,27 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The macros stand in one row across the middle of the partition, in pairs.
-The two macros of a pair have their pins facing each other across a 3.5 um
-gap that holds no cells, and neighbouring pairs abut back to back. A pair is
-therefore 2 x 16.72 + 3.5 = 36.9 um wide, and a row of n pairs is 36.9n um
-long. At 8 pairs the row is 295.5 um in a 310 um core, and the 84 um row
-leaves a band of about 35 um above and below it.
+The macros stand in two rows of six pairs, one along the south edge and one
+along the north edge, facing a middle band. The two macros of a pair have
+their pin edges facing each other across a 3.5 um gap that holds no cells,
+and neighbouring pairs abut back to back from the west edge. A pair is
+therefore 2 x 16.72 + 3.5 = 36.94 um wide and a row of six pairs is
+221.6 um long, which leaves about 131 um east of the rows for the gearboxes
+and sequencers beside the ``ch0_`` and ``ch1_`` pins.
 
-The south band carries the write bus from the west pins eastward, with the
-pair controls. The north band carries the AND-OR read tree eastward to the
-gearboxes, which sit with the sequencers at the east end beside the
-``ch0_`` and ``ch1_`` pins. Signals cross the macros on M5 and M6, since the
-macros block only M1 to M4 and their pins are on M4. If pin access or global
-routing fails, the pin gaps are widened and the bands lowered to keep 53%,
-and the run is recorded.
+The macros are turned so that their read data pins, the lower 37 um of the
+pin edge, face the middle band, which carries the AND-OR read tree and the
+write bus. Only address, enables and clock run the length of the pin gap.
+The macros' clock pins sit at their outer ends, so a band of 3.24 um of rows
+lies beyond each macro row for the clock buffers that drive them. The core
+height is then 2 x (84 + 3.24) + 13 = 187.48 um, 187.65 um in whole rows.
+Signals cross the macros on M5 and M6, since the macros block only M1 to M4
+and their pins are on M4.
 
-The floorplan script derives the rows and the outline from ``BANK_PAIRS``.
-One row fits a 2:1 outline only up to 8 pairs. At 10 and 12 pairs the macros
-stand in two rows of n/2 pairs facing a middle band that carries the write
-bus and the read tree, with the gearboxes and sequencers east of the rows.
-The table below is the plan's estimate; the built partition follows it.
+The floorplan script derives the rows and the outline from ``BANK_PAIRS``:
+one row of pairs up to 8 pairs, and two rows of n/2 pairs above that. The
+table gives the plan's estimate, made from the planned cell count before
+run 003, and the built partition in its last row.
 
 .. list-table::
    :header-rows: 1
@@ -185,68 +191,67 @@ The table below is the plan's estimate; the built partition follows it.
 
    * - ``BANK_PAIRS``
      - macros (um2)
-     - cells (um2, est.)
+     - cells (um2)
      - core at 53% (um2)
      - one row (um)
      - rows
      - outline W x H (um)
-   * - 6
+   * - 6, estimate
      - 16,854
      - 2,800
      - 37,080
      - 221.6
      - 1
      - 273 x 137
-   * - 8
+   * - 8, estimate
      - 22,472
      - 2,900
      - 47,870
      - 295.5
      - 1
      - 310 x 155
-   * - 10
+   * - 10, estimate
      - 28,090
      - 3,000
      - 58,660
      - 369.4
      - 2 of 5
      - 306 x 192
-   * - 12
+   * - 12, estimate
      - 33,708
      - 3,100
      - 69,450
      - 443.3
      - 2 of 6
      - 362 x 192
+   * - 12, built (run 020)
+     - 33,708
+     - 1,303 (synthesized)
+     - 66,118
+     - 443.3
+     - 2 of 6
+     - 354.5 x 189.8
 
-At 10 pairs the outline is about 1.6 times as wide as tall, because two
-macro rows and their band set the height. At 12 pairs it is 1.9 by the
-estimate.
-
-The built partition at 12 pairs (run 010) differs in three ways. The macros
-are turned so that their pins face the middle band, since with the pins 50
+The built partition differs from the estimate in three ways, each found in a
+run. The macros are turned to face the middle band, since with the pins 50
 to 84 um away the pair selects reached the read mux through 26 buffers and
-placement missed by 315 ps. A band of 3.24 um of rows lies beyond each macro
-row, because the macros' clock pins sit at their outer ends and without
-cells there their clock slew was 105 ps. The middle band is 36 um, which the
-read tree and write bus of 12 pairs need. With the measured cells (2,000 um2
-rather than 3,100) the outline at 53% is then 316.0 x 212.8 um (core
-313.8 x 210.6 um, 53.3% at the floorplan), 1.49 times as wide as tall. That
-misses "about twice as wide as tall": at 53% a 2:1 outline would be 183 um
-high, leaving 15 um for the middle and outer bands together. We kept 53% and
-the bands and listed the aspect as open. Run 018 tried narrower middle
+placement missed by 315 ps (run 010). The outer bands were added because
+without cells there the macros' clock slew was 105 ps (run 010). The middle
+band was first 36 um, which gave a 316.0 x 212.8 um outline, 1.49 times as
+wide as tall, against "about twice as wide as tall". Run 018 tried narrower
 bands: 17.3 um (1.79) and 7.4 um (1.98) both routed with no router violation
 and positive slack, the latter with 100 to 155 ps more clock insertion. The
-partition is now built with a 13 um middle band (run 019): 354.5 x 189.8 um
-(core 352.35 x 187.65 um, 53.0% at the floorplan), 1.87 times as wide as
-tall. Its clock tree reaches the registers at 304 to 349 ps at SS (237 to
-260 ps with the 36 um band), and its hold cells are 8.4% of its cell area.
+partition is built with a 13 um band (``MIDDLE_BAND``, run 019). Its own
+clock tree reaches its registers by 351.8 ps at SS (260.4 ps with the 36 um
+band, run 012), with 49.5 ps of skew over all its registers, and its hold
+cells are 8.32% of its cell area (run 020).
 
 Partition pins
 ~~~~~~~~~~~~~~
 
-Pins are on the horizontal layers M4 and M6, on the west and east edges
-only. At 8 pairs the west edge has 487 pins.
+Pins are on M6, on the west and east edges only. At 12 pairs ``SLOT_BITS``
+is 5 and ``SLOTS`` is 24, and the west edge has 504 pins (the partition's
+LEF, run 020).
 
 .. list-table::
    :header-rows: 1
@@ -256,14 +261,14 @@ only. At 8 pairs the west edge has 487 pins.
      - signals
      - pins
    * - ``wr_``
-     - valid 1, slot ``SLOT_BITS`` (4), beat 7, data 256
-     - 268
+     - valid 1, slot ``SLOT_BITS`` (5), beat 7, data 256
+     - 269
    * - ``prog_``
-     - valid 2, credit 2, tag 16, die 4, planes 2, row 24, slots 8 x ``SLOT_BITS`` (32)
-     - 82
+     - valid 2, credit 2, tag 16, die 4, planes 2, row 24, slots 8 x ``SLOT_BITS`` (40)
+     - 90
    * - ``free_``
-     - valid 1, slots ``SLOTS`` (16)
-     - 17
+     - valid 1, slots ``SLOTS`` (24)
+     - 25
    * - ``done_``
      - valid 1, credit 1, record 58
      - 60
@@ -277,36 +282,43 @@ only. At 8 pairs the west edge has 487 pins.
      - ``core_clk``, ``core_rst_n``
      - 2
 
-The ``wr_`` pins sit in the south band, at 268 x 0.096 um (every second M4
-track) = 26 um of its 35 um. The other 219 west pins sit in the north band.
-The east edge has 2 x 93 = 186 channel pins (per channel: command 48 + 2,
-data 32 + 2, status 8 + 1), at about 0.8 um apart over the full height. At
-12 pairs ``SLOT_BITS`` is 5 and the west edge grows to 504 pins.
+``core_clk`` is at mid-height (y = 94.9 um). The ``wr_`` pins sit south of
+it, between y = 1.0 and 92.9 um, and the other 233 west pins north of it,
+between 98.0 and 188.7 um. The east edge has 2 x 93 = 186 channel pins (per
+channel: command 48 + 2, data 32 + 2, status 8 + 1), those of ``ch0_``
+between y = 98.0 and 109.8 um and those of ``ch1_`` between 81.1 and
+92.9 um (run 020).
 
 Top
 ~~~
 
 The partitions stack north to south, ``u_partition0`` at the north, with
-12 um plain channels between them that carry only routing and power. They
-are set 18.4 um in from the east edge. That column holds one buffer for each
-of the 744 channel ports; it was 14 um, as narrow as still gets tap cells in
-its rows, and is 18.4 um so that the bump column at x = 413.1 um fits its pad
-inside the die (run 019). The west strip holds the host, APB, clock and scan pins, the
-ingress flops, both 256x64 macros at mid-height, the allocator, dispatch,
-completion queue and APB logic. The 256-bit write bus runs north and south
-along the strip's east side to every partition's ``wr_`` pins.
+plain channels between them that carry only routing and power. They are set
+18.4 um in from the east edge. That column holds the buffers of the 608
+channel ports that a partition drives or reads, each on its pin's row. It was
+14 um, as narrow as still gets tap cells in its rows, and is 18.4 um so that
+the VDD bump column at x = 413.1 um fits its pad inside the die (run 019).
+The west strip holds the host, APB, clock and scan pins, the ingress flops,
+both 256x64 macros at mid-height, the allocator, dispatch, completion queue
+and APB logic. The 256-bit write bus runs north and south along the strip's
+east side to every partition's ``wr_`` pins.
 
-At 8 pairs the die would be 51 + 310 + 14 = 375 um wide (west strip,
-partition, east column) and 4 x 155 + 3 x 12 + 2 x 8 = 672 um tall
-(partitions, channels, and 8 um at the north and south edges). The built top
-at 12 pairs takes its size from the partition's LEF: 421.3 x 811.4 um, with
-a 48.4 um strip, 11.98 um channels and the 18.4 um column (run 019; with the
-36 um middle band it was 378.4 x 902.9 um, run 009).
+The top takes its size from the partition's LEF. The strip is 48 um rounded
+up to a multiple of 1.728 um, where the sites and the tracks of M1 to M7 fall
+in step, so the die is 48.384 + 354.51 + 18.4 = 421.294 um wide. The
+partitions stand 8 um above the south edge and one 12 um channel apart on a
+0.064 um grid, which makes the channels 11.982 um, with 8 um above the
+northern one: 4 x 189.81 + 3 x 11.982 + 2 x 8 = 811.19 um, 811.35 um with
+the core in whole rows. The die is therefore 421.3 x 811.4 um (run 020; it
+was 378.4 x 902.9 um with the 36 um middle band, run 009).
 
 The west edge has 589 pins: ``host_wr_`` 274, ``host_desc_`` 66,
 ``host_cpl_`` 34, APB 81, clocks and resets 4, scan 130. The host pins are
-placed around mid-height next to the ingress. The east edge has 744, each
-partition's 186 level with its own east pins.
+placed around mid-height next to the ingress. The 136 bits of ``ch<N>_cmd``
+that are fixed at 0 (17 a channel) also have their pins on the west edge,
+driven by tie cells beside them, because no partition pin sets their place.
+The east edge has the other 608 channel pins, each partition's 152 level with
+its own east pins (run 020).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -316,40 +328,55 @@ Partitions route up to M6 and the top up to M7. M8 and M9 carry only power.
 Clocks
 ------
 
-``core_clk`` enters on the west edge at mid-height. The top tree feeds the
-four partition clock pins, each at the middle of its partition's west edge,
-and the top's own flops. A partition tree carries its flops and its 16 macro
-clock pins.
+``core_clk`` enters on the west edge at mid-height (y = 405.6 um). The top
+tree feeds the four partition clock pins, each at the middle of its
+partition's west edge, and the top's own flops. A partition tree carries its
+flops and its 24 macro clock pins.
 
-The end partitions set the insertion delay. The trunk from the root to the
-clock pin of ``u_partition0`` or ``u_partition3`` is about 51 + 250 = 300 um,
-and inside a partition the furthest sink is about 310 + 78 = 390 um from its
-pin. We plan about 150 ps for the top trunk, on M6 and M7 with large
-buffers, and about 300 ps inside a partition, 450 ps in all against the
-600 ps limit. The branches to ``u_partition1`` and ``u_partition2`` (about
-135 um) and to the top's flops are delayed to match. By our estimate a stock tree on
-M5 would take 600 to 670 ps to the far sinks of an end partition, so the
-trunks must be built on the upper layers.
+The end partitions set the insertion delay. In the built top the trunk from
+the root to the clock pin of ``u_partition0`` (y = 708.3 um) or
+``u_partition3`` (y = 102.9 um) is about 303 + 48 = 351 um, and inside a
+partition the furthest sink is about 352 + 95 = 447 um from its pin. We
+planned about 150 ps for the top trunk, on M6 and M7 with large buffers, and
+about 300 ps inside a partition, 450 ps in all against the 600 ps limit,
+from the 300 and 390 um of the 8-pair outline. The branches to
+``u_partition1`` and ``u_partition2`` (about 101 + 48 = 149 um) and to the
+top's flops are delayed to match. By our estimate a stock tree on M5 would
+take 600 to 670 ps to the far sinks of an end partition, so the trunks must
+be built on the upper layers.
+
+As built (run 020), a partition's own tree reaches its registers by
+351.8 ps at SS. In the flat design the latest register is at 548.2 ps and
+the top's two SRAM clock pins at 560.3 ps, the latest of all, 40 ps inside
+the limit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 18 16 26
 
    * - item
      - limit
      - plan
+     - built, SS (run 020)
    * - insertion delay, every register and SRAM clock pin
      - 600 ps
      - about 450 ps
+     - 560.3 ps
    * - skew, flat
      - 100 ps
      -
+     - 64.9 ps
    * - skew within one level
      - 80 ps
      -
+     - 50.4 ps top, 31.2 ps partition
    * - hold buffers
      - 10% of cell area
      -
+     - 7.83% flat, 6.74% top, 8.32% partition
+
+The skews are over the port registers and SRAM clock pins, as
+``make clock-report`` judges them.
 
 The partition's tree is balanced to its own mean, and its mean arrival is
 matched to the top's. Boundary hold is fixed inside the partitions under
@@ -367,7 +394,9 @@ Timing budgets
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 Uncertainty is 30 ps for setup and 10 ps for hold. Every port budget is
 counted from the mean clock arrival at the registers, and the minimum input
-and output delay is 0 for every port at the die edge.
+and output delay is 0 for every port at the die edge. In the layouts of
+record that mean arrival at the port registers is 496.8 ps after the top's
+clock pin and 309.5 ps after the partition's, at SS (run 020).
 
 Die ports
 ~~~~~~~~~
@@ -408,29 +437,38 @@ clock at the partition's registers, and outputs must be at the pin 500 ps
 before the next mean clock edge. The partition side then has
 941 - 500 - 30 = 411 ps from pin to register and from register to pin, and
 with a flop next to every pin it uses about 150 ps of that. The east-edge
-pins take the channel budget of 380 ps.
+pins take the channel budget of 380 ps plus 40 ps for the buffer that the
+top puts at each channel port, 420 ps.
 
 The top side must hold to 500 ps in all four placements. Its longest wire is
 the write bus from the steering flops at mid-height in the west strip to the
-``wr_`` pins of ``u_partition0`` or ``u_partition3``, about 300 um north or
-south and 50 um east, 350 um in all. From the kit's wire resistance and
+``wr_`` pins. Every partition has them in the south half of its west edge
+(y = 1.0 to 92.9 um in the partition), so in the built top the bus runs up
+to about 300 um north to ``u_partition0`` and up to about 400 um south to
+``u_partition3``, and 48 um east. From the kit's wire resistance and
 capacitance and its RVT buffers at SS we estimate about 60 ps per 100 um of
-buffered M6 or M7 wire, so 210 ps, plus about 100 ps clock to output of the
-launching flop, 5% OCV and up to 50 ps of launch clock after the mean: about
-375 ps, which leaves about 125 ps. The inner partitions are nearer, and the
-``done_``, ``free_`` and credit paths run to flops in the strip beside their
-partition, so every placement meets 500 ps. On the output side the top's
-capture flop is at most 350 um away as well, and its setup and early clock
-add about 80 ps to the 210 ps of wire.
+buffered M6 or M7 wire, so about 270 ps for the longest, about 450 um, plus
+about 100 ps clock to output of the launching flop, 5% OCV and up to 50 ps
+of launch clock after the mean: about 435 ps, which leaves about 65 ps. The
+inner partitions are nearer, and the ``done_``, ``free_`` and credit paths
+run between the partition's north pins and flops in the strip beside it, so
+every placement meets 500 ps. Flat timing, with the real clocks on both
+sides, finds the worst boundary setup slack at SS into the end partitions,
++80.7 ps into ``u_partition0`` and +83.6 ps into ``u_partition3``, against
++207.2 and +243.9 ps into the inner two (run 020).
 
-For hold, the minimum input and output delay at the west edge is -60 ps.
-This stands for a top flop whose clock arrives up to 60 ps before the mean
-with no delay after it, which covers half the flat skew limit of 100 ps.
-The partition adds its own hold buffers so that an input is stable until
-60 ps plus its hold time after the mean clock, and an output does not
-change until 60 ps after it. The top then needs few hold buffers on these
-paths, and the real paths add a flop's clock to output delay and the wire
-on top of that margin.
+For hold, the minimum input and output delay at the west edge is -30 ps.
+It stands for a top flop whose clock arrives early enough to change a pin
+30 ps before the partition's mean clock edge. The partition adds its own
+hold buffers so that an input is stable until 30 ps plus its hold time
+after the mean clock, and an output does not change until 30 ps after it.
+The top then needs few hold buffers on these paths, and the real paths add
+a flop's clock to output delay and the wire on top of that margin. The plan
+first took -60 ps, for a top flop clocked 60 ps early with no delay after
+it, and the constraints have used -30 ps since run 002.
+Flat, the mean arrivals at the port registers of both levels spread over
+43.2 ps at SS and 40.3 ps at FF, and every one of the 1,948 boundary paths
+holds, the worst by +55.3 ps at FF (run 020).
 
 SRAM paths
 ~~~~~~~~~~
@@ -441,7 +479,7 @@ clock to read data and 50 ps setup on its inputs. The read path (SRAM, a
 one-hot AND-OR tree of about four levels across the pairs, mux flop) leaves
 about 200 ps of slack at SS. A chain of eight stages of small cells in place
 of the tree would leave about 10 ps. The write bus from the partition input
-flops reaches each bit's 8 macro pins (one per pair) within the cycle. Hold
+flops reaches each bit's 12 macro pins (one per pair) within the cycle. Hold
 into the SRAMs may need a few buffers on the nearest pairs.
 
 Power grid and IR drop
@@ -455,16 +493,17 @@ partitions' M6 straps, and straps on M8 and M9, fed from a bump array on M9.
 The static IR drop limit of 3% a rail is shared between the levels, 1.0% in
 the partition and 2.0% at the top, because their drops add. The macro
 powers used for the analysis are 2.0 mW for each 256x128 and 1.2 mW for each
-256x64, so 32 mW of macros in a partition and 2.4 mW at the top. These are
+256x64, so 48 mW of macros in a partition and 2.4 mW at the top. These are
 estimates, since the SRAM model has no real power data. The logic's power
 comes from the workload run's activity.
 
 The sign-off analysis counts more than that. It adds these figures to each
 SRAM's power from its Liberty view on the workload (3.0 mW), so a 256x128
 draws 5.0 mW and a 256x64 4.19 mW, and it gives each partition at the top
-its own whole run's power, 123.8 mW, so the top carries about 510 mW. It draws a partition's current
-from its M6 pins on the partition's middle line. The top's grid is therefore
-built for these figures (run 016):
+its own whole run's power, 124.1 mW, so the top carries 513.7 mW (run 020,
+estimates). It draws a partition's current from its M6 pins on the
+partition's middle line. The top's grid is therefore built for these
+figures (run 016):
 
 - over the partitions, besides the 40 um set, a VDD M7 strap on their middle
   line and a VSS strap 0.8 um either side of it;
@@ -477,14 +516,23 @@ built for these figures (run 016):
   west strip and the two beside the middle line get a bump every 25 um;
 - over each top SRAM, M7 straps every 4 um joined to M6 and M8.
 
+On the built die (run 020) the middle line is at x = 225.6 um, so the VDD
+columns stand at x = 13.1 + 50k um and the VSS columns at 38.1 + 50k um,
+with VDD rows at y = 14 + 50j um and VSS rows at 39 + 50j um, 176 VDD and
+160 VSS bumps. Ten VDD and eleven VSS M7 straps cross each partition. The
+top's own check, fed at the bumps, reads VDD 1.91% (13.4 mV) and VSS 2.00%
+(1.998%, 14.0 mV) against its 2.0%, an estimate with no margin on VSS.
+
 The partition's own analysis is fed only at the M6 points under the top's
 M7 straps, so the drop along its M6 straps between them is counted in its
 1.0%. Between two feed points the drop grows with the square of their
 spacing. At a 100 um pitch it was estimated at about 8 mV, 1.2%, which
 would break the partition's share alone. At 40 um the sign-off check fed at
-those points reads 0.78% (5.4 mV), against 0.30% fed at every M6 pin
-(``signoff/psb_partition_feed.toml``, written by ``make partition-feed``
-from the top's floorplan; run 016).
+those points (350 of VDD and 385 of VSS) reads 0.76% (VDD 0.758%, 5.3 mV),
+against 0.28% fed at every M6 pin (run 020; 0.78% and 0.30% on run 016's
+layouts). The configuration is ``signoff/psb_partition_feed.toml``, written
+by ``make partition-feed`` from the top's floorplan. With the top's drop the
+levels add to 2.67% on VDD and 2.75% on VSS, against 3% (estimates).
 
 Scan and modes
 --------------
@@ -504,13 +552,13 @@ Scan and modes
      - ``scan_en`` = 1, ``test_mode`` = 1
 
 Both levels have full scan with chains of at most 400 flops, and no chain
-crosses a partition boundary. A partition has 12 chains, about 225 flops
-each at the 2,700 flops that synthesis gives (run 008), so it has room up
-to 4,800. The top has 16 chains of its own: one holds the 82 flops of the
-``apb_clk`` domain, so that no chain changes clock, and 15 share the 5,300
-or so ``core_clk`` flops, about 360 each. The plan's 12 top chains came
-from an estimate of 2,000 top flops; the measured 5,400 (mostly the dispatch
-tables) needed four more. The top's 64 scan inputs and outputs are its 16
+crosses a partition boundary. A partition has 12 chains of 227 and 228
+flops for its 2,725 registers (run 020), so it has room up to 4,800. The top
+has 16 chains of its own: chain 8 holds the 80 scan flops of the ``apb_clk``
+domain, so that no chain changes clock, and 15 share the 5,340 scan flops
+of ``core_clk``, 356 each (run 020). The plan's 12 top chains came from an
+estimate of 2,000 top flops; the measured 5,426 registers (mostly the
+dispatch tables) needed four more. The top's 64 scan inputs and outputs are its 16
 chains and the 12 of each partition, wired straight through. Scan flops
 are swapped in after the floorplan and stitched by location after a first
 global placement.
@@ -555,13 +603,14 @@ failing test.
 Measured figures
 ----------------
 
-Figures from runs, with the run that produced them. SRAM-based figures
+Figures from runs, with the run that produced them. The layouts of record
+are those of run 020, built from commit ``2600b49``. SRAM-based figures
 (read timing, power, IR drop) rest on the fakeram model's typical view and
 are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 50 25 25
 
    * - figure
      - value
@@ -572,15 +621,27 @@ are estimates.
    * - chosen ``BANK_PAIRS``
      - 12
      - run 003
-   * - placed WNS at SS, partition and top
-     - +35.5 ps, -26.4 ps
-     - runs 010 and 013
+   * - partition outline
+     - 354.5 x 189.8 um, 1.87
+     - run 020
+   * - top outline
+     - 421.3 x 811.4 um
+     - run 020
+   * - setup at SS and hold at FF, partition, top, flat
+     - +30.0 / +7.6 ps, +10.2 / +7.3 ps, +6.5 / +7.3 ps
+     - run 020, sign-off and ``make flat-timing``
    * - partition insertion and skew at SS
-     - 234 ps, 23 ps
-     - partition sign-off run (run 012's layout)
+     - 341.0 ps, 31.2 ps
+     - run 020, ``make clock-report``
    * - flat insertion and skew at SS
-     - 466 ps, 51 ps
-     - ``make clock-report`` on run 013's layout
+     - 560.3 ps, 64.9 ps
+     - run 020, ``make clock-report``
+   * - power, partition and top (estimate)
+     - 124.1 mW, 513.7 mW
+     - run 020, sign-off
    * - static IR drop, partition (estimate)
-     - 0.30%, fed at every M6 pin
-     - partition sign-off run (run 012's layout)
+     - 0.28% fed at every M6 pin, 0.76% fed under the top's M7 straps
+     - run 020, sign-off
+   * - static IR drop, top (estimate)
+     - VDD 1.91%, VSS 2.00% (1.998%)
+     - run 020, sign-off
