@@ -50,6 +50,8 @@ HOLD_MARGIN = 5
 HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Buffer for a port whose buffer timing repair took out
 PORT_BUFFER = BUFx2_ASAP7_75t_R
+# The ECO steps hold cells down on setup paths short of this slack
+ECO_SETUP_TARGET = 40
 
 # Routing
 MIN_ROUTING_LAYER = M2

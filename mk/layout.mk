@@ -15,8 +15,9 @@ LAYOUT_SETTINGS = KIT_DIR CELL_VTS DONT_USE_CELLS CORNERS THREADS \
   PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 CLOCK_SETTINGS = CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW REPAIR_CORNERS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
   PORT_BUFFER
+ECO_SETTINGS = ECO_SETUP_TARGET
 FINISH_SETTINGS = FILL_CELLS VIEW_CORNERS
-LAYOUT_ENV = $(foreach name,$(LAYOUT_SETTINGS) $(CLOCK_SETTINGS) $(FINISH_SETTINGS),$(name)='$($(name))') \
+LAYOUT_ENV = $(foreach name,$(LAYOUT_SETTINGS) $(CLOCK_SETTINGS) $(ECO_SETTINGS) $(FINISH_SETTINGS),$(name)='$($(name))') \
   RESULTS_DIR=$(PARTITION_RESULTS) NETLIST=$(PARTITION_NETLIST) SDC_FILE=$(PARTITION_SDC) $(PNR_HOOKS)
 
 COMMON_SCRIPTS = flow/common/read_kit.tcl flow/common/set_parasitics.tcl $(PNR_HOOK_FILES)
@@ -28,17 +29,19 @@ PLACE_INPUTS = $(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_SDC) $(COMMON_SC
 CTS_INPUTS = $(PARTITION_RESULTS)/3_place.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/cts.tcl
 ROUTE_INPUTS = $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/route.tcl \
   flow/psb_partition/port_buffers.tcl flow/common/test_ports.tcl
-FINISH_INPUTS = $(PARTITION_RESULTS)/5_route.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/finish.tcl
+ECO_INPUTS = $(PARTITION_RESULTS)/5_route.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/common/eco.tcl flow/psb_partition/eco.tcl
+FINISH_INPUTS = $(PARTITION_RESULTS)/5_1_eco.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/finish.tcl
 GDS_INPUTS = $(PARTITION_RESULTS)/final.def scripts/stream_gds.py
 VIEWS_INPUTS = $(PARTITION_RESULTS)/final.odb $(PARTITION_SDC) $(COMMON_SCRIPTS) flow/psb_partition/views.tcl
 
-.PHONY: place floorplan-partition place-partition cts-partition route-partition finish-partition gds-partition \
+.PHONY: place floorplan-partition place-partition cts-partition route-partition eco-partition finish-partition gds-partition \
   views-partition layout-partition check-floorplan-partition image-partition image-partition-routed
 place: place-partition
 floorplan-partition: $(PARTITION_RESULTS)/2_floorplan.odb
 place-partition: $(PARTITION_RESULTS)/3_place.odb
 cts-partition: $(PARTITION_RESULTS)/4_cts.odb
 route-partition: $(PARTITION_RESULTS)/5_route.odb
+eco-partition: $(PARTITION_RESULTS)/5_1_eco.odb
 finish-partition: $(PARTITION_RESULTS)/final.odb
 gds-partition: $(PARTITION_RESULTS)/final.gds
 views-partition: $(PARTITION_RESULTS)/psb_partition.lef $(foreach corner,$(VIEW_CORNERS),$(PARTITION_RESULTS)/psb_partition_$(corner).lib)
@@ -80,6 +83,15 @@ $(PARTITION_RESULTS)/route.inputs: $(ROUTE_INPUTS) FORCE
 $(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/route.inputs
 	@mkdir -p $(PARTITION_RESULTS)/logs $(PARTITION_RESULTS)/reports
 	$(LAYOUT_ENV) CORNERS='$(REPAIR_CORNERS)' $(PARTITION_PNR) -log $(PARTITION_RESULTS)/logs/5_route.log flow/psb_partition/route.tcl
+
+# ECO on the routed database: the last timing, slew and hold fixes
+$(PARTITION_RESULTS)/eco.inputs: export STAMP_EXTRA = $(foreach name,$(LAYOUT_SETTINGS) $(CLOCK_SETTINGS) $(ECO_SETTINGS),$(name)=$($(name))) $(PNR_VERSION)
+$(PARTITION_RESULTS)/eco.inputs: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(PARTITION_RESULTS)/5_1_eco.odb: $(PARTITION_RESULTS)/eco.inputs
+	@mkdir -p $(PARTITION_RESULTS)/logs $(PARTITION_RESULTS)/reports
+	$(LAYOUT_ENV) CORNERS='$(REPAIR_CORNERS)' $(PARTITION_PNR) -log $(PARTITION_RESULTS)/logs/5_1_eco.log flow/psb_partition/eco.tcl
 
 # Fill, final checks, final database, DEF and netlist
 $(PARTITION_RESULTS)/finish.inputs: export STAMP_EXTRA = $(foreach name,$(LAYOUT_SETTINGS) $(CLOCK_SETTINGS) $(FINISH_SETTINGS),$(name)=$($(name))) $(PNR_VERSION)

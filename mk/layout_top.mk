@@ -53,6 +53,8 @@ TOP_REPAIR_CORNERS = slow fast
 TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 5
 TOP_PORT_HOLD_MARGIN = 20
+# The ECO steps hold cells down on setup paths short of this slack
+TOP_ECO_SETUP_TARGET = 30
 TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 TOP_SETTINGS = KIT_DIR CELL_VTS DONT_USE_CELLS DIE_MARGIN TAP_DISTANCE MACRO_HALO RAIL_WIDTH MACRO_STRAP_M5 \
@@ -62,7 +64,8 @@ TOP_SETTINGS = KIT_DIR CELL_VTS DONT_USE_CELLS DIE_MARGIN TAP_DISTANCE MACRO_HAL
   TOP_SCAN_CHAINS TOP_APB_SCAN_CHAIN TOP_SCAN_IN_BUFFER TOP_PLACE_DENSITY TOP_MAX_ROUTING_LAYER
 TOP_CLOCK_SETTINGS = TOP_CLOCK_WIRE_LAYER TOP_CLOCK_BUFFERS TOP_CLOCK_ROOT_BUFFER TOP_SRAM_CLOCK_BUFFER TOP_CLOCK_MAX_SKEW \
   TOP_REPAIR_CORNERS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_PORT_HOLD_MARGIN TOP_HOLD_CELLS
-TOP_ENV = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS),$(name)='$($(name))') CORNERS=slow \
+TOP_ECO_SETTINGS = TOP_ECO_SETUP_TARGET
+TOP_ENV = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ECO_SETTINGS),$(name)='$($(name))') CORNERS=slow \
   RESULTS_DIR=$(TOP_RESULTS) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
   PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIBERTY=$(TOP_PARTITION_LIBERTY) $(PNR_HOOKS)
 TOP_PNR = taskset -c $(TOP_CORES) $(PNR)
@@ -77,19 +80,22 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) \
 TOP_PARTITION_TIMING = $(foreach corner,$(TOP_REPAIR_CORNERS),$(TOP_PARTITION_VIEWS)/psb_partition_$(corner).lib)
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/route.tcl
-TOP_FINISH_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/finish.tcl
+TOP_ECO_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/common/eco.tcl \
+  flow/laumontite_psb/eco.tcl
+TOP_FINISH_INPUTS = $(TOP_RESULTS)/5_1_eco.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/finish.tcl
 
 # Four threads on four pinned cores, for this level's targets alone
 $(PROVISIONAL_VIEWS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/4_cts.odb \
-  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/final.odb: THREADS = 4
+  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_1_eco.odb $(TOP_RESULTS)/final.odb: THREADS = 4
 
-.PHONY: partition-views-provisional floorplan-top place-top cts-top route-top finish-top gds-top layout-top \
+.PHONY: partition-views-provisional floorplan-top place-top cts-top route-top eco-top finish-top gds-top layout-top \
   image-top image-top-routed
 partition-views-provisional: $(PROVISIONAL_VIEWS)
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
 cts-top: $(TOP_RESULTS)/4_cts.odb
 route-top: $(TOP_RESULTS)/5_route.odb
+eco-top: $(TOP_RESULTS)/5_1_eco.odb
 finish-top: $(TOP_RESULTS)/final.odb
 gds-top: $(TOP_RESULTS)/final.gds
 layout-top: gds-top
@@ -132,6 +138,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/place.inputs
 # Clock tree and repair time both corners, with the partition's view of each
 $(TOP_RESULTS)/cts.inputs $(TOP_RESULTS)/route.inputs: \
   export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS),$(name)=$($(name))) $(PNR_VERSION) $(PNR_HOOKS)
+$(TOP_RESULTS)/eco.inputs: \
+  export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ECO_SETTINGS),$(name)=$($(name))) $(PNR_VERSION) $(PNR_HOOKS)
 $(TOP_RESULTS)/finish.inputs: \
   export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS) FILL_CELLS,$(name)=$($(name))) $(PNR_VERSION) $(PNR_HOOKS)
 
@@ -148,6 +156,14 @@ $(TOP_RESULTS)/route.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_ROUTE_IN
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/route.inputs
 	@mkdir -p $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports
 	$(TOP_ENV) CORNERS='$(TOP_REPAIR_CORNERS)' $(TOP_PNR) -log $(TOP_RESULTS)/logs/5_route.log flow/laumontite_psb/route.tcl
+
+# ECO on the routed database: the last timing, slew and hold fixes
+$(TOP_RESULTS)/eco.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_ECO_INPUTS)) FORCE
+	$(call content_stamp,$(TOP_ECO_INPUTS))
+
+$(TOP_RESULTS)/5_1_eco.odb: $(TOP_RESULTS)/eco.inputs
+	@mkdir -p $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports
+	$(TOP_ENV) CORNERS='$(TOP_REPAIR_CORNERS)' $(TOP_PNR) -log $(TOP_RESULTS)/logs/5_1_eco.log flow/laumontite_psb/eco.tcl
 
 # Fill, final checks, final database, DEF, netlist and SPEF of each corner
 $(TOP_RESULTS)/finish.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_FINISH_INPUTS)) FORCE

@@ -3,7 +3,7 @@ source flow/common/read_kit.tcl
 source flow/laumontite_psb/read_partition.tcl
 source flow/common/stages.tcl
 source flow/laumontite_psb/clock.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_1_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/common/set_parasitics.tcl

@@ -1,7 +1,7 @@
 # Partition finish: fill, final checks, final database and netlist
 source flow/common/read_kit.tcl
 source flow/common/stages.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_1_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/common/set_parasitics.tcl
