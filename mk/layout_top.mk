@@ -29,11 +29,13 @@ TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
 TOP_TEST_PORT_BUFFER = BUFx12f_ASAP7_75t_R
 
 # Top power grid
-TOP_STRAP_M5 = 0.12 0.072 10.8
+# M5 straps every 5.4 um: at 10.8 um the strip's clock root buffers dropped
+# 1.9% on VDD once the partitions' middle line was fed (run 021)
+TOP_STRAP_M5 = 0.12 0.072 5.4
 TOP_STRAP_M6 = 0.288 0.096 10.8
 TOP_STRAP_M7 = 0.544 0.256 40
 TOP_STRAP_M8 = 2.0 1.0 6
-TOP_STRAP_M9 = 2.0 23.0 50
+TOP_STRAP_M9 = 2.0 1.0 50
 TOP_SRAM_STRAP_M7 = 0.544 0.256 4
 
 # Top scan and placement

@@ -19,8 +19,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 # build/laumontite_psb/power_sources.toml from flow/laumontite_psb/bumps.tcl,
 # copied here; copy them again when the bump list changes
 [power]
-sources.VDD = [["M9", 13.139, 8], ["M9", 13.139, 14], ["M9", 13.139, 20], ["M9", 63.139, 8], ["M9", 63.139, 14], ["M9", 63.139, 20], ["M9", 113.139, 8], ["M9", 113.139, 14], ["M9", 113.139, 20], ["M9", 163.139, 8], ["M9", 163.139, 14], ["M9", 163.139, 20], ["M9", 213.139, 8], ["M9", 213.139, 14], ["M9", 213.139, 20], ["M9", 263.139, 8], ["M9", 263.139, 14], ["M9", 263.139, 20], ["M9", 313.139, 8], ["M9", 313.139, 14], ["M9", 313.139, 20], ["M9", 363.139, 8], ["M9", 363.139, 14], ["M9", 363.139, 20], ["M9", 413.139, 8], ["M9", 413.139, 14], ["M9", 413.139, 20], ["M9", 13.139, 58], ["M9", 13.139, 64], ["M9", 13.139, 70], ["M9", 63.139, 58], ["M9", 63.139, 64], ["M9", 63.139, 70], ["M9", 113.139, 58], ["M9", 113.139, 64], ["M9", 113.139, 70], ["M9", 163.139, 58], ["M9", 163.139, 64], ["M9", 163.139, 70], ["M9", 213.139, 58], ["M9", 213.139, 64], ["M9", 213.139, 70], ["M9", 263.139, 58], ["M9", 263.139, 64], ["M9", 263.139, 70], ["M9", 313.139, 58], ["M9", 313.139, 64], ["M9", 313.139, 70], ["M9", 363.139, 58], ["M9", 363.139, 64], ["M9", 363.139, 70], ["M9", 413.139, 58], ["M9", 413.139, 64], ["M9", 413.139, 70], ["M9", 13.139, 108], ["M9", 13.139, 114], ["M9", 13.139, 120], ["M9", 63.139, 108], ["M9", 63.139, 114], ["M9", 63.139, 120], ["M9", 113.139, 108], ["M9", 113.139, 114], ["M9", 113.139, 120], ["M9", 163.139, 108], ["M9", 163.139, 114], ["M9", 163.139, 120], ["M9", 213.139, 108], ["M9", 213.139, 114], ["M9", 213.139, 120], ["M9", 263.139, 108], ["M9", 263.139, 114], ["M9", 263.139, 120], ["M9", 313.139, 108], ["M9", 313.139, 114], ["M9", 313.139, 120], ["M9", 363.139, 108], ["M9", 363.139, 114], ["M9", 363.139, 120], ["M9", 413.139, 108], ["M9", 413.139, 114], ["M9", 413.139, 120], ["M9", 13.139, 158], ["M9", 13.139, 164], ["M9", 13.139, 170], ["M9", 63.139, 158], ["M9", 63.139, 164], ["M9", 63.139, 170], ["M9", 113.139, 158], ["M9", 113.139, 164], ["M9", 113.139, 170], ["M9", 163.139, 158], ["M9", 163.139, 164], ["M9", 163.139, 170], ["M9", 213.139, 158], ["M9", 213.139, 164], ["M9", 213.139, 170], ["M9", 263.139, 158], ["M9", 263.139, 164], ["M9", 263.139, 170], ["M9", 313.139, 158], ["M9", 313.139, 164], ["M9", 313.139, 170], ["M9", 363.139, 158], ["M9", 363.139, 164], ["M9", 363.139, 170], ["M9", 413.139, 158], ["M9", 413.139, 164], ["M9", 413.139, 170], ["M9", 13.139, 208], ["M9", 13.139, 214], ["M9", 13.139, 220], ["M9", 63.139, 208], ["M9", 63.139, 214], ["M9", 63.139, 220], ["M9", 113.139, 208], ["M9", 113.139, 214], ["M9", 113.139, 220], ["M9", 163.139, 208], ["M9", 163.139, 214], ["M9", 163.139, 220], ["M9", 213.139, 208], ["M9", 213.139, 214], ["M9", 213.139, 220], ["M9", 263.139, 208], ["M9", 263.139, 214], ["M9", 263.139, 220], ["M9", 313.139, 208], ["M9", 313.139, 214], ["M9", 313.139, 220], ["M9", 363.139, 208], ["M9", 363.139, 214], ["M9", 363.139, 220], ["M9", 413.139, 208], ["M9", 413.139, 214], ["M9", 413.139, 220], ["M9", 13.139, 258], ["M9", 13.139, 264], ["M9", 13.139, 270], ["M9", 63.139, 258], ["M9", 63.139, 264], ["M9", 63.139, 270], ["M9", 113.139, 258], ["M9", 113.139, 264], ["M9", 113.139, 270], ["M9", 163.139, 258], ["M9", 163.139, 264], ["M9", 163.139, 270], ["M9", 213.139, 258], ["M9", 213.139, 264], ["M9", 213.139, 270], ["M9", 263.139, 258], ["M9", 263.139, 264], ["M9", 263.139, 270], ["M9", 313.139, 258], ["M9", 313.139, 264], ["M9", 313.139, 270], ["M9", 363.139, 258], ["M9", 363.139, 264], ["M9", 363.139, 270], ["M9", 413.139, 258], ["M9", 413.139, 264], ["M9", 413.139, 270], ["M9", 13.139, 308], ["M9", 13.139, 314], ["M9", 13.139, 320], ["M9", 63.139, 308], ["M9", 63.139, 314], ["M9", 63.139, 320], ["M9", 113.139, 308], ["M9", 113.139, 314], ["M9", 113.139, 320], ["M9", 163.139, 308], ["M9", 163.139, 314], ["M9", 163.139, 320], ["M9", 213.139, 308], ["M9", 213.139, 314], ["M9", 213.139, 320], ["M9", 263.139, 308], ["M9", 263.139, 314], ["M9", 263.139, 320], ["M9", 313.139, 308], ["M9", 313.139, 314], ["M9", 313.139, 320], ["M9", 363.139, 308], ["M9", 363.139, 314], ["M9", 363.139, 320], ["M9", 413.139, 308], ["M9", 413.139, 314], ["M9", 413.139, 320], ["M9", 13.139, 358], ["M9", 13.139, 364], ["M9", 13.139, 370], ["M9", 63.139, 358], ["M9", 63.139, 364], ["M9", 63.139, 370], ["M9", 113.139, 358], ["M9", 113.139, 364], ["M9", 113.139, 370], ["M9", 163.139, 358], ["M9", 163.139, 364], ["M9", 163.139, 370], ["M9", 213.139, 358], ["M9", 213.139, 364], ["M9", 213.139, 370], ["M9", 263.139, 358], ["M9", 263.139, 364], ["M9", 263.139, 370], ["M9", 313.139, 358], ["M9", 313.139, 364], ["M9", 313.139, 370], ["M9", 363.139, 358], ["M9", 363.139, 364], ["M9", 363.139, 370], ["M9", 413.139, 358], ["M9", 413.139, 364], ["M9", 413.139, 370], ["M9", 13.139, 408], ["M9", 13.139, 414], ["M9", 13.139, 420], ["M9", 63.139, 408], ["M9", 63.139, 414], ["M9", 63.139, 420], ["M9", 113.139, 408], ["M9", 113.139, 414], ["M9", 113.139, 420], ["M9", 163.139, 408], ["M9", 163.139, 414], ["M9", 163.139, 420], ["M9", 213.139, 408], ["M9", 213.139, 414], ["M9", 213.139, 420], ["M9", 263.139, 408], ["M9", 263.139, 414], ["M9", 263.139, 420], ["M9", 313.139, 408], ["M9", 313.139, 414], ["M9", 313.139, 420], ["M9", 363.139, 408], ["M9", 363.139, 414], ["M9", 363.139, 420], ["M9", 413.139, 408], ["M9", 413.139, 414], ["M9", 413.139, 420], ["M9", 13.139, 458], ["M9", 13.139, 464], ["M9", 13.139, 470], ["M9", 63.139, 458], ["M9", 63.139, 464], ["M9", 63.139, 470], ["M9", 113.139, 458], ["M9", 113.139, 464], ["M9", 113.139, 470], ["M9", 163.139, 458], ["M9", 163.139, 464], ["M9", 163.139, 470], ["M9", 213.139, 458], ["M9", 213.139, 464], ["M9", 213.139, 470], ["M9", 263.139, 458], ["M9", 263.139, 464], ["M9", 263.139, 470], ["M9", 313.139, 458], ["M9", 313.139, 464], ["M9", 313.139, 470], ["M9", 363.139, 458], ["M9", 363.139, 464], ["M9", 363.139, 470], ["M9", 413.139, 458], ["M9", 413.139, 464], ["M9", 413.139, 470], ["M9", 13.139, 508], ["M9", 13.139, 514], ["M9", 13.139, 520], ["M9", 63.139, 508], ["M9", 63.139, 514], ["M9", 63.139, 520], ["M9", 113.139, 508], ["M9", 113.139, 514], ["M9", 113.139, 520], ["M9", 163.139, 508], ["M9", 163.139, 514], ["M9", 163.139, 520], ["M9", 213.139, 508], ["M9", 213.139, 514], ["M9", 213.139, 520], ["M9", 263.139, 508], ["M9", 263.139, 514], ["M9", 263.139, 520], ["M9", 313.139, 508], ["M9", 313.139, 514], ["M9", 313.139, 520], ["M9", 363.139, 508], ["M9", 363.139, 514], ["M9", 363.139, 520], ["M9", 413.139, 508], ["M9", 413.139, 514], ["M9", 413.139, 520], ["M9", 13.139, 558], ["M9", 13.139, 564], ["M9", 13.139, 570], ["M9", 63.139, 558], ["M9", 63.139, 564], ["M9", 63.139, 570], ["M9", 113.139, 558], ["M9", 113.139, 564], ["M9", 113.139, 570], ["M9", 163.139, 558], ["M9", 163.139, 564], ["M9", 163.139, 570], ["M9", 213.139, 558], ["M9", 213.139, 564], ["M9", 213.139, 570], ["M9", 263.139, 558], ["M9", 263.139, 564], ["M9", 263.139, 570], ["M9", 313.139, 558], ["M9", 313.139, 564], ["M9", 313.139, 570], ["M9", 363.139, 558], ["M9", 363.139, 564], ["M9", 363.139, 570], ["M9", 413.139, 558], ["M9", 413.139, 564], ["M9", 413.139, 570], ["M9", 13.139, 608], ["M9", 13.139, 614], ["M9", 13.139, 620], ["M9", 63.139, 608], ["M9", 63.139, 614], ["M9", 63.139, 620], ["M9", 113.139, 608], ["M9", 113.139, 614], ["M9", 113.139, 620], ["M9", 163.139, 608], ["M9", 163.139, 614], ["M9", 163.139, 620], ["M9", 213.139, 608], ["M9", 213.139, 614], ["M9", 213.139, 620], ["M9", 263.139, 608], ["M9", 263.139, 614], ["M9", 263.139, 620], ["M9", 313.139, 608], ["M9", 313.139, 614], ["M9", 313.139, 620], ["M9", 363.139, 608], ["M9", 363.139, 614], ["M9", 363.139, 620], ["M9", 413.139, 608], ["M9", 413.139, 614], ["M9", 413.139, 620], ["M9", 13.139, 658], ["M9", 13.139, 664], ["M9", 13.139, 670], ["M9", 63.139, 658], ["M9", 63.139, 664], ["M9", 63.139, 670], ["M9", 113.139, 658], ["M9", 113.139, 664], ["M9", 113.139, 670], ["M9", 163.139, 658], ["M9", 163.139, 664], ["M9", 163.139, 670], ["M9", 213.139, 658], ["M9", 213.139, 664], ["M9", 213.139, 670], ["M9", 263.139, 658], ["M9", 263.139, 664], ["M9", 263.139, 670], ["M9", 313.139, 658], ["M9", 313.139, 664], ["M9", 313.139, 670], ["M9", 363.139, 658], ["M9", 363.139, 664], ["M9", 363.139, 670], ["M9", 413.139, 658], ["M9", 413.139, 664], ["M9", 413.139, 670], ["M9", 13.139, 708], ["M9", 13.139, 714], ["M9", 13.139, 720], ["M9", 63.139, 708], ["M9", 63.139, 714], ["M9", 63.139, 720], ["M9", 113.139, 708], ["M9", 113.139, 714], ["M9", 113.139, 720], ["M9", 163.139, 708], ["M9", 163.139, 714], ["M9", 163.139, 720], ["M9", 213.139, 708], ["M9", 213.139, 714], ["M9", 213.139, 720], ["M9", 263.139, 708], ["M9", 263.139, 714], ["M9", 263.139, 720], ["M9", 313.139, 708], ["M9", 313.139, 714], ["M9", 313.139, 720], ["M9", 363.139, 708], ["M9", 363.139, 714], ["M9", 363.139, 720], ["M9", 413.139, 708], ["M9", 413.139, 714], ["M9", 413.139, 720], ["M9", 13.139, 758], ["M9", 13.139, 764], ["M9", 13.139, 770], ["M9", 63.139, 758], ["M9", 63.139, 764], ["M9", 63.139, 770], ["M9", 113.139, 758], ["M9", 113.139, 764], ["M9", 113.139, 770], ["M9", 163.139, 758], ["M9", 163.139, 764], ["M9", 163.139, 770], ["M9", 213.139, 758], ["M9", 213.139, 764], ["M9", 213.139, 770], ["M9", 263.139, 758], ["M9", 263.139, 764], ["M9", 263.139, 770], ["M9", 313.139, 758], ["M9", 313.139, 764], ["M9", 313.139, 770], ["M9", 363.139, 758], ["M9", 363.139, 764], ["M9", 363.139, 770], ["M9", 413.139, 758], ["M9", 413.139, 764], ["M9", 413.139, 770], ["M9", 213.139, 33], ["M9", 213.139, 39], ["M9", 213.139, 45], ["M9", 213.139, 83], ["M9", 213.139, 89], ["M9", 213.139, 95], ["M9", 213.139, 133], ["M9", 213.139, 139], ["M9", 213.139, 145], ["M9", 213.139, 183], ["M9", 213.139, 189], ["M9", 213.139, 195], ["M9", 213.139, 233], ["M9", 213.139, 239], ["M9", 213.139, 245], ["M9", 213.139, 283], ["M9", 213.139, 289], ["M9", 213.139, 295], ["M9", 213.139, 333], ["M9", 213.139, 339], ["M9", 213.139, 345], ["M9", 213.139, 383], ["M9", 213.139, 389], ["M9", 213.139, 395], ["M9", 213.139, 433], ["M9", 213.139, 439], ["M9", 213.139, 445], ["M9", 213.139, 483], ["M9", 213.139, 489], ["M9", 213.139, 495], ["M9", 213.139, 533], ["M9", 213.139, 539], ["M9", 213.139, 545], ["M9", 213.139, 583], ["M9", 213.139, 589], ["M9", 213.139, 595], ["M9", 213.139, 633], ["M9", 213.139, 639], ["M9", 213.139, 645], ["M9", 213.139, 683], ["M9", 213.139, 689], ["M9", 213.139, 695], ["M9", 213.139, 733], ["M9", 213.139, 739], ["M9", 213.139, 745], ["M9", 213.139, 783], ["M9", 213.139, 789], ["M9", 213.139, 795], ["M9", 13.139, 33], ["M9", 13.139, 39], ["M9", 13.139, 45], ["M9", 13.139, 83], ["M9", 13.139, 89], ["M9", 13.139, 95], ["M9", 13.139, 133], ["M9", 13.139, 139], ["M9", 13.139, 145], ["M9", 13.139, 183], ["M9", 13.139, 189], ["M9", 13.139, 195], ["M9", 13.139, 233], ["M9", 13.139, 239], ["M9", 13.139, 245], ["M9", 13.139, 283], ["M9", 13.139, 289], ["M9", 13.139, 295], ["M9", 13.139, 333], ["M9", 13.139, 339], ["M9", 13.139, 345], ["M9", 13.139, 383], ["M9", 13.139, 389], ["M9", 13.139, 395], ["M9", 13.139, 433], ["M9", 13.139, 439], ["M9", 13.139, 445], ["M9", 13.139, 483], ["M9", 13.139, 489], ["M9", 13.139, 495], ["M9", 13.139, 533], ["M9", 13.139, 539], ["M9", 13.139, 545], ["M9", 13.139, 583], ["M9", 13.139, 589], ["M9", 13.139, 595], ["M9", 13.139, 633], ["M9", 13.139, 639], ["M9", 13.139, 645], ["M9", 13.139, 683], ["M9", 13.139, 689], ["M9", 13.139, 695], ["M9", 13.139, 733], ["M9", 13.139, 739], ["M9", 13.139, 745], ["M9", 13.139, 783], ["M9", 13.139, 789], ["M9", 13.139, 795]]
-sources.VSS = [["M9", 38.139, 33], ["M9", 38.139, 39], ["M9", 38.139, 45], ["M9", 88.139, 33], ["M9", 88.139, 39], ["M9", 88.139, 45], ["M9", 138.139, 33], ["M9", 138.139, 39], ["M9", 138.139, 45], ["M9", 188.139, 33], ["M9", 188.139, 39], ["M9", 188.139, 45], ["M9", 238.139, 33], ["M9", 238.139, 39], ["M9", 238.139, 45], ["M9", 288.139, 33], ["M9", 288.139, 39], ["M9", 288.139, 45], ["M9", 338.139, 33], ["M9", 338.139, 39], ["M9", 338.139, 45], ["M9", 388.139, 33], ["M9", 388.139, 39], ["M9", 388.139, 45], ["M9", 38.139, 83], ["M9", 38.139, 89], ["M9", 38.139, 95], ["M9", 88.139, 83], ["M9", 88.139, 89], ["M9", 88.139, 95], ["M9", 138.139, 83], ["M9", 138.139, 89], ["M9", 138.139, 95], ["M9", 188.139, 83], ["M9", 188.139, 89], ["M9", 188.139, 95], ["M9", 238.139, 83], ["M9", 238.139, 89], ["M9", 238.139, 95], ["M9", 288.139, 83], ["M9", 288.139, 89], ["M9", 288.139, 95], ["M9", 338.139, 83], ["M9", 338.139, 89], ["M9", 338.139, 95], ["M9", 388.139, 83], ["M9", 388.139, 89], ["M9", 388.139, 95], ["M9", 38.139, 133], ["M9", 38.139, 139], ["M9", 38.139, 145], ["M9", 88.139, 133], ["M9", 88.139, 139], ["M9", 88.139, 145], ["M9", 138.139, 133], ["M9", 138.139, 139], ["M9", 138.139, 145], ["M9", 188.139, 133], ["M9", 188.139, 139], ["M9", 188.139, 145], ["M9", 238.139, 133], ["M9", 238.139, 139], ["M9", 238.139, 145], ["M9", 288.139, 133], ["M9", 288.139, 139], ["M9", 288.139, 145], ["M9", 338.139, 133], ["M9", 338.139, 139], ["M9", 338.139, 145], ["M9", 388.139, 133], ["M9", 388.139, 139], ["M9", 388.139, 145], ["M9", 38.139, 183], ["M9", 38.139, 189], ["M9", 38.139, 195], ["M9", 88.139, 183], ["M9", 88.139, 189], ["M9", 88.139, 195], ["M9", 138.139, 183], ["M9", 138.139, 189], ["M9", 138.139, 195], ["M9", 188.139, 183], ["M9", 188.139, 189], ["M9", 188.139, 195], ["M9", 238.139, 183], ["M9", 238.139, 189], ["M9", 238.139, 195], ["M9", 288.139, 183], ["M9", 288.139, 189], ["M9", 288.139, 195], ["M9", 338.139, 183], ["M9", 338.139, 189], ["M9", 338.139, 195], ["M9", 388.139, 183], ["M9", 388.139, 189], ["M9", 388.139, 195], ["M9", 38.139, 233], ["M9", 38.139, 239], ["M9", 38.139, 245], ["M9", 88.139, 233], ["M9", 88.139, 239], ["M9", 88.139, 245], ["M9", 138.139, 233], ["M9", 138.139, 239], ["M9", 138.139, 245], ["M9", 188.139, 233], ["M9", 188.139, 239], ["M9", 188.139, 245], ["M9", 238.139, 233], ["M9", 238.139, 239], ["M9", 238.139, 245], ["M9", 288.139, 233], ["M9", 288.139, 239], ["M9", 288.139, 245], ["M9", 338.139, 233], ["M9", 338.139, 239], ["M9", 338.139, 245], ["M9", 388.139, 233], ["M9", 388.139, 239], ["M9", 388.139, 245], ["M9", 38.139, 283], ["M9", 38.139, 289], ["M9", 38.139, 295], ["M9", 88.139, 283], ["M9", 88.139, 289], ["M9", 88.139, 295], ["M9", 138.139, 283], ["M9", 138.139, 289], ["M9", 138.139, 295], ["M9", 188.139, 283], ["M9", 188.139, 289], ["M9", 188.139, 295], ["M9", 238.139, 283], ["M9", 238.139, 289], ["M9", 238.139, 295], ["M9", 288.139, 283], ["M9", 288.139, 289], ["M9", 288.139, 295], ["M9", 338.139, 283], ["M9", 338.139, 289], ["M9", 338.139, 295], ["M9", 388.139, 283], ["M9", 388.139, 289], ["M9", 388.139, 295], ["M9", 38.139, 333], ["M9", 38.139, 339], ["M9", 38.139, 345], ["M9", 88.139, 333], ["M9", 88.139, 339], ["M9", 88.139, 345], ["M9", 138.139, 333], ["M9", 138.139, 339], ["M9", 138.139, 345], ["M9", 188.139, 333], ["M9", 188.139, 339], ["M9", 188.139, 345], ["M9", 238.139, 333], ["M9", 238.139, 339], ["M9", 238.139, 345], ["M9", 288.139, 333], ["M9", 288.139, 339], ["M9", 288.139, 345], ["M9", 338.139, 333], ["M9", 338.139, 339], ["M9", 338.139, 345], ["M9", 388.139, 333], ["M9", 388.139, 339], ["M9", 388.139, 345], ["M9", 38.139, 383], ["M9", 38.139, 389], ["M9", 38.139, 395], ["M9", 88.139, 383], ["M9", 88.139, 389], ["M9", 88.139, 395], ["M9", 138.139, 383], ["M9", 138.139, 389], ["M9", 138.139, 395], ["M9", 188.139, 383], ["M9", 188.139, 389], ["M9", 188.139, 395], ["M9", 238.139, 383], ["M9", 238.139, 389], ["M9", 238.139, 395], ["M9", 288.139, 383], ["M9", 288.139, 389], ["M9", 288.139, 395], ["M9", 338.139, 383], ["M9", 338.139, 389], ["M9", 338.139, 395], ["M9", 388.139, 383], ["M9", 388.139, 389], ["M9", 388.139, 395], ["M9", 38.139, 433], ["M9", 38.139, 439], ["M9", 38.139, 445], ["M9", 88.139, 433], ["M9", 88.139, 439], ["M9", 88.139, 445], ["M9", 138.139, 433], ["M9", 138.139, 439], ["M9", 138.139, 445], ["M9", 188.139, 433], ["M9", 188.139, 439], ["M9", 188.139, 445], ["M9", 238.139, 433], ["M9", 238.139, 439], ["M9", 238.139, 445], ["M9", 288.139, 433], ["M9", 288.139, 439], ["M9", 288.139, 445], ["M9", 338.139, 433], ["M9", 338.139, 439], ["M9", 338.139, 445], ["M9", 388.139, 433], ["M9", 388.139, 439], ["M9", 388.139, 445], ["M9", 38.139, 483], ["M9", 38.139, 489], ["M9", 38.139, 495], ["M9", 88.139, 483], ["M9", 88.139, 489], ["M9", 88.139, 495], ["M9", 138.139, 483], ["M9", 138.139, 489], ["M9", 138.139, 495], ["M9", 188.139, 483], ["M9", 188.139, 489], ["M9", 188.139, 495], ["M9", 238.139, 483], ["M9", 238.139, 489], ["M9", 238.139, 495], ["M9", 288.139, 483], ["M9", 288.139, 489], ["M9", 288.139, 495], ["M9", 338.139, 483], ["M9", 338.139, 489], ["M9", 338.139, 495], ["M9", 388.139, 483], ["M9", 388.139, 489], ["M9", 388.139, 495], ["M9", 38.139, 533], ["M9", 38.139, 539], ["M9", 38.139, 545], ["M9", 88.139, 533], ["M9", 88.139, 539], ["M9", 88.139, 545], ["M9", 138.139, 533], ["M9", 138.139, 539], ["M9", 138.139, 545], ["M9", 188.139, 533], ["M9", 188.139, 539], ["M9", 188.139, 545], ["M9", 238.139, 533], ["M9", 238.139, 539], ["M9", 238.139, 545], ["M9", 288.139, 533], ["M9", 288.139, 539], ["M9", 288.139, 545], ["M9", 338.139, 533], ["M9", 338.139, 539], ["M9", 338.139, 545], ["M9", 388.139, 533], ["M9", 388.139, 539], ["M9", 388.139, 545], ["M9", 38.139, 583], ["M9", 38.139, 589], ["M9", 38.139, 595], ["M9", 88.139, 583], ["M9", 88.139, 589], ["M9", 88.139, 595], ["M9", 138.139, 583], ["M9", 138.139, 589], ["M9", 138.139, 595], ["M9", 188.139, 583], ["M9", 188.139, 589], ["M9", 188.139, 595], ["M9", 238.139, 583], ["M9", 238.139, 589], ["M9", 238.139, 595], ["M9", 288.139, 583], ["M9", 288.139, 589], ["M9", 288.139, 595], ["M9", 338.139, 583], ["M9", 338.139, 589], ["M9", 338.139, 595], ["M9", 388.139, 583], ["M9", 388.139, 589], ["M9", 388.139, 595], ["M9", 38.139, 633], ["M9", 38.139, 639], ["M9", 38.139, 645], ["M9", 88.139, 633], ["M9", 88.139, 639], ["M9", 88.139, 645], ["M9", 138.139, 633], ["M9", 138.139, 639], ["M9", 138.139, 645], ["M9", 188.139, 633], ["M9", 188.139, 639], ["M9", 188.139, 645], ["M9", 238.139, 633], ["M9", 238.139, 639], ["M9", 238.139, 645], ["M9", 288.139, 633], ["M9", 288.139, 639], ["M9", 288.139, 645], ["M9", 338.139, 633], ["M9", 338.139, 639], ["M9", 338.139, 645], ["M9", 388.139, 633], ["M9", 388.139, 639], ["M9", 388.139, 645], ["M9", 38.139, 683], ["M9", 38.139, 689], ["M9", 38.139, 695], ["M9", 88.139, 683], ["M9", 88.139, 689], ["M9", 88.139, 695], ["M9", 138.139, 683], ["M9", 138.139, 689], ["M9", 138.139, 695], ["M9", 188.139, 683], ["M9", 188.139, 689], ["M9", 188.139, 695], ["M9", 238.139, 683], ["M9", 238.139, 689], ["M9", 238.139, 695], ["M9", 288.139, 683], ["M9", 288.139, 689], ["M9", 288.139, 695], ["M9", 338.139, 683], ["M9", 338.139, 689], ["M9", 338.139, 695], ["M9", 388.139, 683], ["M9", 388.139, 689], ["M9", 388.139, 695], ["M9", 38.139, 733], ["M9", 38.139, 739], ["M9", 38.139, 745], ["M9", 88.139, 733], ["M9", 88.139, 739], ["M9", 88.139, 745], ["M9", 138.139, 733], ["M9", 138.139, 739], ["M9", 138.139, 745], ["M9", 188.139, 733], ["M9", 188.139, 739], ["M9", 188.139, 745], ["M9", 238.139, 733], ["M9", 238.139, 739], ["M9", 238.139, 745], ["M9", 288.139, 733], ["M9", 288.139, 739], ["M9", 288.139, 745], ["M9", 338.139, 733], ["M9", 338.139, 739], ["M9", 338.139, 745], ["M9", 388.139, 733], ["M9", 388.139, 739], ["M9", 388.139, 745], ["M9", 38.139, 783], ["M9", 38.139, 789], ["M9", 38.139, 795], ["M9", 88.139, 783], ["M9", 88.139, 789], ["M9", 88.139, 795], ["M9", 138.139, 783], ["M9", 138.139, 789], ["M9", 138.139, 795], ["M9", 188.139, 783], ["M9", 188.139, 789], ["M9", 188.139, 795], ["M9", 238.139, 783], ["M9", 238.139, 789], ["M9", 238.139, 795], ["M9", 288.139, 783], ["M9", 288.139, 789], ["M9", 288.139, 795], ["M9", 338.139, 783], ["M9", 338.139, 789], ["M9", 338.139, 795], ["M9", 388.139, 783], ["M9", 388.139, 789], ["M9", 388.139, 795], ["M9", 238.139, 8], ["M9", 238.139, 14], ["M9", 238.139, 20], ["M9", 238.139, 58], ["M9", 238.139, 64], ["M9", 238.139, 70], ["M9", 238.139, 108], ["M9", 238.139, 114], ["M9", 238.139, 120], ["M9", 238.139, 158], ["M9", 238.139, 164], ["M9", 238.139, 170], ["M9", 238.139, 208], ["M9", 238.139, 214], ["M9", 238.139, 220], ["M9", 238.139, 258], ["M9", 238.139, 264], ["M9", 238.139, 270], ["M9", 238.139, 308], ["M9", 238.139, 314], ["M9", 238.139, 320], ["M9", 238.139, 358], ["M9", 238.139, 364], ["M9", 238.139, 370], ["M9", 238.139, 408], ["M9", 238.139, 414], ["M9", 238.139, 420], ["M9", 238.139, 458], ["M9", 238.139, 464], ["M9", 238.139, 470], ["M9", 238.139, 508], ["M9", 238.139, 514], ["M9", 238.139, 520], ["M9", 238.139, 558], ["M9", 238.139, 564], ["M9", 238.139, 570], ["M9", 238.139, 608], ["M9", 238.139, 614], ["M9", 238.139, 620], ["M9", 238.139, 658], ["M9", 238.139, 664], ["M9", 238.139, 670], ["M9", 238.139, 708], ["M9", 238.139, 714], ["M9", 238.139, 720], ["M9", 238.139, 758], ["M9", 238.139, 764], ["M9", 238.139, 770], ["M9", 38.139, 8], ["M9", 38.139, 14], ["M9", 38.139, 20], ["M9", 38.139, 58], ["M9", 38.139, 64], ["M9", 38.139, 70], ["M9", 38.139, 108], ["M9", 38.139, 114], ["M9", 38.139, 120], ["M9", 38.139, 158], ["M9", 38.139, 164], ["M9", 38.139, 170], ["M9", 38.139, 208], ["M9", 38.139, 214], ["M9", 38.139, 220], ["M9", 38.139, 258], ["M9", 38.139, 264], ["M9", 38.139, 270], ["M9", 38.139, 308], ["M9", 38.139, 314], ["M9", 38.139, 320], ["M9", 38.139, 358], ["M9", 38.139, 364], ["M9", 38.139, 370], ["M9", 38.139, 408], ["M9", 38.139, 414], ["M9", 38.139, 420], ["M9", 38.139, 458], ["M9", 38.139, 464], ["M9", 38.139, 470], ["M9", 38.139, 508], ["M9", 38.139, 514], ["M9", 38.139, 520], ["M9", 38.139, 558], ["M9", 38.139, 564], ["M9", 38.139, 570], ["M9", 38.139, 608], ["M9", 38.139, 614], ["M9", 38.139, 620], ["M9", 38.139, 658], ["M9", 38.139, 664], ["M9", 38.139, 670], ["M9", 38.139, 708], ["M9", 38.139, 714], ["M9", 38.139, 720], ["M9", 38.139, 758], ["M9", 38.139, 764], ["M9", 38.139, 770]]
+sources.VDD = [["M9", 24.139, 8], ["M9", 24.139, 14], ["M9", 24.139, 20], ["M9", 74.139, 8], ["M9", 74.139, 14], ["M9", 74.139, 20], ["M9", 124.139, 8], ["M9", 124.139, 14], ["M9", 124.139, 20], ["M9", 174.139, 8], ["M9", 174.139, 14], ["M9", 174.139, 20], ["M9", 224.139, 8], ["M9", 224.139, 14], ["M9", 224.139, 20], ["M9", 274.139, 8], ["M9", 274.139, 14], ["M9", 274.139, 20], ["M9", 324.139, 8], ["M9", 324.139, 14], ["M9", 324.139, 20], ["M9", 374.139, 8], ["M9", 374.139, 14], ["M9", 374.139, 20], ["M9", 24.139, 58], ["M9", 24.139, 64], ["M9", 24.139, 70], ["M9", 74.139, 58], ["M9", 74.139, 64], ["M9", 74.139, 70], ["M9", 124.139, 58], ["M9", 124.139, 64], ["M9", 124.139, 70], ["M9", 174.139, 58], ["M9", 174.139, 64], ["M9", 174.139, 70], ["M9", 224.139, 58], ["M9", 224.139, 64], ["M9", 224.139, 70], ["M9", 274.139, 58], ["M9", 274.139, 64], ["M9", 274.139, 70], ["M9", 324.139, 58], ["M9", 324.139, 64], ["M9", 324.139, 70], ["M9", 374.139, 58], ["M9", 374.139, 64], ["M9", 374.139, 70], ["M9", 24.139, 108], ["M9", 24.139, 114], ["M9", 24.139, 120], ["M9", 74.139, 108], ["M9", 74.139, 114], ["M9", 74.139, 120], ["M9", 124.139, 108], ["M9", 124.139, 114], ["M9", 124.139, 120], ["M9", 174.139, 108], ["M9", 174.139, 114], ["M9", 174.139, 120], ["M9", 224.139, 108], ["M9", 224.139, 114], ["M9", 224.139, 120], ["M9", 274.139, 108], ["M9", 274.139, 114], ["M9", 274.139, 120], ["M9", 324.139, 108], ["M9", 324.139, 114], ["M9", 324.139, 120], ["M9", 374.139, 108], ["M9", 374.139, 114], ["M9", 374.139, 120], ["M9", 24.139, 158], ["M9", 24.139, 164], ["M9", 24.139, 170], ["M9", 74.139, 158], ["M9", 74.139, 164], ["M9", 74.139, 170], ["M9", 124.139, 158], ["M9", 124.139, 164], ["M9", 124.139, 170], ["M9", 174.139, 158], ["M9", 174.139, 164], ["M9", 174.139, 170], ["M9", 224.139, 158], ["M9", 224.139, 164], ["M9", 224.139, 170], ["M9", 274.139, 158], ["M9", 274.139, 164], ["M9", 274.139, 170], ["M9", 324.139, 158], ["M9", 324.139, 164], ["M9", 324.139, 170], ["M9", 374.139, 158], ["M9", 374.139, 164], ["M9", 374.139, 170], ["M9", 24.139, 208], ["M9", 24.139, 214], ["M9", 24.139, 220], ["M9", 74.139, 208], ["M9", 74.139, 214], ["M9", 74.139, 220], ["M9", 124.139, 208], ["M9", 124.139, 214], ["M9", 124.139, 220], ["M9", 174.139, 208], ["M9", 174.139, 214], ["M9", 174.139, 220], ["M9", 224.139, 208], ["M9", 224.139, 214], ["M9", 224.139, 220], ["M9", 274.139, 208], ["M9", 274.139, 214], ["M9", 274.139, 220], ["M9", 324.139, 208], ["M9", 324.139, 214], ["M9", 324.139, 220], ["M9", 374.139, 208], ["M9", 374.139, 214], ["M9", 374.139, 220], ["M9", 24.139, 258], ["M9", 24.139, 264], ["M9", 24.139, 270], ["M9", 74.139, 258], ["M9", 74.139, 264], ["M9", 74.139, 270], ["M9", 124.139, 258], ["M9", 124.139, 264], ["M9", 124.139, 270], ["M9", 174.139, 258], ["M9", 174.139, 264], ["M9", 174.139, 270], ["M9", 224.139, 258], ["M9", 224.139, 264], ["M9", 224.139, 270], ["M9", 274.139, 258], ["M9", 274.139, 264], ["M9", 274.139, 270], ["M9", 324.139, 258], ["M9", 324.139, 264], ["M9", 324.139, 270], ["M9", 374.139, 258], ["M9", 374.139, 264], ["M9", 374.139, 270], ["M9", 24.139, 308], ["M9", 24.139, 314], ["M9", 24.139, 320], ["M9", 74.139, 308], ["M9", 74.139, 314], ["M9", 74.139, 320], ["M9", 124.139, 308], ["M9", 124.139, 314], ["M9", 124.139, 320], ["M9", 174.139, 308], ["M9", 174.139, 314], ["M9", 174.139, 320], ["M9", 224.139, 308], ["M9", 224.139, 314], ["M9", 224.139, 320], ["M9", 274.139, 308], ["M9", 274.139, 314], ["M9", 274.139, 320], ["M9", 324.139, 308], ["M9", 324.139, 314], ["M9", 324.139, 320], ["M9", 374.139, 308], ["M9", 374.139, 314], ["M9", 374.139, 320], ["M9", 24.139, 358], ["M9", 24.139, 364], ["M9", 24.139, 370], ["M9", 74.139, 358], ["M9", 74.139, 364], ["M9", 74.139, 370], ["M9", 124.139, 358], ["M9", 124.139, 364], ["M9", 124.139, 370], ["M9", 174.139, 358], ["M9", 174.139, 364], ["M9", 174.139, 370], ["M9", 224.139, 358], ["M9", 224.139, 364], ["M9", 224.139, 370], ["M9", 274.139, 358], ["M9", 274.139, 364], ["M9", 274.139, 370], ["M9", 324.139, 358], ["M9", 324.139, 364], ["M9", 324.139, 370], ["M9", 374.139, 358], ["M9", 374.139, 364], ["M9", 374.139, 370], ["M9", 24.139, 408], ["M9", 24.139, 414], ["M9", 24.139, 420], ["M9", 74.139, 408], ["M9", 74.139, 414], ["M9", 74.139, 420], ["M9", 124.139, 408], ["M9", 124.139, 414], ["M9", 124.139, 420], ["M9", 174.139, 408], ["M9", 174.139, 414], ["M9", 174.139, 420], ["M9", 224.139, 408], ["M9", 224.139, 414], ["M9", 224.139, 420], ["M9", 274.139, 408], ["M9", 274.139, 414], ["M9", 274.139, 420], ["M9", 324.139, 408], ["M9", 324.139, 414], ["M9", 324.139, 420], ["M9", 374.139, 408], ["M9", 374.139, 414], ["M9", 374.139, 420], ["M9", 24.139, 458], ["M9", 24.139, 464], ["M9", 24.139, 470], ["M9", 74.139, 458], ["M9", 74.139, 464], ["M9", 74.139, 470], ["M9", 124.139, 458], ["M9", 124.139, 464], ["M9", 124.139, 470], ["M9", 174.139, 458], ["M9", 174.139, 464], ["M9", 174.139, 470], ["M9", 224.139, 458], ["M9", 224.139, 464], ["M9", 224.139, 470], ["M9", 274.139, 458], ["M9", 274.139, 464], ["M9", 274.139, 470], ["M9", 324.139, 458], ["M9", 324.139, 464], ["M9", 324.139, 470], ["M9", 374.139, 458], ["M9", 374.139, 464], ["M9", 374.139, 470], ["M9", 24.139, 508], ["M9", 24.139, 514], ["M9", 24.139, 520], ["M9", 74.139, 508], ["M9", 74.139, 514], ["M9", 74.139, 520], ["M9", 124.139, 508], ["M9", 124.139, 514], ["M9", 124.139, 520], ["M9", 174.139, 508], ["M9", 174.139, 514], ["M9", 174.139, 520], ["M9", 224.139, 508], ["M9", 224.139, 514], ["M9", 224.139, 520], ["M9", 274.139, 508], ["M9", 274.139, 514], ["M9", 274.139, 520], ["M9", 324.139, 508], ["M9", 324.139, 514], ["M9", 324.139, 520], ["M9", 374.139, 508], ["M9", 374.139, 514], ["M9", 374.139, 520], ["M9", 24.139, 558], ["M9", 24.139, 564], ["M9", 24.139, 570], ["M9", 74.139, 558], ["M9", 74.139, 564], ["M9", 74.139, 570], ["M9", 124.139, 558], ["M9", 124.139, 564], ["M9", 124.139, 570], ["M9", 174.139, 558], ["M9", 174.139, 564], ["M9", 174.139, 570], ["M9", 224.139, 558], ["M9", 224.139, 564], ["M9", 224.139, 570], ["M9", 274.139, 558], ["M9", 274.139, 564], ["M9", 274.139, 570], ["M9", 324.139, 558], ["M9", 324.139, 564], ["M9", 324.139, 570], ["M9", 374.139, 558], ["M9", 374.139, 564], ["M9", 374.139, 570], ["M9", 24.139, 608], ["M9", 24.139, 614], ["M9", 24.139, 620], ["M9", 74.139, 608], ["M9", 74.139, 614], ["M9", 74.139, 620], ["M9", 124.139, 608], ["M9", 124.139, 614], ["M9", 124.139, 620], ["M9", 174.139, 608], ["M9", 174.139, 614], ["M9", 174.139, 620], ["M9", 224.139, 608], ["M9", 224.139, 614], ["M9", 224.139, 620], ["M9", 274.139, 608], ["M9", 274.139, 614], ["M9", 274.139, 620], ["M9", 324.139, 608], ["M9", 324.139, 614], ["M9", 324.139, 620], ["M9", 374.139, 608], ["M9", 374.139, 614], ["M9", 374.139, 620], ["M9", 24.139, 658], ["M9", 24.139, 664], ["M9", 24.139, 670], ["M9", 74.139, 658], ["M9", 74.139, 664], ["M9", 74.139, 670], ["M9", 124.139, 658], ["M9", 124.139, 664], ["M9", 124.139, 670], ["M9", 174.139, 658], ["M9", 174.139, 664], ["M9", 174.139, 670], ["M9", 224.139, 658], ["M9", 224.139, 664], ["M9", 224.139, 670], ["M9", 274.139, 658], ["M9", 274.139, 664], ["M9", 274.139, 670], ["M9", 324.139, 658], ["M9", 324.139, 664], ["M9", 324.139, 670], ["M9", 374.139, 658], ["M9", 374.139, 664], ["M9", 374.139, 670], ["M9", 24.139, 708], ["M9", 24.139, 714], ["M9", 24.139, 720], ["M9", 74.139, 708], ["M9", 74.139, 714], ["M9", 74.139, 720], ["M9", 124.139, 708], ["M9", 124.139, 714], ["M9", 124.139, 720], ["M9", 174.139, 708], ["M9", 174.139, 714], ["M9", 174.139, 720], ["M9", 224.139, 708], ["M9", 224.139, 714], ["M9", 224.139, 720], ["M9", 274.139, 708], ["M9", 274.139, 714], ["M9", 274.139, 720], ["M9", 324.139, 708], ["M9", 324.139, 714], ["M9", 324.139, 720], ["M9", 374.139, 708], ["M9", 374.139, 714], ["M9", 374.139, 720], ["M9", 24.139, 758], ["M9", 24.139, 764], ["M9", 24.139, 770], ["M9", 74.139, 758], ["M9", 74.139, 764], ["M9", 74.139, 770], ["M9", 124.139, 758], ["M9", 124.139, 764], ["M9", 124.139, 770], ["M9", 174.139, 758], ["M9", 174.139, 764], ["M9", 174.139, 770], ["M9", 224.139, 758], ["M9", 224.139, 764], ["M9", 224.139, 770], ["M9", 274.139, 758], ["M9", 274.139, 764], ["M9", 274.139, 770], ["M9", 324.139, 758], ["M9", 324.139, 764], ["M9", 324.139, 770], ["M9", 374.139, 758], ["M9", 374.139, 764], ["M9", 374.139, 770]]
+sources.VSS = [["M9", 27.139, 33], ["M9", 27.139, 39], ["M9", 27.139, 45], ["M9", 77.139, 33], ["M9", 77.139, 39], ["M9", 77.139, 45], ["M9", 127.139, 33], ["M9", 127.139, 39], ["M9", 127.139, 45], ["M9", 177.139, 33], ["M9", 177.139, 39], ["M9", 177.139, 45], ["M9", 227.139, 33], ["M9", 227.139, 39], ["M9", 227.139, 45], ["M9", 277.139, 33], ["M9", 277.139, 39], ["M9", 277.139, 45], ["M9", 327.139, 33], ["M9", 327.139, 39], ["M9", 327.139, 45], ["M9", 377.139, 33], ["M9", 377.139, 39], ["M9", 377.139, 45], ["M9", 27.139, 83], ["M9", 27.139, 89], ["M9", 27.139, 95], ["M9", 77.139, 83], ["M9", 77.139, 89], ["M9", 77.139, 95], ["M9", 127.139, 83], ["M9", 127.139, 89], ["M9", 127.139, 95], ["M9", 177.139, 83], ["M9", 177.139, 89], ["M9", 177.139, 95], ["M9", 227.139, 83], ["M9", 227.139, 89], ["M9", 227.139, 95], ["M9", 277.139, 83], ["M9", 277.139, 89], ["M9", 277.139, 95], ["M9", 327.139, 83], ["M9", 327.139, 89], ["M9", 327.139, 95], ["M9", 377.139, 83], ["M9", 377.139, 89], ["M9", 377.139, 95], ["M9", 27.139, 133], ["M9", 27.139, 139], ["M9", 27.139, 145], ["M9", 77.139, 133], ["M9", 77.139, 139], ["M9", 77.139, 145], ["M9", 127.139, 133], ["M9", 127.139, 139], ["M9", 127.139, 145], ["M9", 177.139, 133], ["M9", 177.139, 139], ["M9", 177.139, 145], ["M9", 227.139, 133], ["M9", 227.139, 139], ["M9", 227.139, 145], ["M9", 277.139, 133], ["M9", 277.139, 139], ["M9", 277.139, 145], ["M9", 327.139, 133], ["M9", 327.139, 139], ["M9", 327.139, 145], ["M9", 377.139, 133], ["M9", 377.139, 139], ["M9", 377.139, 145], ["M9", 27.139, 183], ["M9", 27.139, 189], ["M9", 27.139, 195], ["M9", 77.139, 183], ["M9", 77.139, 189], ["M9", 77.139, 195], ["M9", 127.139, 183], ["M9", 127.139, 189], ["M9", 127.139, 195], ["M9", 177.139, 183], ["M9", 177.139, 189], ["M9", 177.139, 195], ["M9", 227.139, 183], ["M9", 227.139, 189], ["M9", 227.139, 195], ["M9", 277.139, 183], ["M9", 277.139, 189], ["M9", 277.139, 195], ["M9", 327.139, 183], ["M9", 327.139, 189], ["M9", 327.139, 195], ["M9", 377.139, 183], ["M9", 377.139, 189], ["M9", 377.139, 195], ["M9", 27.139, 233], ["M9", 27.139, 239], ["M9", 27.139, 245], ["M9", 77.139, 233], ["M9", 77.139, 239], ["M9", 77.139, 245], ["M9", 127.139, 233], ["M9", 127.139, 239], ["M9", 127.139, 245], ["M9", 177.139, 233], ["M9", 177.139, 239], ["M9", 177.139, 245], ["M9", 227.139, 233], ["M9", 227.139, 239], ["M9", 227.139, 245], ["M9", 277.139, 233], ["M9", 277.139, 239], ["M9", 277.139, 245], ["M9", 327.139, 233], ["M9", 327.139, 239], ["M9", 327.139, 245], ["M9", 377.139, 233], ["M9", 377.139, 239], ["M9", 377.139, 245], ["M9", 27.139, 283], ["M9", 27.139, 289], ["M9", 27.139, 295], ["M9", 77.139, 283], ["M9", 77.139, 289], ["M9", 77.139, 295], ["M9", 127.139, 283], ["M9", 127.139, 289], ["M9", 127.139, 295], ["M9", 177.139, 283], ["M9", 177.139, 289], ["M9", 177.139, 295], ["M9", 227.139, 283], ["M9", 227.139, 289], ["M9", 227.139, 295], ["M9", 277.139, 283], ["M9", 277.139, 289], ["M9", 277.139, 295], ["M9", 327.139, 283], ["M9", 327.139, 289], ["M9", 327.139, 295], ["M9", 377.139, 283], ["M9", 377.139, 289], ["M9", 377.139, 295], ["M9", 27.139, 333], ["M9", 27.139, 339], ["M9", 27.139, 345], ["M9", 77.139, 333], ["M9", 77.139, 339], ["M9", 77.139, 345], ["M9", 127.139, 333], ["M9", 127.139, 339], ["M9", 127.139, 345], ["M9", 177.139, 333], ["M9", 177.139, 339], ["M9", 177.139, 345], ["M9", 227.139, 333], ["M9", 227.139, 339], ["M9", 227.139, 345], ["M9", 277.139, 333], ["M9", 277.139, 339], ["M9", 277.139, 345], ["M9", 327.139, 333], ["M9", 327.139, 339], ["M9", 327.139, 345], ["M9", 377.139, 333], ["M9", 377.139, 339], ["M9", 377.139, 345], ["M9", 27.139, 383], ["M9", 27.139, 389], ["M9", 27.139, 395], ["M9", 77.139, 383], ["M9", 77.139, 389], ["M9", 77.139, 395], ["M9", 127.139, 383], ["M9", 127.139, 389], ["M9", 127.139, 395], ["M9", 177.139, 383], ["M9", 177.139, 389], ["M9", 177.139, 395], ["M9", 227.139, 383], ["M9", 227.139, 389], ["M9", 227.139, 395], ["M9", 277.139, 383], ["M9", 277.139, 389], ["M9", 277.139, 395], ["M9", 327.139, 383], ["M9", 327.139, 389], ["M9", 327.139, 395], ["M9", 377.139, 383], ["M9", 377.139, 389], ["M9", 377.139, 395], ["M9", 27.139, 433], ["M9", 27.139, 439], ["M9", 27.139, 445], ["M9", 77.139, 433], ["M9", 77.139, 439], ["M9", 77.139, 445], ["M9", 127.139, 433], ["M9", 127.139, 439], ["M9", 127.139, 445], ["M9", 177.139, 433], ["M9", 177.139, 439], ["M9", 177.139, 445], ["M9", 227.139, 433], ["M9", 227.139, 439], ["M9", 227.139, 445], ["M9", 277.139, 433], ["M9", 277.139, 439], ["M9", 277.139, 445], ["M9", 327.139, 433], ["M9", 327.139, 439], ["M9", 327.139, 445], ["M9", 377.139, 433], ["M9", 377.139, 439], ["M9", 377.139, 445], ["M9", 27.139, 483], ["M9", 27.139, 489], ["M9", 27.139, 495], ["M9", 77.139, 483], ["M9", 77.139, 489], ["M9", 77.139, 495], ["M9", 127.139, 483], ["M9", 127.139, 489], ["M9", 127.139, 495], ["M9", 177.139, 483], ["M9", 177.139, 489], ["M9", 177.139, 495], ["M9", 227.139, 483], ["M9", 227.139, 489], ["M9", 227.139, 495], ["M9", 277.139, 483], ["M9", 277.139, 489], ["M9", 277.139, 495], ["M9", 327.139, 483], ["M9", 327.139, 489], ["M9", 327.139, 495], ["M9", 377.139, 483], ["M9", 377.139, 489], ["M9", 377.139, 495], ["M9", 27.139, 533], ["M9", 27.139, 539], ["M9", 27.139, 545], ["M9", 77.139, 533], ["M9", 77.139, 539], ["M9", 77.139, 545], ["M9", 127.139, 533], ["M9", 127.139, 539], ["M9", 127.139, 545], ["M9", 177.139, 533], ["M9", 177.139, 539], ["M9", 177.139, 545], ["M9", 227.139, 533], ["M9", 227.139, 539], ["M9", 227.139, 545], ["M9", 277.139, 533], ["M9", 277.139, 539], ["M9", 277.139, 545], ["M9", 327.139, 533], ["M9", 327.139, 539], ["M9", 327.139, 545], ["M9", 377.139, 533], ["M9", 377.139, 539], ["M9", 377.139, 545], ["M9", 27.139, 583], ["M9", 27.139, 589], ["M9", 27.139, 595], ["M9", 77.139, 583], ["M9", 77.139, 589], ["M9", 77.139, 595], ["M9", 127.139, 583], ["M9", 127.139, 589], ["M9", 127.139, 595], ["M9", 177.139, 583], ["M9", 177.139, 589], ["M9", 177.139, 595], ["M9", 227.139, 583], ["M9", 227.139, 589], ["M9", 227.139, 595], ["M9", 277.139, 583], ["M9", 277.139, 589], ["M9", 277.139, 595], ["M9", 327.139, 583], ["M9", 327.139, 589], ["M9", 327.139, 595], ["M9", 377.139, 583], ["M9", 377.139, 589], ["M9", 377.139, 595], ["M9", 27.139, 633], ["M9", 27.139, 639], ["M9", 27.139, 645], ["M9", 77.139, 633], ["M9", 77.139, 639], ["M9", 77.139, 645], ["M9", 127.139, 633], ["M9", 127.139, 639], ["M9", 127.139, 645], ["M9", 177.139, 633], ["M9", 177.139, 639], ["M9", 177.139, 645], ["M9", 227.139, 633], ["M9", 227.139, 639], ["M9", 227.139, 645], ["M9", 277.139, 633], ["M9", 277.139, 639], ["M9", 277.139, 645], ["M9", 327.139, 633], ["M9", 327.139, 639], ["M9", 327.139, 645], ["M9", 377.139, 633], ["M9", 377.139, 639], ["M9", 377.139, 645], ["M9", 27.139, 683], ["M9", 27.139, 689], ["M9", 27.139, 695], ["M9", 77.139, 683], ["M9", 77.139, 689], ["M9", 77.139, 695], ["M9", 127.139, 683], ["M9", 127.139, 689], ["M9", 127.139, 695], ["M9", 177.139, 683], ["M9", 177.139, 689], ["M9", 177.139, 695], ["M9", 227.139, 683], ["M9", 227.139, 689], ["M9", 227.139, 695], ["M9", 277.139, 683], ["M9", 277.139, 689], ["M9", 277.139, 695], ["M9", 327.139, 683], ["M9", 327.139, 689], ["M9", 327.139, 695], ["M9", 377.139, 683], ["M9", 377.139, 689], ["M9", 377.139, 695], ["M9", 27.139, 733], ["M9", 27.139, 739], ["M9", 27.139, 745], ["M9", 77.139, 733], ["M9", 77.139, 739], ["M9", 77.139, 745], ["M9", 127.139, 733], ["M9", 127.139, 739], ["M9", 127.139, 745], ["M9", 177.139, 733], ["M9", 177.139, 739], ["M9", 177.139, 745], ["M9", 227.139, 733], ["M9", 227.139, 739], ["M9", 227.139, 745], ["M9", 277.139, 733], ["M9", 277.139, 739], ["M9", 277.139, 745], ["M9", 327.139, 733], ["M9", 327.139, 739], ["M9", 327.139, 745], ["M9", 377.139, 733], ["M9", 377.139, 739], ["M9", 377.139, 745], ["M9", 27.139, 783], ["M9", 27.139, 789], ["M9", 27.139, 795], ["M9", 77.139, 783], ["M9", 77.139, 789], ["M9", 77.139, 795], ["M9", 127.139, 783], ["M9", 127.139, 789], ["M9", 127.139, 795], ["M9", 177.139, 783], ["M9", 177.139, 789], ["M9", 177.139, 795], ["M9", 227.139, 783], ["M9", 227.139, 789], ["M9", 227.139, 795], ["M9", 277.139, 783], ["M9", 277.139, 789], ["M9", 277.139, 795], ["M9", 327.139, 783], ["M9", 327.139, 789], ["M9", 327.139, 795], ["M9", 377.139, 783], ["M9", 377.139, 789], ["M9", 377.139, 795]]
 
 # The hardened partition, four copies
 [[macro]]

@@ -1,14 +1,17 @@
 # Supply bumps of the top, centres in um
-# VDD and VSS bumps each stand on a 50 um grid, the two grids 25 um apart in x
-# and y. Each bump is a 16 um pad over the M9 strap of its net, and is fed at
-# three points on that strap, at its centre and 6 um above and below it. These
-# points are the power sources of the top's IR analysis.
+# The bumps stand in columns 50 um apart, each column a VDD and a VSS M9 strap
+# side by side, with VDD bumps on one set of rows and VSS bumps on the rows
+# 25 um between them. Each bump is a 16 um pad over the M9 strap of its net,
+# and is fed at three points on that strap, at its centre and 6 um above and
+# below it. These points are the power sources of the top's IR analysis.
 #
-# The columns follow the partitions' shared middle line: the sign-off analysis
-# draws each partition's current from its M6 pins on that line (run 016), so a
-# VDD column stands 12.5 um west of it and a VSS column 12.5 um east. The other
-# columns step out by 50 um to the die's edges, and the rows from the south
-# edge to the north, as far as a whole pad fits inside the die.
+# One column stands on the partitions' shared middle line: the sign-off
+# analysis draws each partition's current from its M6 pins on that line, so the
+# current rises there straight to M9. With the two nets' columns 25 um apart
+# and 12.5 um off that line, the current ran 12.5 um along M8 first, and VSS
+# dropped 1.998% against 2.0% (run 020). The other columns step out by 50 um to
+# the die's edges, and the rows from the south edge to the north, as far as a
+# whole pad fits inside the die.
 set bump_pad 16
 set bump_feed_offsets {-6 0 6}
 set bump_pitch 50
@@ -41,8 +44,10 @@ proc bump_line {anchor limit pitch pad} {
   }
   return $line
 }
-set vdd_columns [bump_line [expr {$partition_middle - $bump_pitch / 4.0}] $bump_die_width $bump_pitch $bump_pad]
-set vss_columns [bump_line [expr {$partition_middle + $bump_pitch / 4.0}] $bump_die_width $bump_pitch $bump_pad]
+lassign $::env(TOP_STRAP_M9) m9_strap_width m9_strap_spacing
+set pair_offset [expr {($m9_strap_width + $m9_strap_spacing) / 2.0}]
+set vdd_columns [bump_line [expr {$partition_middle - $pair_offset}] $bump_die_width $bump_pitch $bump_pad]
+set vss_columns [bump_line [expr {$partition_middle + $pair_offset}] $bump_die_width $bump_pitch $bump_pad]
 set vdd_rows [bump_line $vdd_first_row $bump_die_height $bump_pitch $bump_pad]
 set vss_rows [bump_line $vss_first_row $bump_die_height $bump_pitch $bump_pad]
 
@@ -50,22 +55,5 @@ set vdd_bumps {}
 set vss_bumps {}
 foreach y $vdd_rows { foreach x $vdd_columns { lappend vdd_bumps [list $x $y] } }
 foreach y $vss_rows { foreach x $vss_columns { lappend vss_bumps [list $x $y] } }
-
-# Columns with a bump every 25 um: those over the west strip (its SRAMs and the
-# top's logic), so that no M8 strap there is far from a bump, and the two beside
-# the partitions' middle line. The extra bumps take the rows of the other net,
-# 25 um from a bump of that net on either side.
-set dense_vdd_columns [list [expr {$partition_middle - $bump_pitch / 4.0}]]
-set dense_vss_columns [list [expr {$partition_middle + $bump_pitch / 4.0}]]
-foreach x $vdd_columns { if {$x < $partition_west} { lappend dense_vdd_columns $x } }
-foreach x $vss_columns { if {$x < $partition_west} { lappend dense_vss_columns $x } }
-foreach x $dense_vdd_columns {
-  set x [expr {round($x * 1000) / 1000.0}]
-  foreach y $vss_rows { lappend vdd_bumps [list $x $y] }
-}
-foreach x $dense_vss_columns {
-  set x [expr {round($x * 1000) / 1000.0}]
-  foreach y $vdd_rows { lappend vss_bumps [list $x $y] }
-}
 puts [format "Bump grid: VDD columns %s, VSS columns %s, %d VDD and %d VSS rows" \
   $vdd_columns $vss_columns [llength $vdd_rows] [llength $vss_rows]]

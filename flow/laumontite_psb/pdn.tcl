@@ -54,11 +54,10 @@ add_pdn_stripe -grid core -layer M7 -nets VSS -width $m7_width -pitch [expr {2 *
   -offset [expr {$partition_middle - $middle_pitch - $m7_width / 2 - $core_x}] -number_of_straps 2
 
 # M8 and M9 straps
-# M9 (vertical) lies under the bump columns of each net, at the bump grid's pitch.
-# M8 (horizontal) carries the current across to the M9 straps: the west strip's
-# to the strip's one M9 strap of each net, and the partitions' to their middle
-# line. Its straps are as wide (2.0 um) and as close (1.0 um, the spacing of
-# long M8 edges) as the kit allows.
+# M9 (vertical) lies under the bump columns, a VDD and a VSS strap side by side
+# at the bump grid's pitch, one pair on the partitions' middle line. M8
+# (horizontal) carries the current across to them. Its straps are as wide
+# (2.0 um) and as close (1.0 um, the spacing of long M8 edges) as the kit allows.
 lassign $::env(TOP_STRAP_M8) m8_width m8_spacing m8_pitch
 lassign $::env(TOP_STRAP_M9) m9_width m9_spacing m9_pitch
 set m8_offset [offset_for [expr {[lindex $vdd_bumps 0 1] - $m8_width / 2}] $core_y $m8_pitch]
@@ -67,7 +66,8 @@ set first_vdd [tcl::mathfunc::min {*}[lmap bump $vdd_bumps {lindex $bump 0}]]
 set first_vss [tcl::mathfunc::min {*}[lmap bump $vss_bumps {lindex $bump 0}]]
 set m9_first [expr {min($first_vdd, $first_vss)}]
 set m9_starts [expr {$first_vdd < $first_vss ? "POWER" : "GROUND"}]
-set m9_offset [offset_for [expr {$m9_first - $m9_width / 2}] $core_x $m9_pitch]
+# The offset places a strap's centre, which goes under the bumps
+set m9_offset [offset_for $m9_first $core_x $m9_pitch]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset -starts_with $m9_starts
 
