@@ -176,6 +176,38 @@ foreach port [ports_named {ch* scan_in* scan_out*}] {
 }
 puts "Pins level with their partition pin: $straight"
 
+# The command bits that the top ties low have no partition pin; they leave on
+# the east edge too, within 10 um of their channel's other pins, so that every
+# channel port is on the east edge as the interface places it.
+set channel_low {}
+set channel_high {}
+foreach port [ports_named {ch*}] {
+  set iterm [partition_pin $port]
+  if {$iterm eq ""} {
+    continue
+  }
+  regexp {^ch([0-9]+)_} $port -> channel
+  set y [pin_centre_y $iterm]
+  if {![dict exists $channel_low $channel] || $y < [dict get $channel_low $channel]} {
+    dict set channel_low $channel $y
+  }
+  if {![dict exists $channel_high $channel] || $y > [dict get $channel_high $channel]} {
+    dict set channel_high $channel $y
+  }
+}
+dict for {channel low} $channel_low {
+  set tied {}
+  foreach port [ports_named "ch${channel}_*"] {
+    if {[partition_pin $port] eq ""} {
+      lappend tied $port
+    }
+  }
+  if {[llength $tied]} {
+    set_io_pin_constraint -pin_names $tied \
+      -region [format "right:%.2f-%.2f" [expr {$low - 10}] [expr {[dict get $channel_high $channel] + 10}]]
+  }
+}
+
 # The top's own chains enter and leave at even steps along the strip, chain 0 in
 # the south, as the chains are cut from the placed flops in strips of equal count.
 set chains $::env(TOP_SCAN_CHAINS)
