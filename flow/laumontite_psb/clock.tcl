@@ -149,3 +149,26 @@ proc report_top_clock_arrivals {file liberty_of} {
   }
   close $out
 }
+
+# Flat timing counts the partitions' registers in the mean clock arrival that
+# the port budgets start from, and that mean lands some 10 to 35 ps off the one
+# over the top's own registers, which this level's constraints use, as the tree
+# builder balances the partitions' pins within its skew bound. At FF it came
+# early in run 017, where host inputs missed hold flat by 7.3 ps, and 30 ps late
+# in run 021, where the top's scan_out and host ready outputs held flat by only
+# 1.1 to 7.9 ps. Hold repair therefore gives the core clock's ports on the top's
+# own registers more margin than the other paths, each side its own; the
+# constraints are read again after the repair.
+proc set_port_hold_margin {input_margin output_margin} {
+  set inputs [get_ports {host_wr_valid host_wr_data[*] host_wr_tag[*] host_desc_valid host_desc_data[*]
+    host_cpl_ready ch*_cmd_ready ch*_data_ready ch*_status_valid ch*_status[*]}]
+  set outputs [get_ports {host_wr_ready host_desc_ready host_cpl_valid host_cpl_data[*]}]
+  for {set chain 0} {$chain < $::env(TOP_SCAN_CHAINS)} {incr chain} {
+    if {$chain != $::env(TOP_APB_SCAN_CHAIN)} {
+      lappend outputs [get_ports "scan_out\[$chain\]"]
+    }
+  }
+  set reference [at_mean_arrival core_clk]
+  set_input_delay {*}$reference -min -$input_margin $inputs
+  set_output_delay {*}$reference -min -$output_margin $outputs
+}

@@ -25,11 +25,9 @@ read_sdc $::env(SDC_FILE)
 report_corner_slack $reports/5_1_eco_before_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_eco_before_electrical.rpt
 
-# The core clock's input ports keep the extra hold margin that the routed hold
-# repair gave them (see route.tcl)
-set core_inputs [get_ports {host_wr_valid host_wr_data[*] host_wr_tag[*] host_desc_valid host_desc_data[*]
-  host_cpl_ready ch*_cmd_ready ch*_data_ready ch*_status_valid ch*_status[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -min -$::env(TOP_PORT_HOLD_MARGIN) $core_inputs
+# The core clock's ports keep the extra hold margin that the routed hold
+# repair gave them (clock.tcl)
+set_port_hold_margin $::env(TOP_PORT_HOLD_MARGIN) $::env(TOP_OUTPUT_HOLD_MARGIN)
 
 # Hold cells on short setup paths, then any hold, slew or load miss left
 set before [snapshot_instances]
@@ -38,7 +36,7 @@ trim_hold_cells $::env(TOP_ECO_SETUP_TARGET) $::env(TOP_HOLD_MARGIN) $::env(TOP_
 # Hold repair with a margin also pads every endpoint that passes narrowly (96
 # cells and 10 ps of setup on the first ECO run), so it runs just under zero
 # here, after the routed repair gave every path its margin. The core clock's
-# inputs keep theirs through the input delay.
+# ports keep theirs through their port delays.
 if {[worst_slack -min] < 0} {
   unset_dont_use $::env(TOP_HOLD_CELLS)
   repair_timing -hold -hold_margin -0.1

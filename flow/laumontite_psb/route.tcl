@@ -52,16 +52,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design {*}[test_port_repair_options] -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-# Flat timing counts the partitions' registers in the mean clock arrival that
-# the port budgets start from. At FF that mean came some 20 ps before the one
-# over the top's own registers, which this level's constraints use, and the
-# host inputs into the descriptor queue missed hold flat by 7.3 ps while the
-# top alone passed (run 017). The core clock's input ports therefore get
-# TOP_PORT_HOLD_MARGIN more than the other paths here; the constraints are read
-# again after the repair.
-set core_inputs [get_ports {host_wr_valid host_wr_data[*] host_wr_tag[*] host_desc_valid host_desc_data[*]
-  host_cpl_ready ch*_cmd_ready ch*_data_ready ch*_status_valid ch*_status[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -min -$::env(TOP_PORT_HOLD_MARGIN) $core_inputs
+# The core clock's ports get extra hold margin for flat timing (clock.tcl)
+set_port_hold_margin $::env(TOP_PORT_HOLD_MARGIN) $::env(TOP_OUTPUT_HOLD_MARGIN)
 unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 set_dont_use $::env(TOP_HOLD_CELLS)
