@@ -17,6 +17,11 @@ SOUTH_BAND = 35
 # partition, 1.87 wide to 1 tall; 36 um gave 1.49 (run 018 tried 17.3 and 7.4)
 MIDDLE_BAND = 13
 OUTER_BAND = 3.24
+# Standard-cell block beside the pair rows: east, west or middle. In the middle
+# the read tree and gearboxes sit between the two halves of each pair row,
+# which took the partition's setup from +30.0 to +44.6 ps and its registers'
+# clock 17 ps earlier (run 022).
+LOGIC_BLOCK = middle
 PIN_GAP = 3.5
 MACRO_HALO = 2.0 1.08
 PIN_LAYERS = M6 M5

@@ -187,11 +187,14 @@ def check_macros(checker, placed, settings, sizes):
     gap_misses = []
     abutment_misses = []
     pair_boxes = []
+    # With the cell block in the middle, each row is two halves of abutting pairs
+    split_rows = settings.get("LOGIC_BLOCK", "east") == "middle"
     for y in sorted(rows):
         row = sorted(rows[y])
         if len(row) % 2:
             orientation_misses.append("row at y %.2f has %d macros" % (y, len(row)))
             continue
+        split_index = 2 * (len(row) // 4) - 2 if split_rows else None
         for index in range(0, len(row), 2):
             west, east = row[index], row[index + 1]
             west_box = component_box(west[2], sizes)
@@ -203,7 +206,10 @@ def check_macros(checker, placed, settings, sizes):
                 gap_misses.append("%s: %.3f um" % (west[1], gap))
             if index + 2 < len(row):
                 following = component_box(row[index + 2][2], sizes)
-                if abs(following[0] - east_box[2]) > 0.002:
+                if index == split_index:
+                    if following[0] < east_box[2]:
+                        abutment_misses.append("%s overlaps %s" % (east[1], row[index + 2][1]))
+                elif abs(following[0] - east_box[2]) > 0.002:
                     abutment_misses.append("%s to %s: %.3f um" % (east[1], row[index + 2][1], following[0] - east_box[2]))
             pair_boxes.append((west_box[0], west_box[1], east_box[2], east_box[3]))
     checker.report(not orientation_misses, "macro orientation",
@@ -211,7 +217,8 @@ def check_macros(checker, placed, settings, sizes):
                    else "; ".join(orientation_misses[:4]))
     checker.report(not gap_misses, "pin gap", "%.2f um in every pair" % pin_gap if not gap_misses
                    else "; ".join(gap_misses[:4]))
-    checker.report(not abutment_misses, "pairs back to back", "abutting" if not abutment_misses
+    checker.report(not abutment_misses, "pairs back to back",
+                   ("abutting in two halves of each row" if split_rows else "abutting") if not abutment_misses
                    else "; ".join(abutment_misses[:4]))
 
     # Keep-outs: a hard blockage over each pair and its halo, and no cell inside one

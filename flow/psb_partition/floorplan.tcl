@@ -133,33 +133,43 @@ foreach origin $row_origins orients $row_orients {
 }
 set row_origins $snapped_origins
 
-set pair_boxes {}
-for {set pair 0} {$pair < $pairs} {incr pair} {
+# Bank-pair rows in the layout of record
+# The pairs of a row abut from the west edge, and the cells gather east of them.
+# The pins are placed against these rows, keep-outs and taps whatever the
+# arrangement below, so that the top meets the same pins.
+proc place_pair {pair x y} {
+  global macros macro_width pin_gap row_orients pairs_per_row
   set row [expr {$pair / $pairs_per_row}]
-  set x [expr {$margin + ($pair % $pairs_per_row) * $pair_width}]
-  set y [lindex $row_origins $row]
   foreach side {0 1} {
     set name [lindex $macros [expr {2 * $pair + $side}] 1]
     place_macro -macro_name $name -location [list [expr {$x + $side * ($macro_width + $pin_gap)}] $y] \
       -orientation [lindex $row_orients $row $side] -exact
   }
+}
+set pair_boxes {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set x [expr {$margin + ($pair % $pairs_per_row) * $pair_width}]
+  set y [lindex $row_origins [expr {$pair / $pairs_per_row}]]
+  place_pair $pair $x $y
   lappend pair_boxes [list $x $y [expr {$x + $pair_width}] [expr {$y + $macro_height}]]
 }
 
-# Keep-outs
+# Keep-outs and taps
 # One hard blockage over each pair and its halo keeps cells out of the pin gap.
 lassign $::env(MACRO_HALO) halo_x halo_y
-foreach box $pair_boxes {
-  lassign $box x0 y0 x1 y1
-  odb::dbBlockage_create $block \
-    [expr {round(($x0 - $halo_x) * $dbu)}] [expr {round(($y0 - $halo_y) * $dbu)}] \
-    [expr {round(($x1 + $halo_x) * $dbu)}] [expr {round(($y1 + $halo_y) * $dbu)}]
+proc add_keepouts_and_taps {pair_boxes} {
+  global block dbu halo_x halo_y
+  foreach box $pair_boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBlockage_create $block \
+      [expr {round(($x0 - $halo_x) * $dbu)}] [expr {round(($y0 - $halo_y) * $dbu)}] \
+      [expr {round(($x1 + $halo_x) * $dbu)}] [expr {round(($y1 + $halo_y) * $dbu)}]
+  }
+  tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo_x -halo_width_y $halo_y
 }
-
-# Taps
-tapcell -distance $::env(TAP_DISTANCE) \
-  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $halo_x -halo_width_y $halo_y
+add_keepouts_and_taps $pair_boxes
 
 # Pins
 # Host-side interfaces enter on the west edge with the clock at mid-height, the
@@ -191,6 +201,50 @@ set_io_pin_constraint -pin_names [ports_named {ch0_*}] -region right:$north
 set_io_pin_constraint -pin_names [ports_named {ch1_*}] -region right:$south
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks
+
+# Bank-pair arrangement
+# LOGIC_BLOCK names where the block of standard cells stands beside the rows.
+# With west, the rows stand against the east column, and the cells gather
+# beside the host pins and the clock. With middle, each row is split into two
+# halves of abutting pairs, and the cells gather between them. Keep-outs and
+# taps are then made again around the moved pairs.
+if {$::env(LOGIC_BLOCK) ni {east west middle}} {
+  error "LOGIC_BLOCK is $::env(LOGIC_BLOCK), not east, west or middle"
+}
+if {$::env(LOGIC_BLOCK) ne "east"} {
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  # The taps cut the rows round the pairs of record, so the rows are made afresh
+  foreach row [$block getRows] {
+    odb::dbRow_destroy $row
+  }
+  make_rows -site asap7sc7p5t \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  set east_start [expr {$margin + $core_width - $::env(EAST_COLUMN) - $row_width}]
+  set east_start [expr {$margin + floor(($east_start - $margin) / $site_width) * $site_width}]
+  foreach macro $macros {
+    [lindex $macro 2] setPlacementStatus UNPLACED
+  }
+  set pair_boxes {}
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set column [expr {$pair % $pairs_per_row}]
+    if {$::env(LOGIC_BLOCK) eq "west" || $column >= $pairs_per_row / 2} {
+      set x [expr {$east_start + $column * $pair_width}]
+    } else {
+      set x [expr {$margin + $column * $pair_width}]
+    }
+    set y [lindex $row_origins [expr {$pair / $pairs_per_row}]]
+    place_pair $pair $x $y
+    lappend pair_boxes [list $x $y [expr {$x + $pair_width}] [expr {$y + $macro_height}]]
+  }
+  add_keepouts_and_taps $pair_boxes
+}
 
 # Power grid and scan flops
 source flow/psb_partition/pdn.tcl
