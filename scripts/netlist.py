@@ -324,14 +324,16 @@ def scan_outputs(flat, net):
     return [port for port in flat.output_ports.get(net, []) if port.startswith("scan_out[")]
 
 
-def leads_to_chain(flat, cell, depth=8):
+def leads_to_chain(flat, cell, depth=64):
     """True where a buffer or inverter leads, through more of them, to a scan input or an output port."""
     net = flat.cells[cell][1].get("Y")
     frontier = [(net, 0)]
+    seen = set()
     while frontier:
         net, level = frontier.pop()
-        if net is None or level > depth:
+        if net is None or level > depth or net in seen:
             continue
+        seen.add(net)
         if scan_outputs(flat, net):
             return True
         for load, pin in flat.connections.get(net, []):
