@@ -17,6 +17,11 @@ SOUTH_BAND = 35
 # partition, 1.87 wide to 1 tall; 36 um gave 1.49 (run 018 tried 17.3 and 7.4)
 MIDDLE_BAND = 13
 OUTER_BAND = 3.24
+# Standard-cell block beside the pair rows: east, west or middle. In the middle
+# the read tree and gearboxes sit between the two halves of each pair row,
+# which took the partition's setup from +30.0 to +44.6 ps and its registers'
+# clock 17 ps earlier (run 022).
+LOGIC_BLOCK = middle
 PIN_GAP = 3.5
 MACRO_HALO = 2.0 1.08
 PIN_LAYERS = M6 M5
@@ -50,6 +55,8 @@ HOLD_MARGIN = 5
 HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Buffer for a port whose buffer timing repair took out
 PORT_BUFFER = BUFx2_ASAP7_75t_R
+# The ECO steps hold cells down on setup paths short of this slack
+ECO_SETUP_TARGET = 40
 
 # Routing
 MIN_ROUTING_LAYER = M2
