@@ -318,3 +318,51 @@ are in the run's record.
      - 2
      - 0
      - 3922
+   * - 021_top_grid_ports_eco (top, ECO stage on run 020's routed database, flow's extraction)
+     - ECO
+     - +26.4
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - 3921
+   * - 021_top_grid_ports_eco (top, new grid, tied pins east, port margins, on run 020's partition, flow's extraction)
+     - final
+     - +54.7
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - 3600
+   * - 022_partition_floorplan_trial (partition, pairs against the east column, dropped)
+     - clock tree
+     - +2.2
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - 2063
+   * - 022_partition_floorplan_trial (partition, pairs against the east column, flow's extraction, dropped)
+     - route
+     - +34.2
+     - 0
+     - +7.5
+     - 5
+     - 0
+     - 2183
+   * - 022_partition_floorplan_trial (partition, rows split around the cells)
+     - clock tree
+     - +29.6
+     - 0
+     - +6.2
+     - n/a
+     - n/a
+     - 2121
+   * - 022_partition_floorplan_trial (partition, rows split around the cells, flow's extraction)
+     - final
+     - +39.0
+     - 0
+     - +10.0
+     - 1
+     - 0
+     - 2191
