@@ -18,8 +18,8 @@ PROVISIONAL_VIEWS = $(TOP_RESULTS)/provisional/psb_partition.lef \
 
 # Top floorplan
 TOP_WEST_STRIP = 48
-# East column for the channel-port buffers; 18.4 um lets the VDD bump column
-# at x = 413.1 um fit its pad inside the die
+# East column for the channel-port buffers; 18.4 um was set for the bump grid
+# of run 020, whose VDD column at x = 413.1 um had to fit its pad in the die
 TOP_EAST_COLUMN = 18.4
 TOP_CHANNEL = 12
 TOP_EDGE = 8
