@@ -176,7 +176,7 @@ $(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/finish.inputs
 	@mkdir -p $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports
 	$(TOP_ENV) FILL_CELLS='$(FILL_CELLS)' CORNERS='$(TOP_REPAIR_CORNERS)' $(TOP_PNR) -log $(TOP_RESULTS)/logs/6_final.log flow/laumontite_psb/finish.tcl
 
-$(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v: $(TOP_RESULTS)/final.odb ;
+$(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef: $(TOP_RESULTS)/final.odb ;
 
 # GDS from the final DEF with the kit's cells and the partition's own GDS. The
 # SRAMs have no layout in the kit and stay empty cells. The reader finds LEF
