@@ -210,10 +210,11 @@ partition k's chains 0 to 11, wired straight through. In the RTL the scan
 outputs are tied low and ``scan_in`` is unread, because scan is inserted
 after synthesis.
 
-In the layout of run 020 the top has 725 pins on its west edge (274
-``host_wr_``, 66 ``host_desc_``, 34 ``host_cpl_``, 81 APB, 4 clock and
-reset, 130 scan, and the 136 bits of ``ch<N>_cmd`` that are fixed at 0, 17
-for each channel) and 608 on its east edge (76 for each channel).
+The top has 589 pins on its west edge (274 ``host_wr_``, 66
+``host_desc_``, 34 ``host_cpl_``, 81 APB, 4 clock and reset, and 130 scan)
+and 744 on its east edge (93 for each channel, the 17 bits of ``ch<N>_cmd``
+that are fixed at 0 among them). Until run 021 those 136 fixed bits stood on
+the west edge among the host write pins.
 
 Partition ports
 ---------------
@@ -662,6 +663,8 @@ high unless stated, and are checked by the testbench.
      - Ingress takes one beat a cycle while the unit of the next beat has a slot, across unit and program boundaries, provided each program's descriptor was accepted at least 4 cycles before its first beat. Each channel's data port sends one word a cycle while ``ch<N>_data_ready`` is high, which is 1,024 cycles a slot.
    * - P8
      - An APB access takes at most 12 ``apb_clk`` cycles from ``apb_psel`` rising to ``apb_pready``, with ``core_clk`` running.
+   * - P9
+     - A channel read request (a partition's sequencer asking its read path for a beat of a slot in cycle t) puts the beat's first word on ``ch<N>_data`` within 6 cycles, with nothing of that channel ahead of it and both ready inputs of the channel high.
 
 APB registers
 -------------

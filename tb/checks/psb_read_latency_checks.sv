@@ -1,4 +1,4 @@
-// Read request to channel pins, with the macros' data, bound into every partition
+// P9: read request to channel pins, with the macros' data, bound into every partition
 module psb_read_latency_checks
   import psb_pkg::*;
   import psb_ref_model::*;
