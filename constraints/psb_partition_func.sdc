@@ -47,3 +47,11 @@ set_input_delay {*}$outside -max 420 $channel_inputs
 set_input_delay {*}$outside -min 0 $channel_inputs
 set_output_delay {*}$outside -max 420 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
+
+# Output slew
+# The top's buffers and flops behind these pins hold their inputs to the
+# cells' 320 ps. With the cells between the split pair rows, some command
+# outputs crossed half the partition on one buffer and reached the top's
+# port buffers at 462 ps (run 023), so every output gets a limit with room
+# for the top's wire.
+set_max_transition 250 [all_outputs]

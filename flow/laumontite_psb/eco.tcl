@@ -43,13 +43,27 @@ if {[worst_slack -min] < 0} {
   set_dont_use $::env(TOP_HOLD_CELLS)
 }
 read_sdc $::env(SDC_FILE)
+# Slew and load on the routed wires' global-route estimate, which repair reads;
+# the hold cells keep their size, so their nets get buffers instead
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "ECO: $electrical slew, load and fanout misses before repair"
-if {$electrical} {
-  set hold_insts [get_cells -filter "ref_name =~ HB*"]
-  set_dont_touch $hold_insts
-  repair_design
-  unset_dont_touch $hold_insts
+puts "ECO: $electrical slew, load and fanout misses on extracted wires"
+estimate_parasitics -global_routing
+set hold_insts [get_cells -filter "ref_name =~ HB*"]
+set_dont_touch $hold_insts
+repair_design -slew_margin 10
+unset_dont_touch $hold_insts
+
+# A hold cell that drives an output port itself, as hold repair leaves those on
+# the host outputs with their 40 ps margin, is too weak for the port's load
+# (334 ps against 320 on host_cpl_data[31], run 023); a port buffer goes after it
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match HB* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net [$net getName] -buffer_name port_hold_buffer
+  }
 }
 
 place_and_route_changes $before $route_layers $reports/5_1_eco_drc.rpt

@@ -34,14 +34,15 @@ if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin -0.1
   set_dont_use $::env(HOLD_CELLS)
 }
+# Slew and load on the routed wires' global-route estimate, which repair reads;
+# the hold cells keep their size, so their nets get buffers instead
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "ECO: $electrical slew, load and fanout misses before repair"
-if {$electrical} {
-  set hold_insts [get_cells -filter "ref_name =~ HB*"]
-  set_dont_touch $hold_insts
-  repair_design
-  unset_dont_touch $hold_insts
-}
+puts "ECO: $electrical slew, load and fanout misses on extracted wires"
+estimate_parasitics -global_routing
+set hold_insts [get_cells -filter "ref_name =~ HB*"]
+set_dont_touch $hold_insts
+repair_design -slew_margin 10
+unset_dont_touch $hold_insts
 
 place_and_route_changes $before $route_layers $reports/5_1_eco_drc.rpt
 
