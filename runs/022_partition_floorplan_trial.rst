@@ -250,3 +250,9 @@ pictures show the placed baseline and the adopted arrangement
 ``psb_partition_trial_placed.png``, made by ``make image-partition`` in each
 trial's build). The whole sign-off of the adopted partition, and the top
 on it, are in the closing run.
+
+The trial's sign-off subset ran on the partition alone, whose check does not
+limit the slew at its output ports. At the top the longer command outputs of
+the split rows reached the top's port buffers at up to 462 ps against 320
+(run 023's second attempt); the partition's outputs now have a 250 ps limit
+in its constraints (run 023).
