@@ -5,13 +5,14 @@ The sign-off command judges each level on its own: the top is timed with the
 partition as a Liberty model, and its clock figures count only the top's own
 registers. A few targets of the specification fall outside it. We cover them
 with short scripts of our own, each with a make target, run on the final
-netlists, DEFs and parasitics of both levels. Every one fails when it cannot
-run, so a missing file, a netlist line the reader does not understand, a
-crash or a time-out is reported as a miss, never as a pass.
+netlists, DEFs and parasitics of both levels, and with checkers bound into
+the testbench. Every one fails when it cannot run, so a missing file, a
+netlist line the reader does not understand, a crash or a time-out is
+reported as a miss, never as a pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 50
+   :widths: 34 20 46
 
    * - target
      - make target
@@ -22,7 +23,7 @@ crash or a time-out is reported as a miss, never as a pass.
    * - insertion, skew and hold-buffer share
      - ``clock-report``
      - ``scripts/clock_report.tcl``, ``scripts/read_design.tcl``, ``scripts/summarize_checks.py``
-   * - SLVT share, partition aspect, channels, scan chains
+   * - SLVT share, partition aspect, channels, scan chains, power sources
      - ``checks``
      - ``scripts/check_targets.py``, ``scripts/netlist.py``
    * - scan shift through every chain
@@ -31,17 +32,37 @@ crash or a time-out is reported as a miss, never as a pass.
    * - no unknown control output after reset
      - ``xprop``
      - ``scripts/xprop_bench.py``
+   * - write (P1) and read latency, end to end
+     - ``test``, and ``bench-check-mutants`` for the checkers themselves
+     - ``tb/checks/psb_write_latency_checks.sv``, ``tb/checks/psb_read_latency_checks.sv``, ``tests/latency_mutants/``
+   * - hand-off constraints readable by another timer
+     - ``handoff``
+     - ``scripts/resolve_sdc.tcl``, ``scripts/check_handoff_sdc.tcl``
+
+``make signoff`` runs the first five after the sign-off command, and fails
+if any of them fails. The latency checkers run in every bench run of
+``make test``, which CI runs. ``make bench-check-mutants`` is run on its
+own, since neither CI nor ``make signoff`` calls it. The constraint check
+runs inside ``make handoff``, which ``make signoff`` builds first.
 
 Two targets need no script here. The routing layers (M6 in the partition, M7
 at the top, M8 and M9 for power only) are the ``[routing]`` limits of each
 level and are judged by the sign-off command's routing check. The starting
 utilization of the partition (53%) is held by the floorplan check
-(``make check-floorplan-partition``), which CI runs.
+(``make check-floorplan-partition``), which CI runs. Since the pair rows were
+split around the standard cells, that check accepts one gap in the middle of
+each row when ``LOGIC_BLOCK`` is ``middle``, and still wants the pairs of
+each half to abut. Before that change it failed run 022's trial on "pairs
+back to back". With the new rule it passed on the trial and failed on a copy
+of the trial's DEF with one pair moved onto its neighbour (run 022).
 
 The timing scripts use the router's timer, whose own commands stay in
-``tools/`` (see ``tools/README.rst``). The figures below come from the
-partition's routed database of run 011 and the first routed top, each
-netlist with the parasitics that its layout extracted.
+``tools/`` (see ``tools/README.rst``). Results are given for run 020, the
+last run whose checks are all recorded, with the partition's rows of record
+and the top's old grid, and for run 023, the closing run on the present
+layouts. Figures of the checks' first runs, on the partition of run 011 and
+the first routed top, are no longer given, except where a check was seen to
+fail.
 
 Flat timing
 -----------
@@ -50,7 +71,8 @@ One session is run for each mode (``func``, ``shift``) and corner (SS, FF).
 It reads both final netlists and links the top with its four partitions as
 modules, so every path is timed through real cells on both sides of a
 partition pin. The top's SPEF is read for the top, and the partition's SPEF
-once for each copy (``read_spef -path u_partitionK``). The constraints are
+once for each copy (``read_spef -path u_partitionK``). The parasitics are
+each layout's own files, or else the last sign-off run's. The constraints are
 the committed SDC of the top for the mode, with clocks propagated, so the
 port budgets count from the mean arrival of the flat design. The SRAMs keep
 their own Liberty models.
@@ -61,71 +83,56 @@ boundary path in either direction. A boundary path starts at a register on
 one side of a partition pin and ends at a register on the other. Each
 session writes the ten worst setup and hold paths, the worst path through
 each partition's pins and a table of where the time of each late register
-goes (``build/checks/flat_timing/MODE_CORNER/``).
+goes (``build/checks/flat_timing/MODE_CORNER/``). Each partition has 487
+boundary paths for each check, 401 into it (the ``wr_``, ``prog_``,
+``done_credit``, ``cfg_`` and reset pins) and 86 out of it
+(``prog_credit``, ``free_`` and ``done_``).
 
-.. list-table:: Flat timing, partition of run 011 and the first routed top (ps)
+.. list-table:: Flat timing (ps)
    :header-rows: 1
 
-   * - mode, corner
-     - setup WNS
-     - setup TNS
-     - hold WNS
-     - boundary paths (setup, hold)
-     - boundary setup WNS
-     - boundary hold WNS
-     - result
-   * - func, SS
-     - +31.3
-     - 0
-     - +23.1
-     - 1,948, 1,948
-     - +101.8
-     - +95.0
-     - pass
-   * - func, FF
-     - +237.0
-     - 0
-     - +7.7
-     - 1,948, 1,948
-     - +471.2
-     - +45.0
-     - pass
-   * - shift, SS
-     - -2,543.8
-     - -4,858.7
-     - +23.1
-     - 1,948, 1,948
-     - +9,160.8
-     - +95.0
-     - fail
-   * - shift, FF
-     - -2,331.7
-     - -4,507.3
-     - +7.7
-     - 1,948, 1,948
-     - +9,530.2
-     - +45.0
-     - fail
+   * - figure
+     - run 020
+     - run 023
+   * - ``func`` setup WNS at SS
+     - +6.5
+     - +36.2
+   * - ``func`` hold WNS at FF
+     - +7.3
+     - +6.1
+   * - ``shift`` setup WNS at SS
+     - +153.6
+     - +127.3
+   * - ``shift`` hold WNS at FF
+     - +7.3
+     - +6.1
+   * - boundary paths that pass
+     - 1,948 of 1,948
+     - 1,948
+   * - worst boundary setup at SS, hold at FF
+     - +80.7, +55.3
+     - +92.8, +54.7
+   * - verdict
+     - PASS, 4 of 4 sessions
+     - PASS
 
-Each partition has 487 boundary paths for each check, 401 into it (the
-``wr_``, ``prog_``, ``done_credit``, ``cfg_`` and reset pins) and 86 out of it
-(``prog_credit``, ``free_`` and ``done_``). All five SPEF files annotate
-every loaded driver.
+Seen to fail, three times:
 
-The shift-mode misses are two paths of the top's own ``apb_clk`` chain
-(``scan_in[8]`` to ``u_apb_bridge.prdata[11]``, and a flop of that chain to
-``scan_out[8]``). The shift constraints give ``scan_in[8]`` and
-``scan_out[8]`` to ``core_clk``, so these paths cross into ``apb_clk`` and
-fall under the 941 ps bound of the APB crossing, with 3 ns of port delay
-on top. They are paths of the top alone, not of the hierarchy. The fix
-belongs in the top's shift constraints, which should give the ports of the
-``apb_clk`` chain to ``apb_clk``.
-
-Seen to fail: with the partition's SPEF edited so that the root net of its
-clock tree (``clknet_0_core_clk``) has 100 times its wire resistance, and that
-file read for ``u_partition0`` alone, ``func`` at SS failed with setup WNS
--754.2 ps, hold WNS -784.1 ps, and boundary paths of ``u_partition0`` at
--712.0 ps (setup, out) and -537.8 ps (hold, in).
+- With the partition's SPEF edited so that the root net of its clock tree
+  (``clknet_0_core_clk``) had 100 times its wire resistance, and that file
+  read for ``u_partition0`` alone, ``func`` at SS failed with setup WNS
+  -754.2 ps, hold WNS -784.1 ps, and boundary paths of ``u_partition0`` at
+  -712.0 ps (setup, out) and -537.8 ps (hold, in). This was on the partition
+  of run 011.
+- Its first runs failed shift mode by about 2.5 ns on two paths of the top's
+  ``apb_clk`` chain, because the shift constraints gave ``scan_in[8]`` and
+  ``scan_out[8]`` to ``core_clk``. They have belonged to ``apb_clk`` since.
+- On run 016's layout it failed hold at FF by 7.3 ps (TNS -24.6 ps) on host
+  inputs into the descriptor queue and the ingress stage, while the top's own
+  sign-off passed hold at +6.2 ps (run 017's record). The top's hold repair
+  has kept 20 ps more margin on the core clock's input ports since, and 40 ps
+  on its output ports since run 021, where the same offset left them holding
+  flat by only 1.1 to 7.9 ps.
 
 Clock report
 ------------
@@ -148,117 +155,116 @@ within one clock, which is how the port budgets count the mean. Hold buffers
 are found by name: the repair names every buffer it adds for hold
 ``hold<N>``, and no cell of the pre-tree netlists (``place.v``) has such a
 name. Their share is their Liberty area over the area of every standard
-cell of the final netlist (macros, taps and fill left out).
+cell of the final netlist (macros, taps and fill left out). The limits are
+600 ps of insertion, 80 ps of skew within a level, 100 ps flat and hold
+buffers under 10% of cell area. The skew judged is that of ``core_clk``.
+Every pin's arrival is listed in
+``build/checks/clock_report/LEVEL_CORNER/arrivals.tsv``.
 
-.. list-table:: Clock report, partition of run 011 and the first routed top
+.. list-table:: Clock report at SS
    :header-rows: 1
 
-   * - level, corner
-     - pins judged (port registers, SRAM)
-     - insertion (ps)
-     - skew (ps)
-     - skew limit (ps)
-     - hold buffers
-     - result
-   * - ``psb_partition``, SS
-     - 637, 24
-     - 267.3
-     - 29.4
-     - 80
-     - 1,834, 6.45%
-     - pass
-   * - ``psb_partition``, FF
-     - 637, 24
-     - 162.4
-     - 19.5
-     - 80
-     - 1,834, 6.45%
-     - pass
-   * - ``laumontite_psb``, SS
-     - 783, 2
-     - 466.3
-     - 46.8
-     - 80
-     - 2,291, 4.70%
-     - pass
-   * - ``laumontite_psb``, FF
-     - 783, 2
-     - 285.8
-     - 34.0
-     - 80
-     - 2,291, 4.70%
-     - pass
-   * - flat, SS
-     - 4,339, 98
-     - 466.3
-     - 50.7
-     - 100
-     - 9,627, 5.92%
-     - pass
-   * - flat, FF
-     - 4,339, 98
-     - 285.8
-     - 34.2
-     - 100
-     - 9,627, 5.92%
-     - pass
+   * - level
+     - insertion, run 020
+     - run 023
+     - skew, run 020
+     - run 023
+     - hold buffers, run 020
+     - run 023
+   * - ``psb_partition``
+     - 341.0 ps
+     - 339.1 ps
+     - 31.2 ps
+     - 34.3 ps
+     - 8.32%
+     - 9.12%
+   * - ``laumontite_psb``
+     - not recorded
+     - 536.3 ps
+     - 50.4 ps
+     - 46.2 ps
+     - 6.74%
+     - 6.14%
+   * - flat
+     - 560.3 ps
+     - 543.7 ps
+     - 64.9 ps
+     - 52.2 ps
+     - 7.83%
+     - 8.25%
 
-The limits are 600 ps of insertion, 80 ps of skew within a level, 100 ps
-flat and hold buffers under 10% of cell area. The skew in the table is that
-of ``core_clk``. At the top, the 75 port registers of ``apb_clk`` spread by
-12.1 ps at SS. Every pin's arrival is listed in
-``build/checks/clock_report/LEVEL_CORNER/arrivals.tsv``.
+At FF the flat insertion was 340.7 ps in run 020 and is
+339.0 ps in run 023. Run 020's report passed all six
+sessions, and run 023's verdict is PASS.
 
 Seen to fail: the partition's SPEF with 200 times the wire resistance on one
 leaf net of its clock tree (``clknet_leaf_15_core_clk``, which clocks the
 reset capture flop) gave 432.0 ps of insertion and 178.0 ps of skew at SS,
-and the level failed against 80 ps. Before the top was routed, its four
-sessions found no top netlist and failed as not run.
+and the level failed against 80 ps (the partition of run 011). Before the
+top was routed, its four sessions found no top netlist and failed as not
+run.
 
 Targets of the netlists and DEFs
 --------------------------------
 
 ``make checks`` runs every check below and then fails if any missed.
 
-.. list-table:: Targets, partition of run 011 and the first routed top
+.. list-table:: Targets
    :header-rows: 1
+   :widths: 18 46 18 18
 
    * - check
      - rule
-     - result
+     - run 020
+     - run 023
    * - SLVT share
      - SLVT cells over all standard cells of each final netlist, at most 28%; the flat design counts four partitions
-     - partition 548 of 13,727 (4.0%), top 545 of 21,389 (2.5%), flat 2,737 of 76,297 (3.6%): pass
+     - pass
+     - 9.1% psb_partition, 2.1% laumontite_psb, 7.3% flat
    * - partition aspect
      - width over height of the partition's die, 2.0 within 10%
-     - 316.0 x 212.8 um, 1.49: fail
+     - 354.5 x 189.8 um, 1.87: pass
+     - outline unchanged, 1.87
    * - channels
      - vertical gap between neighbouring partitions in the top DEF, at most 12 um, with no cell in it but taps and fill
-     - three channels of 11.944 um, empty: pass
+     - three channels of 11.982 um: pass
+     - outline unchanged, 11.982 um
    * - scan chains, partition
      - traced from ``scan_in[i]`` through scan inputs, buffers and inverters to ``scan_out[i]``; at most 400 flops; every scan flop on one chain
      - 12 chains of 227 and 228 flops, 2,725 flops: pass
+     - 12 chains of 227 to 228 flops, 2725 flops, none crossing a partition boundary
    * - scan chains, top
      - as above, through the partition pins, and no chain holding flops of two levels or two partitions
-     - 64 chains of 80 to 356 flops, 16,320 flops, each within one level or one partition: pass
-   * - power sources (added in run 016)
+     - 64 chains of 80 to 356 flops, 16,320 flops: pass
+     - 64 chains of 80 to 356 flops, 16320 flops, none crossing a partition boundary
+   * - power sources
      - the feed points under ``[power]`` in ``signoff/laumontite_psb.toml``, a copy, equal those that the top's floorplan writes from the bump list to ``power_sources.toml``
-     - 486 VDD and 540 VSS points, none missing or extra (run 016's layout): pass
+     - 528 VDD and 480 VSS points: pass
+     - pass, 384 VDD and 384 VSS points match (384 VDD and 384 VSS points since run 021)
 
-The aspect miss in the table was real: at 12 bank pairs the plan expected a
-362 x 192 um outline (1.9), and the layout had grown taller to 212.8 um, 1.49
-times as wide as tall. Run 018's trials showed that a narrower middle band
-routes, and since run 019 the partition is 354.5 x 189.8 um, 1.87 (pass).
+The chain tracer follows a flop's output through buffers and inverters, up
+to 64 levels deep, to the next scan input. It followed 8 levels until the
+split rows: there, repair had rebuffered a functional net that also feeds a
+scan input with a deeper tree of inverters, and the check read the
+partition's chain 9 as ending after 90 flops. With 64 levels every chain of
+that layout traces, 12 of 227 to 228 flops in the partition and 64 of 80 to
+356 flops at the top. A chain whose tree is deeper still would be reported
+as broken, never passed.
 
-Seen to fail: a copy of the top DEF with ``u_partition0`` moved 2.16 um north
-gave a channel of 14.104 um (fail). A copy of the partition netlist with
-every RVT cell renamed to its SLVT twin gave 94.0% in the partition and
+The aspect has passed since run 019. Before it the partition was
+316.0 x 212.8 um, and the check failed at 1.49, a real miss that run 019's
+narrower middle band closed.
+
+Seen to fail: a copy of the top DEF with ``u_partition0`` moved 2.16 um
+north gave a channel of 14.104 um (fail). A copy of the partition netlist
+with every RVT cell renamed to its SLVT twin gave 94.0% in the partition and
 69.9% flat (fail). A copy with the scan input of
 ``u_gearbox0.spare_data[24]$_DFF_P_`` tied to 0 cut chain 3 after 100 flops
-and left 127 scan flops on no chain (fail).
-The configuration with one VDD feed point deleted gave 485 against 486,
-one missing (fail), and the configuration of commit ``45828eb``, from before
-the bumps moved, had 486 of 486 VDD points missing (fail).
+and left 127 scan flops on no chain (fail). These three were on the
+partition of run 011 and the first routed top. The power source
+configuration with one VDD feed point deleted gave one point missing (fail),
+and the configuration from before run 016's bump shift had every VDD point
+missing (fail).
 
 Scan shift simulation
 ---------------------
@@ -278,21 +284,24 @@ netlist: the delay must equal the number of flops, and the polarity the
 number of inversions. ASAP7's scan flop has only ``QN``, so every flop
 inverts, and some chains also pass inverters of the functional logic.
 
-.. list-table:: Scan shift, partition of run 011 and the first routed top
+.. list-table:: Scan shift
    :header-rows: 1
 
    * - design
      - chains
      - flops a chain
-     - result
+     - run 020
+     - run 023
    * - ``psb_partition`` alone (24 SRAM models)
      - 12
      - 227 to 228
      - 12 passed
+     - 12 of 12 chains pass
    * - ``laumontite_psb`` with its four partitions
      - 64
      - 80 to 356
      - 64 passed
+     - 64 of 64 chains pass
 
 Seen to fail: the netlist with chain 3 cut (as above) passed 11 chains and
 failed chain 3, whose pattern never reached ``scan_out[3]``.
@@ -310,31 +319,129 @@ partitions, on the partition's RTL, and on the partition's final netlist
 with the kit's own cell models (renamed for the LVT and SLVT flavours) and
 without their timing.
 
-.. list-table:: Four-state reset, partition of run 011
+.. list-table:: Four-state reset
    :header-rows: 1
 
    * - design
      - control outputs
      - samples after reset
-     - unknown
+     - unknown, run 020
+     - run 023
    * - ``laumontite_psb`` RTL
      - 21
      - 72
      - 0
+     - 0 unknown in 72 samples
    * - ``psb_partition`` RTL
      - 7
      - 43
      - 0
+     - 0 unknown in 43 samples
    * - ``psb_partition`` final netlist
      - 7
      - 43
      - 0
+     - 0 unknown in 43 samples
 
-The internal assertions are no longer part of the RTL. They now live in
+The internal assertions are not part of the RTL. They live in
 ``tb/checks/``, are bound only into the bench's own runs, and are kept off
-until the reset has reached their module, so the unknown-reset firings at the
-first rising edge that an earlier run listed are gone.
+until the reset has reached their module.
 
 Seen to fail: a copy of the partition netlist whose ``core_rst_n`` input
 buffer reads an unknown value in place of the pin left ``done_valid`` and
 ``prog_credit`` unknown in every sample (258 unknown samples).
+
+End-to-end latency in the testbench
+-----------------------------------
+
+Two checkers follow the latency targets of the specification from pin to
+macro and from macro to pin. Both are bound into the RTL for the project's
+own bench runs (``make test`` in Verilator, ``make test-four-state`` in the
+simulator), not into the sign-off command's bench, and both print their
+worst figure on a ``FIGURE`` line that ``make test`` shows beside each run.
+
+``psb_write_latency_checks`` is bound into the top. It follows every beat
+accepted at ``host_wr`` through its descriptor's partition, its unit and the
+slot granted to that unit, to the write of its own data into both halves of
+its pair (pair 2 x (slot / 4) + beat mod 2, row 64 x (slot mod 4) + beat / 2).
+Latency is counted to the edge after the write, from which the bank holds
+the beat, and P1 of the interface (Timing promises) allows 6 cycles. A
+write of the wrong data, row, pair or partition, a pair whose halves are
+written apart, a second macro write in one cycle and a write with no beat in
+flight all fail too. A beat that waits in the ingress for a slot, or behind
+rejected programs that wait for room in the completion queue, waits on other
+programs and is not judged.
+
+``psb_read_latency_checks`` is bound into every partition. It follows each
+channel's read request from the cycle it is raised to the first word of the
+beat at the channel's data pin, which the plan allows 6 cycles (Data flow
+and rates). Only a beat with nothing of its channel ahead of it, and whose
+channel kept ``ch<N>_data_ready`` and ``ch<N>_cmd_ready`` high, is judged,
+because waits at the pins are the channel controller's. All eight words
+are compared with the beat that the macros hold, which the checker keeps
+from every macro write.
+
+In ``make test`` all 12 runs pass with P1 at 4 cycles and the read at 5, as
+the plan derives (Data flow and rates).
+
+``make bench-check-mutants`` shows that both checkers can fail. Each patch
+in ``tests/latency_mutants/`` adds flops to a copy of the RTL in
+``build/latency_mutants/``, and names the run to use (``Run:``) and the
+message that must appear (``Expect:``). The target builds the bench on the
+patched copy, runs it past the first failed assertion (the partition's own
+latency assertions fire before the end-to-end checks), and passes only when
+the run fails with that message. A patch that does not apply, a bench that
+does not build, a missing ``Run:`` or ``Expect:`` line and a run that passes
+all fail the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - patch
+     - change
+     - run
+     - expected message
+   * - ``write_bus_three_stages.patch``
+     - three flop stages between the partition's write bus pins and its input capture, so a beat reaches its bank after 7 cycles
+     - ``+test=latency``
+     - ``P1: beat``
+   * - ``read_return_two_stages.patch``
+     - two flop stages between the read path's mux flop and the gearboxes, so the first word reaches the pin after 7 cycles
+     - ``+test=latency``
+     - ``read request:``
+
+One stage on the read side, or one or two on the write side, would still
+meet 6 cycles, which is why the patches add as many as they do. Seen to
+fail when the checkers were added, each with its figure at 7 cycles::
+
+   P1: beat 0 of unit 0 (partition 0) taken at cycle 78 not written to its bank within 6 cycles
+   read request: ...u_partition0...: channel 0 slot 0 beat 0 requested at cycle 597 reached the pin 7 cycles after its request (limit 6)
+
+A further scratch patch, not kept, swapped the slot bits of the write
+address and was caught as a write to row 128 where row 64 was expected.
+
+Hand-off constraints
+--------------------
+
+The hand-off SDC of each mode is the committed SDC with the mean clock
+arrival resolved to a reference register on the final layout (Laumontite-PSB
+integration notes, Hand-off views). Each of the four files of a level, the
+two modes' constraints and their budget-only copies, is read by OpenSTA
+alone against the hand-off netlist, the kit's slow Liberty, the SRAM models
+and, at the top, the partition's hand-off Liberty. Any message while
+reading, or a read that stops, fails the check and the hand-off. A passing
+file gets a ``PASS`` line that names its clocks, and OpenSTA's own
+``check_setup`` findings are kept beside it in ``sdc_check.txt`` for the
+record, without deciding.
+
+The resolution fails before that when a line of the committed SDC still
+names the sign-off installation's procedures after the known lines have been
+replaced, or when a clock has no reference register.
+
+It first runs in full in run 023 (8 of 8 files read without a message). It was seen to
+fail when it was written, on a copy of the partition's constraints with one
+port misspelt::
+
+   FAIL psb_partition_func.sdc: messages while reading
+   Warning 366: ... line 47, port 'chx*_cmd_ready' not found.

@@ -72,19 +72,19 @@ commit they were made on.
      - high
      - Rows and outline derived from ``BANK_PAIRS``. Two rows facing a middle band at 10 and 12 pairs.
      - first synthesis at two ``BANK_PAIRS`` values, then floorplan and placement at the chosen value
-     - done (runs 003 and 010); the middle band is 13 um since run 019, so the outline is 1.87 wide to 1 tall
+     - done (runs 003 and 010); the middle band is 13 um since run 019, so the outline is 1.87 wide to 1 tall, and each row is split in two halves around the standard cells since run 022
    * - DR-10
      - Fed at every M6 pin, the partition's IR analysis misses the drop along its M6 straps between the top's M7 straps, about 1.2% at a 100 um pitch, so both levels pass while the rail drops 3.2%.
      - medium
      - M7 straps at a 40 um pitch over the partitions. The partition's analysis is fed only at the M6 points under them.
      - partition IR run (against one fed at every M6 pin)
-     - done: fed at the 351 VDD and 390 VSS points under the top's M7 straps, 0.78% against 0.30% fed at every M6 pin (run 016)
+     - done: fed only at the points under the top's M7 straps, VDD 0.78% and VSS 0.75% against 0.31% fed at every M6 pin; with the top's own drop the rails add up to 2.12% and 2.09% against 3% (run 023; 0.78% and 0.30% in run 016)
    * - DR-11
      - Partitions flush with the east edge leave no room for the buffer that the electrical check asks for on each of the 744 channel ports.
      - medium
      - Partitions set 14 um in from the east edge, with one buffer a port in that column.
      - top placement and electrical check
-     - placed (run 009); electrical check at the top in the top sign-off run
+     - done: placed (run 009), every one of the 744 channel pins on the east edge since run 021, and the top's electrical check passes in its sign-off run (run 023)
    * - DR-12
      - The plane bit's place in the row was undefined. With the plane bit at row[0], mask 11 and row 0x200 sends 0x200 and 0x201, putting plane 1's data in page 1 of plane 0, and a retry with stride 1 programs the same pages again.
      - high

@@ -13,20 +13,24 @@ partition that serves it. The controller uses two of these blocks, each
 serving eight of its 16 channels. The outline follows ``BANK_PAIRS``, and the
 plan (Laumontite-PSB design plan, Sizes and Floorplan) derives it.
 
-The figures in these notes come from the layouts of record, run 020 (``make
-signoff`` in a clean checkout of commit ``2600b49``), unless another run is
-named. The SRAMs are abstract models with one typical timing view and no real
-power data, so every figure that rests on them is marked as an estimate:
-timing into and out of the SRAMs, power and IR drop.
+The figures in these notes come from the layouts of record, run 023 (``make
+signoff`` in a clean checkout of commit 4ed8faf), unless another
+run is named. Since run 020 the partition's pair rows are split around its
+standard cells (run 022) and the top has a new bump grid, its tied command
+bits on the east edge and the ECO stage (run 021). Neither outline nor any
+partition pin moved. The SRAMs are abstract models with one typical timing
+view and no real power data, so every figure that rests on them is marked as
+an estimate: timing into and out of the SRAMs, power and IR drop.
 
 Pins
 ----
 
-Every signal pin is on M6. The table gives the pin groups with their
-position along the edge, measured from the die's south edge in the block's
-LEF (run 020).
+Every signal pin is on M6. The west edge has 589 pins and the east edge all
+744 channel pins, 93 for each channel. The table gives each group with the
+stretch of the edge that the floorplan gives it, measured from the die's
+south edge. The block's LEF has every pin's place.
 
-.. list-table:: Pins of ``laumontite_psb``, run 020
+.. list-table:: Pins of ``laumontite_psb``
    :header-rows: 1
    :widths: 40 10 12 38
 
@@ -37,69 +41,65 @@ LEF (run 020).
    * - ``host_cpl_*``
      - west
      - 34
-     - 369.0 to 375.6
-   * - ``host_wr_*``
+     - 345.7 to 375.7
+   * - ``host_wr_*``, ``core_rst_n``, ``scan_en``, ``test_mode``
      - west
-     - 274
-     - 376.6 to 435.3
-   * - ``core_clk``, ``core_rst_n``
+     - 277
+     - 375.7 to 435.7
+   * - ``core_clk``
      - west
-     - 2
-     - 405.6, 435.5
-   * - ``scan_en``, ``test_mode``
-     - west
-     - 2
-     - 376.5, 428.2
+     - 1
+     - 405.6, the die's mid-height (run 020)
    * - ``host_desc_*``
      - west
      - 66
-     - 435.8 to 465.6
+     - 435.7 to 465.7
    * - ``apb_*`` with ``apb_clk`` and ``apb_rst_n``
      - west
      - 83
-     - 465.7 to 504.9 (``apb_clk`` at 474.6)
+     - 465.7 to 505.7
    * - ``scan_in``, ``scan_out``
      - west
      - 128
-     - 32.3 to 785.7
-   * - ``ch<N>_cmd`` bits 35:24, 41, 42, 43, 45 and 46
-     - west
-     - 136 (17 a channel)
-     - 377.8 to 428.1
-   * - ``ch0_*`` and ``ch1_*``, other bits
+     - 32.3 to 785.7 (run 020)
+   * - ``ch0_*`` and ``ch1_*``
      - east
-     - 76 + 76
-     - 711.4 to 723.1, 694.5 to 706.2
+     - 93 + 93
+     - 711.4 to 723.1 and 694.5 to 706.2 (run 020)
    * - ``ch2_*`` and ``ch3_*``
      - east
-     - 76 + 76
-     - 509.6 to 521.3, 492.7 to 504.4
+     - 93 + 93
+     - 509.6 to 521.3 and 492.7 to 504.4 (run 020)
    * - ``ch4_*`` and ``ch5_*``
      - east
-     - 76 + 76
-     - 307.8 to 319.6, 290.9 to 302.7
+     - 93 + 93
+     - 307.8 to 319.6 and 290.9 to 302.7 (run 020)
    * - ``ch6_*`` and ``ch7_*``
      - east
-     - 76 + 76
-     - 106.0 to 117.8, 89.1 to 100.9
+     - 93 + 93
+     - 106.0 to 117.8 and 89.1 to 100.9 (run 020)
 
-Each east-edge channel pin is level with its partition's own pin and has one
-buffer in the east column, so the channel controllers should be placed
-against the partition that serves them. The partitions' scan pins are also
-level with their partition, and the top's own chains enter and leave at even
-steps along the west edge, chain 0 in the south.
+The channel ranges are those of the 76 pins of each channel that its
+partition drives or reads. Each stands level with the partition's own pin
+and has one buffer in the east column, so the channel controllers should be
+placed against the partition that serves them. These pins have not moved
+since run 020. The other 17 pins of each channel are bits of ``ch<N>_cmd``
+that are 0 in every command word (the column, bits 35:24, and bits 41, 42,
+43, 45 and 46, which 80h, 11h and 10h all leave low). The top drives them
+from its own tie cells, and the floorplan places them on the east edge within
+10 um of their channel's other pins, at y = 706.4 to 708.4 um (channel 0), 684.5 to 686.5 um (channel 1), 499.7 to 501.7 um (channel 2), 482.8 to 484.8 um (channel 3), 327.5 to 329.6 um (channel 4), 305.6 to 307.7 um (channel 5), 125.6 to 127.7 um (channel 6) and 108.8 to 110.8 um (channel 7) (run 023).
+They carry nothing, so the channel controller can tie those bits itself and
+these pins can be left open. Up to run 020 they stood on the west edge among
+the host pins.
 
-Note that 17 bits of each command word do not leave on the east edge. They
-are 0 in every command word (the column, bits 35:24, and the opcode bits
-that 80h, 11h and 10h all leave low), so the top drives them from its own
-tie cells, and pin placement put their 136 pins on the west edge among the
-host pins. They carry nothing, so the channel controller can tie those bits
-itself and these pins can be left open.
+The partitions' scan pins are level with their partition, and the top's own
+chains enter and leave at even steps along the west edge, chain 0 in the
+south.
 
 Clocks
 ------
 
-.. list-table:: Clocks in the functional mode, run 020
+.. list-table:: Clocks in the functional mode, run 023
    :header-rows: 1
    :widths: 12 18 14 28 28
 
@@ -111,24 +111,27 @@ Clocks
    * - ``core_clk``
      - 941 ps
      - west, 405.6 um
-     - 496.8 / 375.5 / 307.3
-     - 560.3 at the top's SRAM clock pins, 548.2 at any register
+     - 486.8 / 371.6 / 306.7
+     - 538.6 at the latest SRAM clock pin, 543.7 at the latest register
    * - ``apb_clk``
      - 10 ns, asynchronous to ``core_clk``
-     - west, 474.6 um
-     - 103.1 / 75.2 / 59.9
-     - 115.0
+     - west, among the APB pins
+     - 105.1 / 77.3 / 62.0
+     - 116.2
 
 In shift mode every clock runs at 10 ns.
 
 The plan expected about 450 ps from the ``core_clk`` pin to the furthest
-register or SRAM clock pin. As built, the latest arrival at SS is 560.3 ps
-against the limit of 600 ps, and 340.7 ps at FF. The partitions' own trees
-take up to 351.8 ps of it at SS, up from 260.4 ps with the partition's
-earlier 36 um middle band (run 012). Skew is 64.9 ps flat at SS (limit
-100 ps), 50.4 ps within the top and 31.2 ps within a partition (limit 80 ps),
-over the port registers and SRAM clock pins. The mean arrivals come from the
-sign-off runs and the rest from ``make clock-report``.
+register or SRAM clock pin. As built, the latest arrival at a port register
+or SRAM clock pin is 543.7 ps at SS against the limit
+of 600 ps, and 339.0 ps at FF. The partitions' own
+trees take up to 339.1 ps of it at SS.
+Skew is 52.2 ps flat at SS (limit 100 ps),
+46.2 ps within the top and 34.3 ps
+within a partition (limit 80 ps), over the port registers and SRAM clock
+pins. In run 020 these were 560.3 ps at SS, 340.7 ps at FF, and skews of
+64.9, 50.4 and 31.2 ps. The mean arrivals come from the sign-off runs and
+the rest from ``make clock-report``.
 
 The block's Liberty models carry the insertion of both clocks as clock-tree
 path arcs on ``core_clk`` and ``apb_clk``, one set for each corner.
@@ -137,10 +140,10 @@ Port budgets
 ------------
 
 Every budget is counted from the mean clock arrival at the block's port
-registers, not from the clock pin. At SS that mean is 496.8 ps after the
-``core_clk`` pin (table above). The chip's clock tree should therefore
-clock the registers that talk to the block at that mean arrival, or count
-the difference in its own budget.
+registers, not from the clock pin. At SS that mean is
+486.8 ps after the ``core_clk`` pin (table above).
+The chip's clock tree should therefore clock the registers that talk to the
+block at that mean arrival, or count the difference in its own budget.
 
 .. list-table::
    :header-rows: 1
@@ -165,16 +168,23 @@ the difference in its own budget.
      - minimum 0
      - Inputs must hold until the mean clock edge, and the block's outputs do not change before it.
 
-Inside the block, hold on the ``core_clk`` inputs was repaired with 20 ps of
-margin beyond that minimum (run 017).
+Inside the block, hold on the ports of ``core_clk`` was repaired with more
+than that minimum. The host and channel inputs were repaired as if they could
+change 20 ps before the mean clock edge, and the host outputs and the
+``scan_out`` bits of the ``core_clk`` chains as if they had to hold 40 ps
+after it (``TOP_PORT_HOLD_MARGIN`` and ``TOP_OUTPUT_HOLD_MARGIN``, runs 017
+and 021). The hand-off constraints keep the minimum of 0, so these margins
+are slack that the chip may use.
 
 Partition boundary
 ------------------
 
 The partition is signed off on its own, under port budgets that must hold in
 all four placements. They count from the mean clock arrival at the
-partition's port registers, which is 309.5 ps after its clock pin at SS,
-234.4 ps at TT and 192.2 ps at FF (run 020).
+partition's port registers, which is 301.7 ps
+after its clock pin at SS, 227.5 ps at TT and
+186.3 ps at FF (run 023; 309.5, 234.4 and
+192.2 ps in run 020, before the rows were split).
 
 .. list-table:: Budgets of ``psb_partition``
    :header-rows: 1
@@ -196,8 +206,10 @@ partition's port registers, which is 309.5 ps after its clock pin at SS,
 The minimum of -30 ps allows a top flop to change a west pin 30 ps before
 the partition's mean edge. The partition holds its inputs past that and
 fixes boundary hold inside itself, so the top needs few hold buffers on these
-paths. Hold cells are 8.32% of the partition's cell area, 6.74% of the top's
-and 7.83% flat, against 10% (run 020).
+paths. Hold cells are 9.12% of the partition's
+cell area, 6.14% of the top's and
+8.25% flat, against 10% (run 023; 8.32%, 6.74% and
+7.83% in run 020).
 
 Neither level alone shows that the real clock arrivals keep to these
 budgets, because the top is signed off with the partition as its Liberty
@@ -206,9 +218,9 @@ that gap. It links both final netlists, reads the top's SPEF and the
 partition's once for each copy, and times the top's SDC with propagated
 clocks, so every boundary path runs through real cells at the real arrivals
 on both sides. Each partition has 487 boundary paths, 401 into it and 86 out
-of it, and all 1,948 pass:
+of it, 1,948 in all (run 020).
 
-.. list-table:: Worst boundary slack, flat, functional mode, run 020 (ps)
+.. list-table:: Worst boundary slack, flat, functional mode, run 023 (ps)
    :header-rows: 1
 
    * - instance
@@ -217,34 +229,37 @@ of it, and all 1,948 pass:
      - hold into, FF
      - hold out of, FF
    * - ``u_partition0``
-     - +80.7
-     - +89.5
-     - +121.6
-     - +137.8
+     - +92.8
+     - +110.1
+     - +149.0
+     - +146.3
    * - ``u_partition1``
-     - +243.9
-     - +218.3
-     - +89.1
-     - +55.3
+     - +213.9
+     - +334.4
+     - +89.8
+     - +54.7
    * - ``u_partition2``
-     - +207.2
-     - +456.5
-     - +106.1
-     - +55.8
+     - +218.2
+     - +391.5
+     - +86.3
+     - +56.1
    * - ``u_partition3``
-     - +83.6
-     - +117.1
-     - +114.1
-     - +135.0
+     - +98.9
+     - +146.0
+     - +130.7
+     - +70.0
 
-The end partitions set the setup margin, as the plan expected, and the worst
-boundary hold is +55.3 ps. Flat, the mean arrivals at the port registers of
-both levels spread over 43.2 ps at SS and 40.3 ps at FF, within the 50 ps of
-clock offset that the west budget allows for. Over the whole flat design the
-functional mode has +6.5 ps of setup at SS (``host_desc_data[24]`` into the
-descriptor queue's input stage, a die-edge path) and +7.3 ps of hold at FF,
-and shift mode +153.6 ps of setup at SS and +7.3 ps of hold at FF. Paths that
-start or end at an SRAM are estimates.
+In run 020 the end partitions set the setup margin, as the plan expected
+(+80.7 ps into ``u_partition0`` and +83.6 ps into ``u_partition3``), and the
+worst boundary hold was +55.3 ps. Flat, the mean arrivals at the port
+registers of both levels spread over 52.2 ps at SS
+and 36.9 ps at FF, within the 50 ps of clock
+offset that the west budget allows for (43.2 and 40.3 ps in run 020). Over
+the whole flat design the functional mode has +36.2 ps of
+setup at SS and +6.1 ps of hold at FF, and shift mode
++127.3 ps of setup at SS and
++6.1 ps of hold at FF. Paths that start or end at
+an SRAM are estimates.
 
 Resets
 ------
@@ -287,41 +302,39 @@ holds flops of two levels or two partitions. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and every clock runs at 10 ns. In functional mode both
 must be tied or driven to 0.
 
-.. list-table:: Scan chains, run 020
+.. list-table:: Scan chains
    :header-rows: 1
-   :widths: 22 28 14 14 22
+   :widths: 26 34 18 22
 
    * - chains
      - holds
      - clock
      - flops
-     - at ``scan_out``
    * - 0 to 7, 9 to 15
      - the top's own flops
      - ``core_clk``
      - 356 each
-     - as sent
    * - 8
      - the top's ``apb_clk`` flops
      - ``apb_clk``
      - 80
-     - as sent
    * - 16 + 12k
      - chain 0 of ``u_partition<k>``
      - ``core_clk``
      - 228
-     - as sent
    * - 17 + 12k to 27 + 12k
      - chains 1 to 11 of ``u_partition<k>``
      - ``core_clk``
      - 227 each
-     - inverted
 
 The kit's scan flop has only an inverting output, so a chain's polarity
-depends on how many flops and inverters it passes. The shift simulation
-(``make scan-sim``) saw every chain's pattern at its ``scan_out`` after
-exactly as many cycles as the chain has flops, with the polarity in the
-table.
+depends on how many flops and inverters it passes, and the chains are
+stitched by location, so it can change with the layout. The hand-off's
+``scan_chains.csv`` gives each chain's ports, length, inversions and the
+polarity at ``scan_out``, traced from the final netlists. The shift
+simulation (``make scan-sim``) saw every chain's pattern at its
+``scan_out`` after exactly as many cycles as the chain has flops, with the
+traced polarity (run 023, the whole block: 64 of 64 chains pass).
 
 Power
 -----
@@ -329,10 +342,12 @@ Power
 The block uses M1 to M7 for signals and M8 and M9 for power only. Its
 abstract covers M1 to M9 over the whole outline, so the chip routes nothing
 over it. The supply pins are the block's M9 straps, 2.0 um wide and running
-its full height: 9 of VDD centred at x = 12.139 + 50k um (k = 0 to 8) and 8
-of VSS at x = 37.139 + 50k um (k = 0 to 7).
+its full height, in eight pairs 50 um apart, each a VDD and a VSS strap
+1.0 um apart: VDD centred at x = 24.139 + 50k um and VSS at
+x = 27.139 + 50k um (k = 0 to 7). The pair at k = 4 stands on the
+partitions' middle line, x = 225.639 um.
 
-.. list-table:: Power grid of the top as built (``flow/laumontite_psb/pdn.tcl``, ``bumps.tcl``)
+.. list-table:: Power grid of the top (``flow/laumontite_psb/pdn.tcl``, ``bumps.tcl``)
    :header-rows: 1
    :widths: 16 84
 
@@ -340,35 +355,34 @@ of VSS at x = 37.139 + 50k um (k = 0 to 7).
      - straps
    * - M1, M2
      - rails in the west strip and the east column
-   * - M5, M6
+   * - M5
+     - straps every 5.4 um in the strip and the column, which stop at the partitions
+   * - M6
      - straps every 10.8 um in the strip and the column, which stop at the partitions; the partitions' own supply pins are on M6
    * - M7
-     - pairs 0.544 um wide at a 40 um pitch that land on the partitions' M6 pins, more pairs every 12 um in the strip, a VDD strap on the partitions' middle line (x = 225.6 um) with a VSS strap 0.8 um either side of it, and straps every 4 um over each top SRAM; 10 VDD and 11 VSS straps cross each partition
+     - pairs 0.544 um wide at a 40 um pitch that land on the partitions' M6 pins, more pairs every 12 um in the strip, a VDD strap on the partitions' middle line with a VSS strap 0.8 um either side of it, and straps every 4 um over each top SRAM; 10 VDD and 11 VSS straps cross each partition (run 020, unchanged since)
    * - M8
      - 2.0 um straps, one of each net every 6 um, 1.0 um apart
    * - M9
-     - 2.0 um straps under the bump columns, VDD and VSS 25 um apart
+     - 2.0 um straps in VDD and VSS pairs 1.0 um apart, centred under the bump columns, the pairs 50 um apart
 
-The bumps are 16 um pads on a 50 um grid for each net, the two grids 25 um
-apart in x and y. They are placed from the partitions' middle line, because
-the sign-off analysis draws each partition's current from its M6 pins on that
-line (run 016). A VDD column stands 12.5 um west of the line and a VSS column
-12.5 um east of it, and the other columns step out by 50 um to the die's
-edges: VDD at x = 13.139 + 50k um and VSS at x = 38.139 + 50k um. VDD rows
-are at y = 14 + 50j um and VSS rows at y = 39 + 50j um (j = 0 to 15). The
-columns over the west strip (x = 13.1 and 38.1 um) and the two beside the
-middle line (213.1 and 238.1 um) also take a bump on every row of the other
-net, one every 25 um. That gives 176 VDD and 160 VSS bumps. Each is fed at
-its centre and 6 um above and below it, 528 VDD and 480 VSS points, which are
-the supply points of the top's IR analysis. Note that each M9 strap is
-centred 1.0 um west of its bump column, so these points lie on the strap's
-east edge.
+The bumps are 16 um pads on the M9 straps of their net. Each pair of straps
+carries a column of VDD bumps at y = 14 + 50j um and a column of VSS bumps at
+y = 39 + 50j um (j = 0 to 15), so the two nets' pads alternate 25 um apart
+along the pair. That gives 128 VDD and 128 VSS bumps. Each is fed at its
+centre and 6 um above and below it, 384 VDD and 384 VSS points, which are
+the supply points of the top's IR analysis. The grid stands on the
+partitions' middle line because the sign-off analysis draws each
+partition's current from its M6 pins on that line. Up to run 020 the two
+nets' columns stood 12.5 um either side of it, with denser columns over the
+strip and beside the line (176 VDD and 160 VSS bumps), and the top's VSS
+drop read 1.998% against 2.0% (run 020).
 
 The static IR drop limit of 3% a rail is shared, 1.0% in the partitions and
 2.0% in the top, measured from the bump feed points with ideal supplies
 there, so the chip's share ends at the bumps.
 
-.. list-table:: Static IR drop, run 020 (estimates)
+.. list-table:: Static IR drop, run 023 (estimates)
    :header-rows: 1
    :widths: 30 12 30 28
 
@@ -378,82 +392,114 @@ there, so the chip's share ends at the bumps.
      - fed at
    * - ``psb_partition``
      - 1.0%
-     - 0.28%
+     - 0.31%
      - every M6 supply pin
    * - ``psb_partition`` (DR-10)
      - 1.0%
-     - VDD 0.758%, VSS 0.754% (5.3 mV)
+     - VDD 0.78%, VSS 0.75%
      - the 350 VDD and 385 VSS points where the top's M7 straps cross its M6 pins
    * - ``laumontite_psb``
      - 2.0%
-     - VDD 1.913% (13.4 mV), VSS 1.998% (14.0 mV)
-     - the bump feed points
+     - VDD 1.34%, VSS 1.34%
+     - the 384 VDD and 384 VSS bump feed points
    * - both levels
      - 3%
-     - VDD 2.67%, VSS 2.75%
+     - VDD 2.12%, VSS 2.09%
      - the partition fed under the M7 straps, and the top
 
-The top's VSS drop has no margin. Its worst point is on ``u_partition1``'s
-middle line.
-
-Power on the sustained workload at TT is 124.1 mW for a partition and
-513.7 mW for the block, which counts each partition with its own run
-(estimates). The analysis takes each SRAM's Liberty power on the workload and
-adds the specification's figure (2.0 mW for each of the 96 256x128 macros,
-1.2 mW for each of the two 256x64 macros), so a 256x128 draws 5.0 mW and a
-256x64 4.19 mW.
+Power on the sustained workload at TT is 124.32 mW for a
+partition and 513.38 mW for the block, which counts each
+partition with its own run (run 023, estimates). The analysis takes each
+SRAM's Liberty power on the workload and adds the specification's figure
+(2.0 mW for each of the 96 256x128 macros, 1.2 mW for each of the two 256x64
+macros), so a 256x128 draws 5.0 mW and a 256x64 4.19 mW.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their final routed
 databases into ``build/handoff/<level>/``, where ``<level>`` is
-``laumontite_psb`` or ``psb_partition``, and ``<corner>`` below is
-``slow``, ``typical`` or ``fast``. None of them is in the repository.
+``laumontite_psb`` or ``psb_partition``, ``<corner>`` is ``slow``,
+``typical`` or ``fast``, and ``<mode>`` is ``func`` or ``shift``. The
+partition's folder is built first, because the top's constraint check reads
+its Liberty from there. Every file is a make target that is made again only
+when the content of its inputs changes. None of them is in the repository.
+
+.. list-table:: Files in ``build/handoff/<level>/``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents and use
+   * - ``<level>.odb``
+     - The final database after fill. Start here for a new extraction, a timing session in the router or an ECO.
+   * - ``<level>.gds``
+     - The layout. The top's GDS holds the partitions' GDS. The kit has no SRAM layout, so the SRAMs are empty cells that the chip's merge must fill.
+   * - ``<level>.lef``
+     - The abstract: outline, signal pins on M6, supply pins (M9 straps at the top, M6 in the partition) and obstructions over M1 to M9 at the top and M1 to M6 in the partition. Place the top as a hard block with it.
+   * - ``<level>.v``
+     - The final netlist with scan flops and chains, the clock trees and the hold cells, without fill and tap cells. The top instantiates ``psb_partition`` as a module, so gate-level simulation and flat timing read both netlists.
+   * - ``<level>_<corner>.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a session of its own from the functional constraints without driving cells. A model's clock-to-output is therefore its own corner's, and no driver on the clock port is counted into its arcs, so the chip's own drivers and loads apply. Each carries the clock insertion as clock-tree path arcs. Arcs that start or end at an SRAM are estimates.
+   * - ``<level>_<corner>.spef``
+     - Parasitics of the routed level. The kit has one set of extraction rules, so the three files are equal. The partition's file is read once for each instance (``read_spef -path u_partition<k>``).
+   * - ``<level>_<mode>.sdc``
+     - The constraints of each mode, for timing the level in any STA tool (below).
+   * - ``<level>_<mode>_budgets.sdc``
+     - The port delays of each mode with their clocks and nothing else, for timing or rebuilding one level alone against its budgets.
+   * - ``budgets.csv``
+     - The same port budgets as a table, both modes, one row for each bus and direction: clock, minimum and maximum delay in ps, the reference clock pin, and a note for ports without a delay (clocks, ports held by case analysis).
+   * - ``scan_chains.csv``
+     - One row for each chain: its ``scan_in`` and ``scan_out`` ports, flops, inversions, polarity at ``scan_out`` and the level or partition that holds it, for test pattern generation. It is traced from the final netlists (at the top, with the partition's) by the code of the chain check in ``make checks``, and is not written when a chain breaks or exceeds 400 flops.
+   * - ``sdc_check.txt``
+     - The result of reading each of the level's four SDC files alone (below).
+
+Beside the two folders, ``build/handoff/`` holds:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 54
+   :widths: 30 70
 
-   * - view
-     - file
+   * - file
      - contents and use
-   * - routed database
-     - ``<level>.odb``
-     - The final database after fill. Start here for a new extraction, a timing session in the router or an ECO.
-   * - GDS
-     - ``<level>.gds``
-     - The layout. The top's GDS holds the partitions' GDS. The kit has no SRAM layout, so the SRAMs are empty cells that the chip's merge must fill.
-   * - LEF
-     - ``<level>.lef``
-     - The abstract: outline, signal pins on M6, supply pins (M9 straps at the top, M6 in the partition) and obstructions over M1 to M9 at the top and M1 to M6 in the partition. Place the top as a hard block with it.
-   * - Liberty
-     - ``<level>_<corner>.lib``
-     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a session of its own from the constraints without driving cells. A model's clock-to-output is therefore its own corner's, and no driver on the clock port is counted into its arcs, so the chip's own drivers and loads apply. Each carries the clock insertion as clock-tree path arcs. Arcs that start or end at an SRAM are estimates.
-   * - netlist
-     - ``<level>.v``
-     - The final Verilog with scan flops and chains, the clock trees and the hold buffers. The top instantiates ``psb_partition`` as a module, so gate-level simulation and flat timing read both netlists.
-   * - SPEF
-     - ``<level>_<corner>.spef``
-     - Parasitics of the routed level, extracted with the kit's one set of RC rules, which serves every corner. The partition's file is read once for each instance (``read_spef -path u_partition<k>``).
-   * - SDC
-     - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - Constraints of each mode with the port budgets. The budgets count from the mean clock arrival, which these files name as the register clock pin nearest it on the final layout (``-reference_pin``), so OpenSTA reads them on its own, without the sign-off command's SDC procedures.
-   * - budgets
-     - ``<level>_budgets`` table and SDC
-     - The port budgets of the tables above, for timing or rebuilding one level alone (the partition: west edge 500 ps with a -30 ps minimum, east edge 420 ps).
-   * - scan description
-     - ``<level>_scan``
-     - Each chain's ``scan_in`` and ``scan_out`` port and its length, for test pattern generation.
-   * - clock report
-     - ``clock_report``
-     - Insertion, skew and hold-buffer share of each level and flat, from ``make clock-report``.
-   * - flat timing
-     - ``flat_timing``
-     - The summary of ``make flat-timing`` for both modes at SS and FF, with the boundary paths of each partition.
-   * - manifest
-     - ``manifest``
-     - The commit, the run, the tool versions, and which figures are estimates because they rest on the SRAM model (timing into and out of the SRAMs, power, IR drop).
+   * - ``reports/flat_timing.txt``
+     - The summary of ``make flat-timing``, both modes at SS and FF, with each session's table in ``reports/flat_timing/``. It ends with the verdict, ``flat timing: PASS`` or ``FAIL``.
+   * - ``reports/clock_report.txt``
+     - The summary of ``make clock-report``, each level and flat at SS and FF: insertion, skew and hold-cell share. Each session's table and every pin's arrival (``*_arrivals.tsv``) are in ``reports/clock_report/``.
+   * - ``MANIFEST.txt``
+     - The run (``make handoff HANDOFF_RUN=<name>``), the commit and whether the working tree was clean, the tools' versions asked at the time, every file with its size, how each was made, both levels' constraint checks, the two reports above, and which figures are estimates because they rest on the SRAM model.
+   * - ``SHA256SUMS``
+     - The SHA-256 checksum of every file listed in the manifest.
+
+The two reports come from the project's own check sessions on the same
+netlists, parasitics, views and constraints. They are run again whenever one
+of these has changed. A failing verdict is recorded in the report and does
+not stop the hand-off, so read the verdict lines before use.
+
+The committed constraints count the port budgets from the mean clock arrival
+at the registers, through a procedure of the sign-off installation that
+other tools do not have. For the hand-off SDC, the router reads the level's
+final database with the slow, typical and fast parasitics loaded and the
+committed SDC of the mode (``flow/<level>/handoff_sdc.tcl``). It then writes
+a copy of that SDC (``scripts/resolve_sdc.tcl``) in which each
+``at_mean_arrival`` line becomes ``-reference_pin`` on the clock pin of the
+register whose arrival stays nearest the clock's mean at all three corners,
+and the line that loads the procedure becomes ``set_propagated_clock
+[all_clocks]``. Every other line, comments included, is as committed, and
+any other line that names the procedure stops the run. In the same session
+the router writes the constraints back whole (``write_sdc``), and
+``scripts/budgets.py`` takes the budgets table and the budgets SDC from that
+copy, so both show exactly the delays that the timer applied.
+
+Each of the four SDC files of a level is then read by OpenSTA alone
+(``scripts/check_handoff_sdc.tcl``), against the hand-off netlist, the kit's
+slow Liberty, the SRAM models and, at the top, the partition's hand-off
+Liberty. A single message while reading fails the hand-off.
+``sdc_check.txt`` holds the ``PASS`` line of each file with the clocks it
+found, and OpenSTA's ``check_setup`` findings for the record. In shift mode
+OpenSTA passes no clock through a clock gate whose test enable is held at 1,
+so ``check_setup`` lists the registers behind the gates as unconstrained there,
+while the sign-off command times them.
 
 The chip places ``laumontite_psb`` with its LEF, times it with its Liberty
 and the chip's own SDC, and merges its GDS. To look inside the block, time it

@@ -13,20 +13,22 @@ runs both (it is not part of CI) and writes its logs to ``build/model/``.
 Scaling
 -------
 
-Both models hold one partition with its two channels and four slots. A plane is
-scaled from four units to one, so a program has one or two units, as a real
-program has four or eight. Slots scale by the same factor, so four slots keep
-the ratio of 16 slots at ``BANK_PAIRS`` = 8. The reservation bound of the
+Both models hold one partition with its two channels. The design is built at
+12 bank pairs, so a partition has 24 slots and the reservation bound of the
 specification, ``2 x BANK_PAIRS - 8`` (SLOTS less the units of a two-plane
-program), becomes 2, and the default reservation of one plane page becomes 1.
+program), is 16. In the models a plane is scaled from four units to one, so a
+program has one or two units, as a real program has four or eight, and the
+default reservation of one plane page becomes 1.
 
-At this ratio the bound alone keeps the sum of the two reservations within
-SLOTS, as it does in the design at 6 and 8 bank pairs. The design is built at
-12 bank pairs (24 slots, bound 16), where the sum rule does reject writes, for
-example 12 and 16. The same scaling gives six model slots for that size, but
-the message model at six slots did not finish within five minutes. The full
-runs therefore use four slots, and at 12 pairs the sum rule was checked only
-by the counterexample search below.
+Scaled by the same factor, the built 24 slots would be six model slots, but
+the message model at six slots did not finish within five minutes. Both
+models therefore hold four slots, which is the scaled size of 8 bank pairs
+(16 slots), and this reduction is deliberate. The bound becomes
+SLOTS - 2 = 2. At this size the bound alone keeps the sum of the two
+reservations within SLOTS, as it does in the design at 6 and 8 bank pairs.
+At the built 12 pairs the sum rule does reject writes (for example 12 and
+16 of 24 slots), and there it was checked only by the six-slot
+counterexample search below.
 
 Message model
 -------------

@@ -136,9 +136,10 @@ cells 1,303 um2, so the core needs (33,708 + 1,303) / 0.53 = 66,060 um2. Two
 macro rows and their bands set its height at 187.65 um (Floorplan), which
 leaves about 352 um of width. The built core is 352.35 x 187.65 um =
 66,118 um2, 53.0% at the floorplan, and with 1.08 um margins the partition is
-354.5 x 189.8 um, 1.87 times as wide as tall (run 020's floorplan). After
-scan, the clock tree, hold repair and port buffers its standard cells take
-2,152.1 um2 (run 020).
+354.5 x 189.8 um, 1.87 times as wide as tall (run 020's floorplan, kept
+since). After scan, the clock tree, hold repair and port buffers its standard
+cells take 2,198.5 um2 (run 023; 2,191.0 um2 in run
+022's trial of the present arrangement).
 
 The top holds its own logic and two 256x64 macros of 16.72 x 42 um in a
 strip along the west edge.
@@ -151,11 +152,13 @@ synthesized the partition at 6, 8, 10 and 12 pairs: 6,573, 7,042, 7,489 and
 read mux). The rest of the partition, about 5,600 cells, does not grow with
 the pairs. No legal value comes near the planned 24,000 cells, so
 ``BANK_PAIRS`` is 12, the nearest, and the planned size is corrected.
-Nothing was added to reach the old estimate. In the layouts of record
-(run 020) a partition has 7,660 cells after synthesis, with 2,725 registers,
-and 15,775 placed cells. The top has 13,250 cells after synthesis, with
-5,426 registers, most of them the dispatch tables, against 14,000 cells and
-2,000 flops planned, and 25,034 placed cells.
+Nothing was added to reach the old estimate. A partition has 7,660 cells
+after synthesis, with 2,725 registers, and the top 13,551 cells, with 5,426
+registers, most of them the dispatch tables, against 14,000 cells and 2,000
+flops planned (run 023; the top had 13,250 in run 020 with the same RTL, as
+its synthesis times the partition's views, which changed). In the
+layouts of record (run 023) a partition has 16,062
+placed cells and the top 23,192.
 
 Floorplan
 ---------
@@ -166,10 +169,40 @@ Partition
 The macros stand in two rows of six pairs, one along the south edge and one
 along the north edge, facing a middle band. The two macros of a pair have
 their pin edges facing each other across a 3.5 um gap that holds no cells,
-and neighbouring pairs abut back to back from the west edge. A pair is
-therefore 2 x 16.72 + 3.5 = 36.94 um wide and a row of six pairs is
-221.6 um long, which leaves about 131 um east of the rows for the gearboxes
-and sequencers beside the ``ch0_`` and ``ch1_`` pins.
+so a pair is 2 x 16.72 + 3.5 = 36.94 um wide. Each row is split into two
+halves of three pairs that abut back to back, 110.82 um long. The west half
+starts at the core's west edge and the east half ends at the 20 um east
+column, and the standard cells (the read tree, the gearboxes and the
+sequencers) stand in the block between them (``LOGIC_BLOCK = middle``).
+The block is what the rows leave of the core's 352.35 um width,
+352.35 - 20 - 2 x 110.82 = 110.71 um, or 110.70 um once the east half starts
+on a whole site. With the core from x = 1.08 um, the halves are placed as
+follows (x in the partition):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - part of a row
+     - x (um)
+     - holds
+   * - west half
+     - 1.08 to 111.90
+     - pairs 0 to 2 (south row) and 6 to 8 (north row)
+   * - block
+     - 111.90 to 222.60 (110.70 um)
+     - read tree, gearboxes, sequencers
+   * - east half
+     - 222.60 to 333.42
+     - pairs 3 to 5 (south row) and 9 to 11 (north row)
+   * - east column
+     - 333.42 to 353.43
+     - standard cells beside the east pins
+
+The block takes the read data of both halves, so the AND-OR tree and the
+gearboxes' beat buffers sit between them, and the ``ch0_`` and ``ch1_``
+pins are one half-row away. The sequencers spread from the west pins to the
+block.
 
 The macros are turned so that their read data pins, the lower 37 um of the
 pin edge, face the middle band, which carries the AND-OR read tree and the
@@ -179,6 +212,41 @@ lies beyond each macro row for the clock buffers that drive them. The core
 height is then 2 x (84 + 3.24) + 13 = 187.48 um, 187.65 um in whole rows.
 Signals cross the macros on M5 and M6, since the macros block only M1 to M4
 and their pins are on M4.
+
+The pins are placed first against rows of six abutting pairs from the west
+edge (the layout of runs 019 and 020), and only then are the pairs moved
+into halves and the rows, keep-outs and taps made again. The partition
+therefore keeps exactly the pins of run 020, and the top meets the same
+pins. The floorplan check accepts one gap in the middle of each row when
+``LOGIC_BLOCK`` is ``middle``.
+
+Run 022 compared this arrangement with the rows of record, whose cells
+gathered east of the rows, and with the rows against the east column. In
+the rows of record the gearboxes and the channel side of the sequencers
+formed one cluster at x = 220 to 260 um, and the clock gates' groups reached
+across the whole partition, so the tree reached the gates early and spent
+four more levels under them. With the cells in the middle, the four beat
+buffers of 256 registers each lie within x = 189 to 219 um, the tree needs
+100 fewer buffers and one level less, and at the sign-off subset of run 022
+setup went from +30.0 to +44.6 ps, the mean clock arrival at the registers
+from 309.5 to 292.1 ps, and hold from +7.6 to +8.0 ps, with 109 fewer hold
+cells. It costs 12.5% more routed wire, 1.8% more cell area and 0.24 mW,
+for the write bus and the channel ports, which now cross the east half. Its
+worst setup paths are on the write bus to the far half
+(``wr_data[51]`` into ``u_write_path.write_data[51]``). The rows against
+the east column clocked the registers 40 ps later and were dropped.
+
+The placed partition of run 022's trial shows the cells in the block
+between the halves and along the middle band:
+
+.. image:: images/psb_partition_trial_placed.png
+   :alt: Placed partition of run 022, each pair row split around the standard cells
+
+The baseline it replaced, with the cells east of the rows, is
+``images/psb_partition_baseline_placed.png``. The layout of record is drawn
+by ``make image-partition`` (placed, ``images/psb_partition_placed.png``)
+and ``make image-partition-routed`` (routed, ``images/psb_partition.png``)
+from run 023's build.
 
 The floorplan script derives the rows and the outline from ``BANK_PAIRS``:
 one row of pairs up to 8 pairs, and two rows of n/2 pairs above that. The
@@ -232,9 +300,10 @@ run 003, and the built partition in its last row.
      - 2 of 6
      - 354.5 x 189.8
 
-The built partition differs from the estimate in three ways, each found in a
-run. The macros are turned to face the middle band, since with the pins 50
-to 84 um away the pair selects reached the read mux through 26 buffers and
+The built partition differs from the estimate in four ways, each found in a
+run. The rows are split around the standard cells (run 022, above). The
+macros are turned to face the middle band, since with the pins 50 to 84 um
+away the pair selects reached the read mux through 26 buffers and
 placement missed by 315 ps (run 010). The outer bands were added because
 without cells there the macros' clock slew was 105 ps (run 010). The middle
 band was first 36 um, which gave a 316.0 x 212.8 um outline, 1.49 times as
@@ -242,16 +311,19 @@ wide as tall, against "about twice as wide as tall". Run 018 tried narrower
 bands: 17.3 um (1.79) and 7.4 um (1.98) both routed with no router violation
 and positive slack, the latter with 100 to 155 ps more clock insertion. The
 partition is built with a 13 um band (``MIDDLE_BAND``, run 019). Its own
-clock tree reaches its registers by 351.8 ps at SS (260.4 ps with the 36 um
-band, run 012), with 49.5 ps of skew over all its registers, and its hold
-cells are 8.32% of its cell area (run 020).
+clock tree reaches its registers by 339.1
+ps at SS, with 34.3 ps of skew over all its
+registers, and its hold cells are 9.12% of its
+cell area (run 023). With the rows of record these were 351.8 ps, 49.5 ps
+and 8.32% (run 020), and 260.4 ps of insertion with the 36 um band
+(run 012).
 
 Partition pins
 ~~~~~~~~~~~~~~
 
 Pins are on M6, on the west and east edges only. At 12 pairs ``SLOT_BITS``
 is 5 and ``SLOTS`` is 24, and the west edge has 504 pins (the partition's
-LEF, run 020).
+LEF, run 020). The split rows of run 022 keep every pin where it was.
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +368,11 @@ The partitions stack north to south, ``u_partition0`` at the north, with
 plain channels between them that carry only routing and power. They are set
 18.4 um in from the east edge. That column holds the buffers of the 608
 channel ports that a partition drives or reads, each on its pin's row. It was
-14 um, as narrow as still gets tap cells in its rows, and is 18.4 um so that
-the VDD bump column at x = 413.1 um fits its pad inside the die (run 019).
+14 um, as narrow as still gets tap cells in its rows, and became 18.4 um in
+run 019 so that the bump grid of that time fitted a VDD column at
+x = 413.1 um inside the die. The present grid (Power grid and IR drop) has
+its last columns at x = 374.1 and 377.1 um and no longer needs the width,
+which is kept so that the die stays as it is.
 The west strip holds the host, APB, clock and scan pins, the ingress flops,
 both 256x64 macros at mid-height, the allocator, dispatch, completion queue
 and APB logic. The 256-bit write bus runs north and south along the strip's
@@ -314,11 +389,16 @@ was 378.4 x 902.9 um with the 36 um middle band, run 009).
 
 The west edge has 589 pins: ``host_wr_`` 274, ``host_desc_`` 66,
 ``host_cpl_`` 34, APB 81, clocks and resets 4, scan 130. The host pins are
-placed around mid-height next to the ingress. The 136 bits of ``ch<N>_cmd``
-that are fixed at 0 (17 a channel) also have their pins on the west edge,
-driven by tie cells beside them, because no partition pin sets their place.
-The east edge has the other 608 channel pins, each partition's 152 level with
-its own east pins (run 020).
+placed around mid-height next to the ingress. The east edge has all 744
+channel pins, 93 a channel. The 608 that a partition drives or reads stand
+level with its own east pins, 152 a partition. The other 136 are the bits of
+``ch<N>_cmd`` that are fixed at 0 (17 a channel), which the top drives from
+its own tie cells. They have no partition pin to set their place, so the
+floorplan puts them on the east edge within 10 um of their channel's other
+pins. Until run 020 the pin placer had put them on the west edge among the
+host write pins (y = 378 to 428 um), which spread the host pins, and moving
+them took the top's setup at SS in the flow from +34.5 to +55.6 ps
+(run 021).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -345,35 +425,42 @@ top's flops are delayed to match. By our estimate a stock tree on M5 would
 take 600 to 670 ps to the far sinks of an end partition, so the trunks must
 be built on the upper layers.
 
-As built (run 020), a partition's own tree reaches its registers by
-351.8 ps at SS. In the flat design the latest register is at 548.2 ps and
-the top's two SRAM clock pins at 560.3 ps, the latest of all, 40 ps inside
-the limit.
+As built (run 023), a partition's own tree reaches its registers by
+339.1 ps at SS. In the flat design the
+latest register is at 543.7 ps and the latest
+SRAM clock pin at 538.6 ps. In run 020, with the
+partition's rows of record, these were 351.8, 548.2 and 560.3 ps (the top's
+two SRAM clock pins, the latest of all).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 18 16 26
+   :widths: 34 14 14 19 19
 
    * - item
      - limit
      - plan
-     - built, SS (run 020)
+     - run 020, SS
+     - run 023, SS
    * - insertion delay, every register and SRAM clock pin
      - 600 ps
      - about 450 ps
      - 560.3 ps
+     - 543.7 ps
    * - skew, flat
      - 100 ps
      -
      - 64.9 ps
+     - 52.2 ps
    * - skew within one level
      - 80 ps
      -
      - 50.4 ps top, 31.2 ps partition
+     - 46.2 ps top, 34.3 ps partition
    * - hold buffers
      - 10% of cell area
      -
      - 7.83% flat, 6.74% top, 8.32% partition
+     - 8.25% flat, 6.14% top, 9.12% partition
 
 The skews are over the port registers and SRAM clock pins, as
 ``make clock-report`` judges them.
@@ -381,6 +468,15 @@ The skews are over the port registers and SRAM clock pins, as
 The partition's tree is balanced to its own mean, and its mean arrival is
 matched to the top's. Boundary hold is fixed inside the partitions under
 their budgets, so the top needs few hold buffers.
+
+The top's tree builder balances the four partition clock pins within a
+40 ps skew bound (``TOP_CLOCK_MAX_SKEW``). Within that bound it can leave
+the top's own registers some 10 to 35 ps off the partitions' registers. At
+FF they came about 20 ps after them on run 016's layout and 30 ps before
+them in run 021 (mean 274.7 against 304.6 ps). A bound of 20 ps was tried in run 021: it
+put the top's registers 15 to 23 ps after the partitions' instead and the
+SRAM clock pins at 607 ps, over the limit, so the bound stays at 40 ps and
+the port hold margins below cover the offset.
 
 ``apb_clk`` (100 MHz) is asynchronous to ``core_clk``. The only paths between
 them are the four-phase request and acknowledge of the APB bridge, through
@@ -395,8 +491,11 @@ Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 Uncertainty is 30 ps for setup and 10 ps for hold. Every port budget is
 counted from the mean clock arrival at the registers, and the minimum input
 and output delay is 0 for every port at the die edge. In the layouts of
-record that mean arrival at the port registers is 496.8 ps after the top's
-clock pin and 309.5 ps after the partition's, at SS (run 020).
+record that mean arrival at the port registers is
+486.8 ps after the top's clock pin and
+301.7 ps after the partition's, at SS
+(run 023; 496.8 and 309.5 ps in run 020, and 292.1 ps in the partition of
+run 022's trial).
 
 Die ports
 ~~~~~~~~~
@@ -428,6 +527,36 @@ two-entry output stage, which must settle within the remaining 531 ps
 before setup. ``host_cpl_ready`` has 411 ps for the same job in the west
 strip.
 
+For hold the die ports keep their minimum delay of 0 in the constraints, and
+sign-off judges them against it. The top's hold repair asks for more on the
+ports of ``core_clk`` that meet its own registers, because flat timing counts
+the budgets from the mean arrival over both levels' registers, which lies 10
+to 35 ps off the top's own (Clocks). The routed hold repair and the ECO stage
+set these minimum delays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - ports
+     - minimum delay in repair
+     - setting
+   * - inputs: ``host_wr_*``, ``host_desc_valid``, ``host_desc_data``, ``host_cpl_ready``, ``ch<N>_cmd_ready``, ``ch<N>_data_ready``, ``ch<N>_status_valid``, ``ch<N>_status``
+     - -20 ps
+     - ``TOP_PORT_HOLD_MARGIN``
+   * - outputs: ``host_wr_ready``, ``host_desc_ready``, ``host_cpl_valid``, ``host_cpl_data``, and ``scan_out`` of every chain but the ``apb_clk`` chain 8
+     - -40 ps
+     - ``TOP_OUTPUT_HOLD_MARGIN``
+
+An input is then held as if it could change 20 ps before the mean edge, and
+an output is kept from changing until 40 ps after it, on top of the flow's
+5 ps hold margin. The constraints are read again after each repair, so
+timing and sign-off see the committed budgets. The input margin came in
+after flat timing failed hold by 7.3 ps at FF on host inputs (run 016's
+layout, in run 017's record), and the output margin after the top's
+``scan_out`` and host ready outputs held flat by only 1.1 to 7.9 ps at FF
+(run 021).
+
 Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
@@ -454,8 +583,10 @@ inner partitions are nearer, and the ``done_``, ``free_`` and credit paths
 run between the partition's north pins and flops in the strip beside it, so
 every placement meets 500 ps. Flat timing, with the real clocks on both
 sides, finds the worst boundary setup slack at SS into the end partitions,
-+80.7 ps into ``u_partition0`` and +83.6 ps into ``u_partition3``, against
-+207.2 and +243.9 ps into the inner two (run 020).
++92.8 ps into ``u_partition0`` and
++98.9 ps into ``u_partition3``, against
++213.9 and +218.2 ps into
+the inner two (run 023; +80.7, +83.6, +243.9 and +207.2 ps in run 020).
 
 For hold, the minimum input and output delay at the west edge is -30 ps.
 It stands for a top flop whose clock arrives early enough to change a pin
@@ -467,8 +598,10 @@ a flop's clock to output delay and the wire on top of that margin. The plan
 first took -60 ps, for a top flop clocked 60 ps early with no delay after
 it, and the constraints have used -30 ps since run 002.
 Flat, the mean arrivals at the port registers of both levels spread over
-43.2 ps at SS and 40.3 ps at FF, and every one of the 1,948 boundary paths
-holds, the worst by +55.3 ps at FF (run 020).
+52.2 ps at SS and 36.9 ps
+at FF, and the worst of the 1,948 boundary paths holds by
++54.7 ps at FF (run 023; 43.2 ps, 40.3 ps and
++55.3 ps in run 020).
 
 SRAM paths
 ~~~~~~~~~~
@@ -500,39 +633,62 @@ comes from the workload run's activity.
 The sign-off analysis counts more than that. It adds these figures to each
 SRAM's power from its Liberty view on the workload (3.0 mW), so a 256x128
 draws 5.0 mW and a 256x64 4.19 mW, and it gives each partition at the top
-its own whole run's power, 124.1 mW, so the top carries 513.7 mW (run 020,
-estimates). It draws a partition's current from its M6 pins on the
-partition's middle line. The top's grid is therefore built for these
-figures (run 016):
+its own whole run's power. In the layouts of record a partition draws
+124.32 mW and the top carries 513.38 mW
+(run 023, estimates; 124.1 and 513.7 mW in run 020, and the split rows of
+run 022 drew 0.24 mW more a partition). The analysis draws a partition's
+current from its M6 pins on the partition's middle line, x = 225.6 um in the
+die, so the top's grid is built around that line (runs 016 and 021):
 
 - over the partitions, besides the 40 um set, a VDD M7 strap on their middle
-  line and a VSS strap 0.8 um either side of it;
+  line and a VSS strap 0.8 um either side of it, so that ten VDD and eleven
+  VSS M7 straps cross each partition;
 - M8 straps 2.0 um wide, one of each net every 6 um (the kit's widest strap,
-  at its spacing for long M8 edges), and M9 straps 2.0 um wide under each
-  bump column;
-- bumps of 16 um on a 50 um grid for each net, the two grids 25 um apart,
-  placed from the partitions' middle line (a VDD column 12.5 um west of it,
-  a VSS column 12.5 um east) out to the die's edges; the columns over the
-  west strip and the two beside the middle line get a bump every 25 um;
+  at its spacing for long M8 edges);
+- M9 straps 2.0 um wide in pairs, a VDD and a VSS strap 1.0 um apart, one
+  pair under each bump column and centred under its bumps, the pairs 50 um
+  apart with one on the partitions' middle line;
+- bumps of 16 um on those columns, VDD bumps on rows 50 um apart and VSS
+  bumps on the rows 25 um between them, so that the two nets' pads on one
+  pair of straps never meet;
+- M5 straps every 5.4 um and M6 straps every 10.8 um in the west strip and
+  the east column;
 - over each top SRAM, M7 straps every 4 um joined to M6 and M8.
 
-On the built die (run 020) the middle line is at x = 225.6 um, so the VDD
-columns stand at x = 13.1 + 50k um and the VSS columns at 38.1 + 50k um,
-with VDD rows at y = 14 + 50j um and VSS rows at 39 + 50j um, 176 VDD and
-160 VSS bumps. Ten VDD and eleven VSS M7 straps cross each partition. The
-top's own check, fed at the bumps, reads VDD 1.91% (13.4 mV) and VSS 2.00%
-(1.998%, 14.0 mV) against its 2.0%, an estimate with no margin on VSS.
+The bumps are placed from the middle line. Its pair of M9 straps has its
+centres 1.5 um either side of x = 225.639 um, so the VDD columns stand at
+x = 24.139 + 50k um and the VSS columns at x = 27.139 + 50k um (k = 0 to
+7), as far as a whole pad fits inside the 421.3 um die. The VDD rows are at
+y = 14 + 50j um and the VSS rows at y = 39 + 50j um (j = 0 to 15), which
+gives 128 bumps of each net. Each bump is fed at its centre and 6 um above
+and below it, 384 VDD and 384 VSS points, and these are the power sources of
+the top's analysis. The floorplan stops when a feed point misses the M9 strap
+of its net, or when the array leaves more than one pitch to a die edge.
+
+Run 021 chose this grid. In run 020 the two nets' columns stood 12.5 um
+either side of the middle line, so a partition's current ran 12.5 um along
+M8 before it reached M9, and the top read VDD 1.91% and VSS 1.998% against
+its 2.0%. The M9 straps also stood 1.0 um west of their bumps, since the
+grid generator's offset places a strap's centre, and they are now centred.
+The strip's M5 straps went from 10.8 to 5.4 um because, with the middle line
+fed, the clock root buffers in the strip became the worst point on VDD. The
+top's own check, fed at the bumps, reads VDD 1.34% and VSS
+1.34% against its 2.0% (run 023, estimates). Run 021 read
+1.34% and 1.33% on the new grid with run 020's partition.
 
 The partition's own analysis is fed only at the M6 points under the top's
 M7 straps, so the drop along its M6 straps between them is counted in its
 1.0%. Between two feed points the drop grows with the square of their
 spacing. At a 100 um pitch it was estimated at about 8 mV, 1.2%, which
 would break the partition's share alone. At 40 um the sign-off check fed at
-those points (350 of VDD and 385 of VSS) reads 0.76% (VDD 0.758%, 5.3 mV),
-against 0.28% fed at every M6 pin (run 020; 0.78% and 0.30% on run 016's
-layouts). The configuration is ``signoff/psb_partition_feed.toml``, written
-by ``make partition-feed`` from the top's floorplan. With the top's drop the
-levels add to 2.67% on VDD and 2.75% on VSS, against 3% (estimates).
+those points (350 of VDD and 385 of VSS, unchanged by run 021's grid) reads
+VDD 0.78% and VSS
+0.75%, against 0.31% fed at
+every M6 pin (run 023; 0.76% and 0.28% in run 020). The configuration is
+``signoff/psb_partition_feed.toml``, written by ``make partition-feed`` from
+the top's floorplan. With the top's drop the levels add to
+2.12% on VDD and 2.09% on
+VSS, against 3% (estimates; 2.67% and 2.75% in run 020).
 
 Scan and modes
 --------------
@@ -553,7 +709,8 @@ Scan and modes
 
 Both levels have full scan with chains of at most 400 flops, and no chain
 crosses a partition boundary. A partition has 12 chains of 227 and 228
-flops for its 2,725 registers (run 020), so it has room up to 4,800. The top
+flops for its 2,725 registers (run 020, and the same on the split rows), so
+it has room up to 4,800. The top
 has 16 chains of its own: chain 8 holds the 80 scan flops of the ``apb_clk``
 domain, so that no chain changes clock, and 15 share the 5,340 scan flops
 of ``core_clk``, 356 each (run 020). The plan's 12 top chains came from an
@@ -589,6 +746,38 @@ a request until it has seen the request line low, and the bridge ends an
 access with ``apb_pslverr`` when it sees the core in reset. An access that
 overlaps a core reset therefore completes with an error and has no effect.
 
+Layout stages
+-------------
+
+Each level is built by one script a stage in ``flow/<level>/``, each reading
+the database that the stage before it wrote: floorplan (with the power grid
+and the scan swap), placement (with the scan stitch), clock tree, route, ECO
+and finish (fill, final checks, final database, DEF and netlist). The views
+and the GDS follow from the final database.
+
+The ECO stage (``eco.tcl``) reads the routed database ``5_route.odb`` and
+writes ``5_1_eco.odb``, which the finish stage reads. Hold repair pads in
+whole cells, and one hold cell often serves several endpoints, so some setup
+paths carry more hold delay than their worst endpoint needs, and at SS that
+delay costs about 2.7 times what it buys at FF. The stage therefore steps a
+hold cell down to the next smaller one on every setup path short of its
+target (``ECO_SETUP_TARGET``, 40 ps in the partition, and
+``TOP_ECO_SETUP_TARGET``, 30 ps at the top), as long as every hold path
+through the cell keeps the 5 ps hold margin. Hold repair then runs only if a
+hold path fails, with a margin just under zero, because with a margin it
+also pads every endpoint that passes narrowly (96 cells and 10 ps of setup
+on its first run). Slew, load and fanout repair run only on a miss, with the
+hold cells untouched. The changed cells are legalised with the rest locked
+and their nets routed again, and any router violation stops the stage. At
+the top it keeps the port hold margins of Timing budgets. Each change is
+listed with its slacks in ``reports/5_1_eco_changes.rpt``.
+
+On run 020's routed top it made 128 changes and took setup at SS from
++10.0 to +26.4 ps with hold at FF unchanged at +7.3 ps, and on run 020's
+partition it made one (run 021). Once the tied command bits had left the
+west edge the top's setup was +55.6 ps in the flow, and the stage found
+nothing below its target.
+
 RTL freeze
 ----------
 
@@ -604,9 +793,10 @@ Measured figures
 ----------------
 
 Figures from runs, with the run that produced them. The layouts of record
-are those of run 020, built from commit ``2600b49``. SRAM-based figures
-(read timing, power, IR drop) rest on the fakeram model's typical view and
-are estimates.
+are those of run 023, built from commit 4ed8faf, with the
+partition's rows split around the standard cells and the top's grid of
+run 021. SRAM-based figures (read timing, power, IR drop) rest on the
+fakeram model's typical view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -623,25 +813,31 @@ are estimates.
      - run 003
    * - partition outline
      - 354.5 x 189.8 um, 1.87
-     - run 020
+     - run 020, unchanged since
    * - top outline
      - 421.3 x 811.4 um
-     - run 020
-   * - setup at SS and hold at FF, partition, top, flat
-     - +30.0 / +7.6 ps, +10.2 / +7.3 ps, +6.5 / +7.3 ps
-     - run 020, sign-off and ``make flat-timing``
+     - run 020, unchanged since
+   * - setup at SS and hold at FF, partition
+     - +43.4 / +1.7 ps
+     - run 023, sign-off
+   * - setup at SS and hold at FF, top
+     - +32.0 / +6.8 ps
+     - run 023, sign-off
+   * - setup at SS and hold at FF, flat
+     - +36.2 / +6.1 ps
+     - run 023, ``make flat-timing``
    * - partition insertion and skew at SS
-     - 341.0 ps, 31.2 ps
-     - run 020, ``make clock-report``
+     - 339.1 ps, 34.3 ps
+     - run 023, ``make clock-report``
    * - flat insertion and skew at SS
-     - 560.3 ps, 64.9 ps
-     - run 020, ``make clock-report``
+     - 543.7 ps, 52.2 ps
+     - run 023, ``make clock-report``
    * - power, partition and top (estimate)
-     - 124.1 mW, 513.7 mW
-     - run 020, sign-off
+     - 124.32 mW, 513.38 mW
+     - run 023, sign-off
    * - static IR drop, partition (estimate)
-     - 0.28% fed at every M6 pin, 0.76% fed under the top's M7 straps
-     - run 020, sign-off
+     - 0.31% fed at every M6 pin, VDD 0.78% and VSS 0.75% fed under the top's M7 straps
+     - run 023, sign-off
    * - static IR drop, top (estimate)
-     - VDD 1.91%, VSS 2.00% (1.998%)
-     - run 020, sign-off
+     - VDD 1.34%, VSS 1.34%
+     - run 023, sign-off

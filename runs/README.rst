@@ -366,3 +366,19 @@ are in the run's record.
      - 1
      - 0
      - 2191
+   * - 023_closing_signoff (partition, sign-off, whole run from a clean checkout, SIGNOFF PASS)
+     - final
+     - +43.4
+     - 0
+     - +1.7
+     - n/a
+     - 0
+     - 2198
+   * - 023_closing_signoff (top, sign-off, whole run from a clean checkout, SIGNOFF PASS)
+     - final
+     - +32.0
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 3624

@@ -20,70 +20,76 @@ in [doc/model.rst](doc/model.rst).
 
 ## Status
 
-**Signed off.** Both levels pass their whole sign-off runs (SIGNOFF PASS),
-run from a clean checkout by one command, `make signoff` (run 020), and the
-project's own checks pass. signoff/pending is empty.
-
-The figures below come from the layouts of commit `2600b49`, built by
-`make signoff` in a clean clone (run 020), and from the runs named in the
-table; the run records are in [runs/](runs/README.rst). Figures that rest on
-the SRAMs' abstract timing and power model (fakeram, typical view only) are
-estimates.
+**Signed off.** Both levels pass their whole sign-off runs (SIGNOFF PASS) in one
+`make signoff` from a clean clone (run 023, commit `4ed8faf`), with
+the partition's DR-10 ir check and every one of the project's own checks
+passing. signoff/pending is empty. The figures below come from run 023 and
+its record, [runs/023_closing_signoff.rst](runs/023_closing_signoff.rst);
+figures that rest on the SRAMs' abstract model (fakeram, one typical view:
+timing into and out of the macros, power and IR drop) are estimates and are
+marked (est.).
 
 | target (specification) | partition | top | flat, both levels | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +30.0 ps | +10.2 ps | +6.5 ps | sign-off runs; `make flat-timing` |
-| hold at SS and FF, 10 ps uncertainty | +24.4 / +7.6 ps | +20.9 / +7.3 ps | +21.7 / +7.3 ps | sign-off runs; `make flat-timing` |
-| shift mode (10 ns), setup at SS | +5,589 ps | +166.9 ps | +153.6 ps | sign-off runs; `make flat-timing` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +43.4 ps | +32.0 ps | +36.2 ps | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF, 10 ps uncertainty | +24.4 / +1.7 ps | +22.0 / +6.8 ps | +20.0 / +6.1 ps | sign-off `slack`; `make flat-timing` |
+| shift mode (10 ns), setup at SS | +5,573.3 ps | +145.1 ps | +127.3 ps | sign-off `slack`; `make flat-timing` |
 | port budgets: host 500 ps, channel 380 ps, APB 5 ns | met | met | met | `sdc` and `slack` checks, flat boundary paths |
-| SLVT at most 28% of cells | 6.4% | 3.4% | 5.6% | `make checks` |
-| insertion delay at most 600 ps (SS) | 341 ps | 560 ps | 560 ps | `make clock-report` |
-| skew at most 100 ps flat, 80 ps within a level (SS) | 31 ps | 50 ps | 65 ps | `make clock-report` |
-| hold buffers under 10% of cell area | 8.3% | 6.7% | 7.8% | `make clock-report` |
-| static IR drop: 1.0% partition, 2.0% top, 3% a rail | 0.28% fed at every M6 pin, 0.76% fed under the top's M7 straps (DR-10) | VDD 1.91%, VSS 2.00% (1.998%) | 2.76% (sum of the levels) against 3% | sign-off `ir` checks |
-| partition about twice as wide as tall, 53% at the floorplan | 1.87, 53.0% | | | `make checks`, layout check |
+| SLVT at most 28% of cells | 9.1% | 2.1% | 7.3% | `make checks` |
+| insertion delay at most 600 ps (SS) | 339.1 ps | 536.3 ps | 543.7 ps | `make clock-report` |
+| skew at most 100 ps flat, 80 ps within a level (SS) | 34.3 ps | 46.2 ps | 52.2 ps | `make clock-report` |
+| hold buffers under 10% of cell area | 9.12% | 6.14% | 8.25% | `make clock-report` |
+| static IR drop: 1.0% partition, 2.0% top, 3% a rail (est.) | 0.31% fed at every M6 pin; VDD 0.78%, VSS 0.75% fed under the top's M7 straps (DR-10) | VDD 1.34%, VSS 1.34% | VDD 2.12%, VSS 2.09% (sum of the levels) | sign-off `ir` checks |
+| die area goal: 68,000 um2 partition, 345,000 um2 top | 67,290 um2 | 341,817 um2 | | sign-off `goals` |
+| partition about twice as wide as tall, 53% at the floorplan | 354.5 x 189.8 um, 1.87 wide to 1 tall | | | `make checks`, layout check |
 | channels between partitions at most 12 um | | 11.98 um | | `make checks` |
 | scan chains at most 400 flops, none crossing a partition | 227 to 228 | 80 to 356 | | `make checks`, `make scan-sim` |
 | one beat a cycle while slots are free, one program in 16 failing | | | 1000 per mille | bench `workload` |
 | no reserved slot lost | | | 0 | bench `workload` |
-| write and read latency at most 6 cycles | | | 80h 8 cycles after the last beat, first word 5 after 80h | bench `latency` |
-| cells (planned 24,000 a partition, 14,000 top) | 7,660 synthesized | 13,250 synthesized; 43,548 over both levels | | sign-off `size`, run 003 |
+| write latency (P1) and read latency (P9) at most 6 cycles | | | P1 4 cycles, P9 5 cycles, worst over the 12 runs | `make test` at commit `c3dacd5`, checkers in `tb/checks` |
+| power on the sustained workload (est.) | 124.32 mW | 513.38 mW, the four partitions included | | sign-off `power` |
+| cells (planned 24,000 a partition, 14,000 top) | 7,660 synthesized | 13,551 synthesized; 43,849 over both levels | | sign-off `size`, `levels` |
 | router violations, DRC, LVS | 0, clean (137 of 684 windows), clean | 0, clean (706 of 3,526 windows), clean | | sign-off runs |
 
-No entry misses its target; the thin margins are listed under Open below.
+No entry misses its target; the thin margins are listed under Open.
 
 ### Closed
 
 - The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)) with the
-  plan's review table, rows DR-01 to DR-17, each with its test or run.
+  plan's review table ([doc/design_review.rst](doc/design_review.rst)), rows DR-01 to DR-17, each with its test or run.
 - Two Murphi models of slot ownership (`make model`), clean; their three
   counterexamples from cut-down variants are directed cases in `tests/cases/`.
-- The RTL of every unit. RTL freeze is declared at commit `87b6ea9`; later RTL
-  changes need a reason from a report, a review or a failing test (none
-  since).
-- The testbench: twelve runs pass in two and four states, and the sign-off
-  command's design, bench, coverage (lines 100%, branches above 97%) and
-  mutants checks pass at both levels.
+- The RTL of every unit. RTL freeze is declared at commit `87b6ea9`; no RTL
+  change since.
+- The testbench: twelve runs pass in two and four states, with end-to-end
+  checkers of P1 (every beat to its own bank write) and P9 (every channel
+  read request to the east pins) in every partition; each checker was seen
+  to fail on a patched copy of the RTL (`make bench-check-mutants`). The
+  sign-off command's design, bench, coverage and mutants checks pass at
+  both levels.
 - Constraints by level and mode; the early sign-off check passes at both
   levels in CI.
-- Both levels from RTL to GDS with their views, rebuilt by one command from
-  a clean checkout (`make signoff`), byte for byte the same DEFs as the
-  working tree.
-- Sign-off: SIGNOFF PASS for `psb_partition` and for `laumontite_psb` in
-  one `make signoff` from a clean clone (run 020), with DR-10's ir check of
-  the partition fed under the top's straps; figures recorded in
-  [runs/signoff.csv](runs/signoff.csv).
-- CI (`.ci/run`) from a clean clone with an empty HOME and a bare
-  environment: bench (12 passed, 0 failed), the sign-off command's lock,
-  design, bench, coverage and mutants checks, the partition through
-  placement with its layout check and equivalence proof, and the early
-  checks of both levels (commit `bc44a4e`, code as `2600b49`).
-- The top's power grid over the partitions (runs 016 and 019): IR VDD 1.91%
-  and VSS 2.00% (1.998%) against 2.0% with each partition's own 124.1 mW
-  counted; DR-10, the partition fed only under the top's M7 straps, 0.76%
-  against 1.0%.
-- The partition's outline, 1.87 wide to 1 tall (run 019), after run 018
-  showed that the middle band need not be 36 um.
+- Both levels from RTL to GDS, with an ECO stage on each routed database,
+  rebuilt by one command from a clean checkout (`make signoff`).
+- Sign-off: SIGNOFF PASS for `psb_partition` and for `laumontite_psb` with
+  the die-area goals of the locked limits (run 023), with DR-10's ir check;
+  figures recorded in [runs/signoff.csv](runs/signoff.csv).
+- The top's grid with margin (run 021): a bump column pair on the
+  partitions' middle line and M5 straps every 5.4 um took the top's drop from
+  1.91% / 1.998% to 1.34% / 1.34% (est.).
+- Top setup margin (run 021): the tied command pins moved off the host's
+  west edge, the ECO stage steps down hold cells where setup is short, and the
+  outputs get their own hold margin for flat timing: setup at SS +32.0 ps
+  (run 020: +10.2), flat +36.2 ps (run 020: +6.5).
+- The partition's floorplan (run 022): each pair row split in two halves
+  with the read tree and gearboxes between them; setup +43.4 ps (run 020:
+  +30.0) and clock insertion at SS 339.1 ps in the partition and 543.7 ps
+  flat (run 020: 341.0 and 560.3 ps). It cost hold margin (Open).
+- The hand-off (`make handoff`): database, GDS, LEF, netlist, Liberty and
+  SPEF of slow, typical and fast, SDC of both modes with the clock reference
+  resolved and read by OpenSTA alone, the budgets as a table and as SDC, the
+  scan chains, the clock report and flat-timing summary, and a manifest, for
+  both levels ([doc/integration.rst](doc/integration.rst)).
 - The project's own checks: flat timing in both modes at SS and FF, the
   clock report, SLVT share, aspect, channel width, chain lengths, the
   configuration's power sources, a shift simulation of every chain and a
@@ -91,34 +97,47 @@ No entry misses its target; the thin margins are listed under Open below.
 
 ### Open
 
-Nothing stands in [signoff/pending](signoff/pending). Weaknesses that
-pass their limits, and what was not done:
+Nothing stands in [signoff/pending](signoff/pending). Weaknesses that pass
+their limits, and what was not done:
 
-- The top's IR drop passes with no margin: VSS 1.998% against 2.0% at the
-  partitions' middle line (run 020). An ir run during run 019 that read
-  1.50% had counted the partitions at 0 W (corrected in its record). The
-  next grid round should add margin there (more M7 on the middle line or
-  bumps on it).
-- The top's setup margin is thin: +10.2 ps at SS in sign-off and +6.5 ps
-  flat. Its worst path runs from `host_cpl_ready` through hold buffers that
-  the extra 20 ps of hold margin on the core clock's input ports adds (run
-  017); flat, the mean clock arrival that the port budgets start from
-  includes the partitions' registers.
-- The partition's hold cells are 8.3% of its cell area against 10%, and its
-  tree's insertion rose from about 250 to 340 ps with the wider outline
-  (run 019); the top's SRAM clock pins arrive at 560 ps against 600.
-- The sign-off DRC check runs the kit's deck on a fifth of each die's 10 um
-  windows (the draw favours those with most wires); the other windows were
-  not run. ASAP7 has no sign-off LVS deck: the check traces metal and vias
-  to the cells' pins.
+- Release 1.0 is not cut yet: the clean-checkout `make signoff` with the
+  sign-off command's release bars (`SIGNOFF_FLAGS=--release`, which compares
+  every figure with runs/signoff.csv) has still to run at a release commit.
+  The hand-off that it would ship is built by run 023 (`make handoff`).
+- DRC ran on a sample of each die's 10 um windows, as the sign-off command
+  draws them: 706 of 3,526 windows at the top and
+  137 of 684 in the partition ("--seed draws others");
+  the other windows were not run. LVS, as the command reports it: "asap7 has
+  no LVS deck: the GDS's metal and vias were traced to the cells' pins, and
+  no device was extracted", and at the top the partitions are "traced to
+  their pins, and not checked inside".
 - The sign-off IR analysis draws a hardened block's current at its middle
-  line; the top's grid is built to meet that model (run 016), which is
-  pessimistic against a partition whose current spreads over its area.
-- The SRAMs are the kit's fakeram abstracts: their timing is a typical view
-  derated 10% either way, and their power is Liberty's plus the
-  specification's figure, so timing into them and power are estimates.
+  line, and the top's grid is built to meet that model (runs 016 and 021).
+- The SRAMs are the kit's fakeram abstracts with one typical view, derated
+  10% either way, and Liberty's power, so timing into and out of them,
+  power and IR drop are estimates.
+- The partition's hold at FF is thin: +1.7 ps in sign-off (run 020:
+  +7.6 ps), on the west-edge write data inputs with their -30 ps budget
+  (`wr_data[11]` into `u_write_path.write_data[11]`), and its hold cells
+  are 9.12% of its cell area against 10% (run 020: 8.32%). Run 022's trial
+  of the split rows read +8.0 ps and 8.0% before the partition's outputs got
+  their slew limit and the ECO its slew repair (run 023); the flow's own view
+  read +4.6 ps, so its hold repair stopped short of sign-off's margin.
+- Hold at FF at the top is +6.8 ps in sign-off and +6.1 ps flat, against
+  +7.3 ps and +7.3 ps in run 020: the aim of no worse hold while setup gained
+  (top +10.2 to +32.0 ps, flat +6.5 to +36.2 ps) was missed by 0.5 and
+  1.2 ps. The flat worst is the partition's own write data into an SRAM.
+- The top's tree builder leaves the partitions' registers within its 40 ps
+  skew bound of the top's, and which way decides whether the top's inputs or
+  outputs need hold margin for flat timing; both get it now (20 and 40 ps),
+  and the top's hold cells are 6.14% of its cell area.
+- The read-latency checker (P9) judges only beats with nothing of their
+  channel ahead of them, a few per run; the others are checked for data and
+  order only. The latency checkers bind into the RTL, so the sign-off
+  command's bench and netlist runs, which take the bench without them, do not
+  carry them.
 - The cell estimate of the plan (24,000 a partition) was corrected to the
-  measured 7,660 rather than padded, and `BANK_PAIRS` is 12, so the design
+  measured count rather than padded, and `BANK_PAIRS` is 12, so the design
   holds 98 macros rather than the 66 of the planned 8 pairs.
 
 ## Building and testing
@@ -136,11 +155,14 @@ with a line `N passed, M failed`. Other targets:
 | `make model` | the two slot-ownership models (rumur, outside CI) |
 | `make synth` | synthesis of both levels |
 | `make place` | the partition through placement |
+| `make eco-partition`, `make eco-top` | the ECO stage on each routed database; its changes are in `reports/5_1_eco_changes.rpt` |
 | `make finish-partition gds-partition views-partition` | the partition to GDS and its LEF, Liberty, netlist and SPEF |
 | `make finish-top gds-top` | the top to GDS |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (see [doc/integration.rst](doc/integration.rst)); `HANDOFF_RUN` names the run in the manifest |
+| `make bench-check-mutants` | the latency checkers run on two patched copies of the RTL, each of which must fail |
 | `make flat-timing clock-report checks scan-sim xprop` | the project's own checks ([doc/checks.rst](doc/checks.rst)) |
 | `make partition-feed` | writes the partition's DR-10 configuration (`signoff/psb_partition_feed.toml`) from the top's floorplan; commit what it writes |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command (the partition, its DR-10 ir check, the top) and the own checks; `SIGNOFF_JOBS` (default 12) sets the command's cores, `SIGNOFF_FLAGS=--record` writes the run table |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off, then the sign-off command (the partition, its DR-10 ir check, the top) and the own checks; `SIGNOFF_JOBS` (default 12) sets the command's cores, `SIGNOFF_FLAGS=--record` writes the run table, `SIGNOFF_FLAGS=--release` applies the release bars |
 
 Every stage writes its database under `build/` (make it a link to a folder
 with room, for example under `/var/cache`) and is redone only when the content
@@ -155,8 +177,8 @@ The project needs the sign-off command `signoff`, which judges every level
 from `signoff/NAME.toml`; only its SIGNOFF PASS counts as signed off. The
 synthesis, place-and-route, simulation and equivalence tools, their versions
 and which step each runs are listed in [tools/README.rst](tools/README.rst).
-It also uses Verilator, OpenROAD (pictures), KLayout with its Python module
-(GDS), Python 3, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
+It also uses Verilator, OpenROAD (pictures), OpenSTA (the hand-off constraints
+check), KLayout with its Python module (GDS), Python 3, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 and rumur from Debian (`make model` only).
 
 ## Layout of the repository
@@ -174,4 +196,5 @@ and rumur from Debian (`make model` only).
 | `runs/` | the run table and a record of each run that decided something |
 | `doc/` | specification and notes |
 | `tests/cases/` | directed cases written by the project |
+| `tests/latency_mutants/` | RTL patches that the latency checkers must catch |
 | `tools/` | everything that names the team's tools |
