@@ -82,6 +82,26 @@ Against run 020
      - 67,290 / 341,817 um2
      - 67,290 / 341,817 um2
 
+Hold at FF
+----------
+
+Setup gained at both levels, but hold at FF is thinner than in run 020. The
+worst paths, from the sign-off reports (``timing/func/FF/hold.rpt``)::
+
+   psb_partition  wr_data[11] -> u_write_path.write_data[11]      +1.7 ps  (run 020: +7.6)
+   laumontite_psb apb_paddr[3] -> u_apb_bridge.address[3]          +6.8 ps  (run 020: +7.3)
+   flat           u_partition2/u_write_path.write_data[222] -> g_pair[0] SRAM  +6.1 ps
+
+The partition's west-edge inputs keep the -30 ps minimum of their budget,
+and its hold repair gave them 5 ps in the flow's own view, which read +4.6 ps
+after the ECO where sign-off reads +1.7 ps. The APB inputs at the top have no
+extra port margin, only the repair's 5 ps. Run 022's trial of the split rows
+had +8.0 ps in the partition before its outputs got their slew limit. The
+aim of holding FF hold at run 020's figures while setup gained was missed by
+5.9 ps in the partition, 0.5 ps at the top and 1.2 ps flat; a next round
+should give the partition's west inputs and the APB inputs a margin that
+covers the gap between the flow's view and sign-off's.
+
 ECO stage
 ---------
 
