@@ -90,6 +90,11 @@ No entry misses its target; the thin margins are listed under Open.
   resolved and read by OpenSTA alone, the budgets as a table and as SDC, the
   scan chains, the clock report and flat-timing summary, and a manifest, for
   both levels ([doc/integration.rst](doc/integration.rst)).
+- CI (`.ci/run`) from a clean clone with an empty HOME and a bare
+  environment: bench (12 passed, 0 failed), the sign-off command's lock,
+  design, bench, coverage and mutants checks, the partition through
+  placement with its layout check and equivalence proof, and the early
+  checks of both levels (commit `084143e`).
 - The project's own checks: flat timing in both modes at SS and FF, the
   clock report, SLVT share, aspect, channel width, chain lengths, the
   configuration's power sources, a shift simulation of every chain and a
