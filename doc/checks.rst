@@ -99,13 +99,13 @@ boundary paths for each check, 401 into it (the ``wr_``, ``prog_``,
      - +36.2
    * - ``func`` hold WNS at FF
      - +7.3
-     - +6.1
+     - +6.1 (est.)
    * - ``shift`` setup WNS at SS
      - +153.6
      - +127.3
    * - ``shift`` hold WNS at FF
      - +7.3
-     - +6.1
+     - +6.1 (est.)
    * - boundary paths that pass
      - 1,948 of 1,948
      - 1,948

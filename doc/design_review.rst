@@ -78,7 +78,7 @@ commit they were made on.
      - medium
      - M7 straps at a 40 um pitch over the partitions. The partition's analysis is fed only at the M6 points under them.
      - partition IR run (against one fed at every M6 pin)
-     - done: fed only at the points under the top's M7 straps, VDD 0.78% and VSS 0.75% against 0.31% fed at every M6 pin; with the top's own drop the rails add up to 2.12% and 2.09% against 3% (run 023; 0.78% and 0.30% in run 016)
+     - done: fed only at the points under the top's M7 straps, VDD 0.78% and VSS 0.75% against 0.31% fed at every M6 pin; with the top's own drop the rails add up to 2.12% and 2.09% against 3% (run 023, estimates; 0.78% and 0.30% in run 016)
    * - DR-11
      - Partitions flush with the east edge leave no room for the buffer that the electrical check asks for on each of the 744 channel ports.
      - medium

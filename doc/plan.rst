@@ -230,7 +230,7 @@ buffers of 256 registers each lie within x = 189 to 219 um, the tree needs
 100 fewer buffers and one level less, and at the sign-off subset of run 022
 setup went from +30.0 to +44.6 ps, the mean clock arrival at the registers
 from 309.5 to 292.1 ps, and hold from +7.6 to +8.0 ps, with 109 fewer hold
-cells. It costs 12.5% more routed wire, 1.8% more cell area and 0.24 mW,
+cells. It costs 12.5% more routed wire, 1.8% more cell area and 0.24 mW (est.),
 for the write bus and the channel ports, which now cross the east half. Its
 worst setup paths are on the write bus to the far half
 (``wr_data[51]`` into ``u_write_path.write_data[51]``). The rows against
@@ -610,8 +610,8 @@ These figures rest on the abstract SRAM model, whose Liberty gives one
 table at one corner, so they are estimates. The model gives 218 ps from
 clock to read data and 50 ps setup on its inputs. The read path (SRAM, a
 one-hot AND-OR tree of about four levels across the pairs, mux flop) leaves
-about 200 ps of slack at SS. A chain of eight stages of small cells in place
-of the tree would leave about 10 ps. The write bus from the partition input
+about 200 ps of slack at SS (est.). A chain of eight stages of small cells in place
+of the tree would leave about 10 ps (est.). The write bus from the partition input
 flops reaches each bit's 12 macro pins (one per pair) within the cycle. Hold
 into the SRAMs may need a few buffers on the nearest pairs.
 
@@ -626,13 +626,13 @@ partitions' M6 straps, and straps on M8 and M9, fed from a bump array on M9.
 The static IR drop limit of 3% a rail is shared between the levels, 1.0% in
 the partition and 2.0% at the top, because their drops add. The macro
 powers used for the analysis are 2.0 mW for each 256x128 and 1.2 mW for each
-256x64, so 48 mW of macros in a partition and 2.4 mW at the top. These are
+256x64, so 48 mW of macros in a partition and 2.4 mW at the top, all
 estimates, since the SRAM model has no real power data. The logic's power
 comes from the workload run's activity.
 
 The sign-off analysis counts more than that. It adds these figures to each
 SRAM's power from its Liberty view on the workload (3.0 mW), so a 256x128
-draws 5.0 mW and a 256x64 4.19 mW, and it gives each partition at the top
+draws 5.0 mW and a 256x64 4.19 mW (estimates), and it gives each partition at the top
 its own whole run's power. In the layouts of record a partition draws
 124.32 mW and the top carries 513.38 mW
 (run 023, estimates; 124.1 and 513.7 mW in run 020, and the split rows of
@@ -667,14 +667,14 @@ of its net, or when the array leaves more than one pitch to a die edge.
 
 Run 021 chose this grid. In run 020 the two nets' columns stood 12.5 um
 either side of the middle line, so a partition's current ran 12.5 um along
-M8 before it reached M9, and the top read VDD 1.91% and VSS 1.998% against
+M8 before it reached M9, and the top read VDD 1.91% and VSS 1.998% (estimates) against
 its 2.0%. The M9 straps also stood 1.0 um west of their bumps, since the
 grid generator's offset places a strap's centre, and they are now centred.
 The strip's M5 straps went from 10.8 to 5.4 um because, with the middle line
 fed, the clock root buffers in the strip became the worst point on VDD. The
 top's own check, fed at the bumps, reads VDD 1.34% and VSS
 1.34% against its 2.0% (run 023, estimates). Run 021 read
-1.34% and 1.33% on the new grid with run 020's partition.
+1.34% and 1.33% (estimates) on the new grid with run 020's partition.
 
 The partition's own analysis is fed only at the M6 points under the top's
 M7 straps, so the drop along its M6 straps between them is counted in its
@@ -684,7 +684,7 @@ would break the partition's share alone. At 40 um the sign-off check fed at
 those points (350 of VDD and 385 of VSS, unchanged by run 021's grid) reads
 VDD 0.78% and VSS
 0.75%, against 0.31% fed at
-every M6 pin (run 023; 0.76% and 0.28% in run 020). The configuration is
+every M6 pin (run 023, estimates; 0.76% and 0.28% in run 020). The configuration is
 ``signoff/psb_partition_feed.toml``, written by ``make partition-feed`` from
 the top's floorplan. With the top's drop the levels add to
 2.12% on VDD and 2.09% on
@@ -824,7 +824,7 @@ fakeram model's typical view and are estimates.
      - +32.0 / +6.8 ps
      - run 023, sign-off
    * - setup at SS and hold at FF, flat
-     - +36.2 / +6.1 ps
+     - +36.2 ps / +6.1 ps (est.)
      - run 023, ``make flat-timing``
    * - partition insertion and skew at SS
      - 339.1 ps, 34.3 ps

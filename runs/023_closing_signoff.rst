@@ -53,7 +53,7 @@ Against run 020
      - +32.0 / +6.8 ps
    * - flat setup at SS / hold at FF
      - +6.5 / +7.3 ps
-     - +36.2 / +6.1 ps
+     - +36.2 ps / +6.1 ps (est.)
    * - top IR drop VDD / VSS (est.)
      - 1.91% / 1.998%
      - 1.34% / 1.34%
@@ -61,7 +61,7 @@ Against run 020
      - 0.76%
      - VDD 0.78%, VSS 0.75%
    * - both levels, VDD / VSS (est.)
-     - 2.67% / 2.76%
+     - 2.67% / 2.75%
      - 2.12% / 2.09%
    * - partition IR fed at every M6 pin (est.)
      - 0.28%
@@ -90,7 +90,7 @@ worst paths, from the sign-off reports (``timing/func/FF/hold.rpt``)::
 
    psb_partition  wr_data[11] -> u_write_path.write_data[11]      +1.7 ps  (run 020: +7.6)
    laumontite_psb apb_paddr[3] -> u_apb_bridge.address[3]          +6.8 ps  (run 020: +7.3)
-   flat           u_partition2/u_write_path.write_data[222] -> g_pair[0] SRAM  +6.1 ps
+   flat           u_partition2/u_write_path.write_data[222] -> g_pair[0] SRAM  +6.1 ps  (est.)
 
 The partition's west-edge inputs keep the -30 ps minimum of their budget,
 and its hold repair gave them 5 ps in the flow's own view, which read +4.6 ps
@@ -98,7 +98,7 @@ after the ECO where sign-off reads +1.7 ps. The APB inputs at the top have no
 extra port margin, only the repair's 5 ps. Run 022's trial of the split rows
 had +8.0 ps in the partition before its outputs got their slew limit. The
 aim of holding FF hold at run 020's figures while setup gained was missed by
-5.9 ps in the partition, 0.5 ps at the top and 1.2 ps flat; a next round
+5.9 ps in the partition, 0.5 ps at the top and 1.2 ps flat (est.); a next round
 should give the partition's west inputs and the APB inputs a margin that
 covers the gap between the flow's view and sign-off's.
 
