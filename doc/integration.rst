@@ -15,7 +15,9 @@ plan (Laumontite-PSB design plan, Sizes and Floorplan) derives it.
 
 The figures in these notes come from the layouts of record, run 023 (``make
 signoff`` in a clean checkout of commit 4ed8faf), unless another
-run is named. Since run 020 the partition's pair rows are split around its
+run is named. Release 1.0 (commit f8ba8a4) ships the same layouts: its
+release run, run 024, rebuilt none of them and read the same sign-off
+figures. Since run 020 the partition's pair rows are split around its
 standard cells (run 022) and the top has a new bump grid, its tied command
 bits on the east edge and the ECO stage (run 021). Neither outline nor any
 partition pin moved. The SRAMs are abstract models with one typical timing
@@ -256,9 +258,9 @@ registers of both levels spread over 52.2 ps at SS
 and 36.9 ps at FF, within the 50 ps of clock
 offset that the west budget allows for (43.2 and 40.3 ps in run 020). Over
 the whole flat design the functional mode has +36.2 ps of
-setup at SS and +6.1 ps of hold at FF, and shift mode
+setup at SS and +6.1 ps of hold at FF (est.), and shift mode
 +127.3 ps of setup at SS and
-+6.1 ps of hold at FF. Paths that start or end at
++6.1 ps of hold at FF (est.). Paths that start or end at
 an SRAM are estimates.
 
 Resets
@@ -376,7 +378,7 @@ partitions' middle line because the sign-off analysis draws each
 partition's current from its M6 pins on that line. Up to run 020 the two
 nets' columns stood 12.5 um either side of it, with denser columns over the
 strip and beside the line (176 VDD and 160 VSS bumps), and the top's VSS
-drop read 1.998% against 2.0% (run 020).
+drop read 1.998% (est.) against 2.0% (run 020).
 
 The static IR drop limit of 3% a rail is shared, 1.0% in the partitions and
 2.0% in the top, measured from the bump feed points with ideal supplies
@@ -412,7 +414,7 @@ partition and 513.38 mW for the block, which counts each
 partition with its own run (run 023, estimates). The analysis takes each
 SRAM's Liberty power on the workload and adds the specification's figure
 (2.0 mW for each of the 96 256x128 macros, 1.2 mW for each of the two 256x64
-macros), so a 256x128 draws 5.0 mW and a 256x64 4.19 mW.
+macros), so a 256x128 draws 5.0 mW and a 256x64 4.19 mW (estimates).
 
 Hand-off views
 --------------
@@ -442,7 +444,7 @@ when the content of its inputs changes. None of them is in the repository.
    * - ``<level>_<corner>.lib``
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a session of its own from the functional constraints without driving cells. A model's clock-to-output is therefore its own corner's, and no driver on the clock port is counted into its arcs, so the chip's own drivers and loads apply. Each carries the clock insertion as clock-tree path arcs. Arcs that start or end at an SRAM are estimates.
    * - ``<level>_<corner>.spef``
-     - Parasitics of the routed level. The kit has one set of extraction rules, so the three files are equal. The partition's file is read once for each instance (``read_spef -path u_partition<k>``).
+     - Parasitics of the routed level. The kit has one set of extraction rules, so the three files are equal. The partition's file is read once for each instance (``read_spef -path u_partition<k>``). These files and the Liberty views above come from the router's own extractor, which reads 14% more capacitance and 4% less resistance than the sign-off extraction. With the sign-off parasitics, flat hold at FF reads +2.7 ps (est.) in place of +6.1 ps (run 024's record), so allow a few ps more hold margin when timing with these files.
    * - ``<level>_<mode>.sdc``
      - The constraints of each mode, for timing the level in any STA tool (below).
    * - ``<level>_<mode>_budgets.sdc``

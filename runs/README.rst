@@ -15,8 +15,8 @@ adds.
 
 From the clock tree on, rows are timed with the propagated tree at the slow
 and fast corners together: WNS and TNS are setup at SS, and hold is the worst
-over SS and FF after repair. The routed rows use the flow's own extraction,
-and their DRC count is the router's. Sign-off's figures for the same layout
+over SS and FF after repair. The routed rows use the flow's own extraction
+(run 025's, OpenROAD's), and their DRC count is the router's. Sign-off's figures for the same layout
 are in the run's record.
 
 .. list-table::
@@ -382,3 +382,35 @@ are in the run's record.
      - n/a
      - 0
      - 3624
+   * - 024_release (partition, sign-off with the release bars, clean checkout of release 1.0, SIGNOFF PASS)
+     - final
+     - +43.4
+     - 0
+     - +1.7
+     - n/a
+     - 0
+     - 2198
+   * - 024_release (top, sign-off with the release bars, clean checkout of release 1.0, SIGNOFF PASS)
+     - final
+     - +32.0
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 3624
+   * - 025_extraction_trial (partition, OpenROAD's extraction in the flow, not adopted)
+     - final
+     - +44.9
+     - 0
+     - +6.1
+     - 1
+     - 0
+     - 2221
+   * - 025_extraction_trial (top, OpenROAD's extraction in the flow, not adopted)
+     - final
+     - +2.1
+     - 0
+     - +7.3
+     - 10
+     - 0
+     - 3854

@@ -20,19 +20,23 @@ in [doc/model.rst](doc/model.rst).
 
 ## Status
 
-**Signed off.** Both levels pass their whole sign-off runs (SIGNOFF PASS) in one
-`make signoff` from a clean clone (run 023, commit `4ed8faf`), with
-the partition's DR-10 ir check and every one of the project's own checks
-passing. signoff/pending is empty. The figures below come from run 023 and
-its record, [runs/023_closing_signoff.rst](runs/023_closing_signoff.rst);
-figures that rest on the SRAMs' abstract model (fakeram, one typical view:
-timing into and out of the macros, power and IR drop) are estimates and are
-marked (est.).
+**Release 1.0 is commit `f8ba8a4`.** In a clean clone of it,
+`make signoff SIGNOFF_FLAGS=--release HANDOFF_RUN=024` (run 024) gave SIGNOFF
+PASS at both levels under the sign-off command's release bars, with nothing
+open and every recorded figure within 2% of runs/signoff.csv, and the
+partition's DR-10 ir check and every one of the project's own checks passed.
+The layouts are those of run 023 (`make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of `4ed8faf`), which wrote runs/signoff.csv; run 024 rebuilt none
+of them and read the same figures. signoff/pending is empty. The figures
+below come from run 024 and its record,
+[runs/024_release.rst](runs/024_release.rst); figures that rest on the SRAMs'
+abstract model (fakeram, one typical view: timing into and out of the macros,
+power and IR drop) are estimates and are marked (est.).
 
 | target (specification) | partition | top | flat, both levels | source |
 |---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +43.4 ps | +32.0 ps | +36.2 ps | sign-off `slack`; `make flat-timing` |
-| hold at SS and FF, 10 ps uncertainty | +24.4 / +1.7 ps | +22.0 / +6.8 ps | +20.0 / +6.1 ps | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF, 10 ps uncertainty | +24.4 / +1.7 ps | +22.0 / +6.8 ps | +20.0 ps / +6.1 ps (est.) | sign-off `slack`; `make flat-timing` |
 | shift mode (10 ns), setup at SS | +5,573.3 ps | +145.1 ps | +127.3 ps | sign-off `slack`; `make flat-timing` |
 | port budgets: host 500 ps, channel 380 ps, APB 5 ns | met | met | met | `sdc` and `slack` checks, flat boundary paths |
 | SLVT at most 28% of cells | 9.1% | 2.1% | 7.3% | `make checks` |
@@ -74,6 +78,9 @@ No entry misses its target; the thin margins are listed under Open.
 - Sign-off: SIGNOFF PASS for `psb_partition` and for `laumontite_psb` with
   the die-area goals of the locked limits (run 023), with DR-10's ir check;
   figures recorded in [runs/signoff.csv](runs/signoff.csv).
+- Release 1.0 (commit `f8ba8a4`): the same sign-off with the release bars
+  from a clean clone (run 024), and its hand-off (`make handoff
+  HANDOFF_RUN=024`), whose manifest names the run and the commit.
 - The top's grid with margin (run 021): a bump column pair on the
   partitions' middle line and M5 straps every 5.4 um took the top's drop from
   1.91% / 1.998% to 1.34% / 1.34% (est.).
@@ -105,10 +112,26 @@ No entry misses its target; the thin margins are listed under Open.
 Nothing stands in [signoff/pending](signoff/pending). Weaknesses that pass
 their limits, and what was not done:
 
-- Release 1.0 is not cut yet: the clean-checkout `make signoff` with the
-  sign-off command's release bars (`SIGNOFF_FLAGS=--release`, which compares
-  every figure with runs/signoff.csv) has still to run at a release commit.
-  The hand-off that it would ship is built by run 023 (`make handoff`).
+- runs/signoff.csv holds run 023's figures rather than the release run's:
+  the sign-off command writes the record only in a run of its own and
+  refuses `--record` with `--release` ("CI and releases compare figures with
+  the record; write it in a run of your own"). Run 024 found every recorded
+  figure equal to run 023's.
+- The flow extracts its routed wires with the router's own extractor, which
+  reads 14% more capacitance and 4% less resistance than the sign-off
+  command's extraction. The flow's reports, the partition's Liberty views
+  that the top's sign-off reads, the hand-off SPEF and `make flat-timing`
+  all rest on it, so they are optimistic at FF. Flat timing with the sign-off
+  command's parasitics reads hold at FF +2.7 ps (est.) rather than +6.1 ps,
+  on the same partition write-data path into an SRAM, and setup at SS
+  +37.4 ps rather than +36.2 ps ([runs/024_release.rst](runs/024_release.rst)).
+  Trial run 025 moved every extraction of the flow to OpenROAD's extractor,
+  which gives the sign-off command's parasitics exactly, and read the
+  constraints again after each. The partition's own view then equalled
+  sign-off's (hold at FF +6.1 ps), but its hold cells reached 10.05% of its
+  cell area against 10%, and the top's tree, built against partition views
+  5 ps later, left the top's setup at +2.1 ps and flat setup at +1.6 ps. It
+  was not adopted ([runs/025_extraction_trial.rst](runs/025_extraction_trial.rst)).
 - DRC ran on a sample of each die's 10 um windows, as the sign-off command
   draws them: 706 of 3,526 windows at the top and
   137 of 684 in the partition ("--seed draws others");
@@ -127,11 +150,16 @@ their limits, and what was not done:
   are 9.12% of its cell area against 10% (run 020: 8.32%). Run 022's trial
   of the split rows read +8.0 ps and 8.0% before the partition's outputs got
   their slew limit and the ECO its slew repair (run 023); the flow's own view
-  read +4.6 ps, so its hold repair stopped short of sign-off's margin.
-- Hold at FF at the top is +6.8 ps in sign-off and +6.1 ps flat, against
-  +7.3 ps and +7.3 ps in run 020: the aim of no worse hold while setup gained
-  (top +10.2 to +32.0 ps, flat +6.5 to +36.2 ps) was missed by 0.5 and
-  1.2 ps. The flat worst is the partition's own write data into an SRAM.
+  read +4.6 ps, so its hold repair stopped short of sign-off's margin. Run
+  025 found two causes: the router's extraction (above), and the routed hold
+  repair, which timed the port budgets from the clock arrivals before
+  extraction (the constraints were not read again).
+- Hold at FF at the top is +6.8 ps in sign-off and +6.1 ps (est.) flat,
+  against +7.3 ps and +7.3 ps in run 020: the aim of no worse hold while
+  setup gained (top +10.2 to +32.0 ps, flat +6.5 to +36.2 ps) was missed by
+  0.5 and 1.2 ps (est.). The flat worst is the partition's own write data
+  into an SRAM, so it rests on the SRAM model, and it reads +2.7 ps (est.)
+  with the sign-off command's parasitics.
 - The top's tree builder leaves the partitions' registers within its 40 ps
   skew bound of the top's, and which way decides whether the top's inputs or
   outputs need hold margin for flat timing; both get it now (20 and 40 ps),
