@@ -51,7 +51,9 @@ CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 CLOCK_MAX_SKEW = 50
 REPAIR_CORNERS = slow fast
 SETUP_MARGIN = 10
-HOLD_MARGIN = 5
+# On the sign-off extraction a margin of 5 ps took the hold cells to 10.05% of
+# the cell area (run 025)
+HOLD_MARGIN = 4
 HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Buffer for a port whose buffer timing repair took out
 PORT_BUFFER = BUFx2_ASAP7_75t_R

@@ -8,7 +8,7 @@ HANDOFF_THREADS = 2
 HANDOFF_CHECK_CORNER = slow
 TOP_RESULTS ?= $(BUILD)/laumontite_psb
 PARTITION_RESULTS ?= $(BUILD)/psb_partition
-TOP_VIEWS_INPUTS = $(TOP_RESULTS)/final.odb constraints/laumontite_psb_func.sdc flow/laumontite_psb/views.tcl
+TOP_VIEWS_INPUTS = $(TOP_RESULTS)/final.odb constraints/laumontite_psb_func.sdc flow/common/stages.tcl flow/common/extract.tcl flow/laumontite_psb/views.tcl
 
 # Views, each corner in a session of its own, from constraints without driving cells
 $(TOP_RESULTS)/views.inputs: $(TOP_VIEWS_INPUTS) FORCE
@@ -163,6 +163,7 @@ $(HANDOFF)/reports/clock_report.txt: $(HANDOFF_CLOCK_SUMMARIES)
 # was made, the checks, and which figures are estimates
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
 	@{ $(TOOL_VERSION_QUERY) && \
+	  version=$$(openroad -version) && echo "extraction: OpenROAD $$version" && \
 	  version=$$(sta -version) && echo "constraint check: OpenSTA $$version" && \
 	  version=$$(klayout -v) && echo "GDS merge: $$version" && \
 	  version=$$(signoff --version) && echo "sign-off: $$version" && \

@@ -21,7 +21,9 @@ LAYOUT_ENV = $(foreach name,$(LAYOUT_SETTINGS) $(CLOCK_SETTINGS) $(ECO_SETTINGS)
   RESULTS_DIR=$(PARTITION_RESULTS) NETLIST=$(PARTITION_NETLIST) SDC_FILE=$(PARTITION_SDC) $(PNR_HOOKS)
 
 COMMON_SCRIPTS = flow/common/read_kit.tcl flow/common/set_parasitics.tcl $(PNR_HOOK_FILES)
-STAGE_SCRIPTS = $(COMMON_SCRIPTS) flow/common/stages.tcl
+STAGE_SCRIPTS = $(COMMON_SCRIPTS) flow/common/stages.tcl flow/common/extract.tcl
+# The extractor's version counts into every stage's stamp
+PNR_VERSION += $(shell openroad -version 2>/dev/null)
 FLOORPLAN_INPUTS = $(PARTITION_NETLIST) rtl/psb_pkg.sv $(COMMON_SCRIPTS) \
   flow/psb_partition/floorplan.tcl flow/psb_partition/pdn.tcl flow/psb_partition/scan_swap.tcl
 PLACE_INPUTS = $(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_SDC) $(COMMON_SCRIPTS) \
@@ -32,7 +34,7 @@ ROUTE_INPUTS = $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) 
 ECO_INPUTS = $(PARTITION_RESULTS)/5_route.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/common/eco.tcl flow/psb_partition/eco.tcl
 FINISH_INPUTS = $(PARTITION_RESULTS)/5_1_eco.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/finish.tcl
 GDS_INPUTS = $(PARTITION_RESULTS)/final.def scripts/stream_gds.py
-VIEWS_INPUTS = $(PARTITION_RESULTS)/final.odb $(PARTITION_SDC) $(COMMON_SCRIPTS) flow/psb_partition/views.tcl
+VIEWS_INPUTS = $(PARTITION_RESULTS)/final.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/views.tcl
 
 .PHONY: place floorplan-partition place-partition cts-partition route-partition eco-partition finish-partition gds-partition \
   views-partition layout-partition check-floorplan-partition image-partition image-partition-routed

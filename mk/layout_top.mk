@@ -74,7 +74,7 @@ TOP_ENV = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS) $(TOP_ECO_SETTING
 TOP_PNR = taskset -c $(TOP_CORES) $(PNR)
 
 TOP_SCRIPTS = flow/common/read_kit.tcl flow/common/set_parasitics.tcl flow/laumontite_psb/read_partition.tcl flow/common/test_ports.tcl $(PNR_HOOK_FILES)
-TOP_STAGE_SCRIPTS = $(TOP_SCRIPTS) flow/common/stages.tcl flow/laumontite_psb/clock.tcl
+TOP_STAGE_SCRIPTS = $(TOP_SCRIPTS) flow/common/stages.tcl flow/common/extract.tcl flow/laumontite_psb/clock.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBERTY) $(TOP_SCRIPTS) \
   flow/laumontite_psb/floorplan.tcl flow/laumontite_psb/pdn.tcl flow/laumontite_psb/bumps.tcl \
   flow/laumontite_psb/scan_swap.tcl

@@ -15,7 +15,7 @@ CONTENTS = [
     ("LEVEL.lef", "abstract: outline, pins, obstructions"),
     ("LEVEL.v", "final netlist, scan chains stitched, fill and tap cells left out"),
     ("LEVEL_CORNER.lib", "timing model of one corner (slow, typical, fast)"),
-    ("LEVEL_CORNER.spef", "parasitics of one corner; the kit has one set of extraction rules, so the three are equal"),
+    ("LEVEL_CORNER.spef", "parasitics of one corner, extracted by OpenROAD as sign-off extracts; the kit has one set of extraction rules, so the three are equal"),
     ("LEVEL_MODE.sdc", "constraints of one mode (func, shift), read by the timer alone"),
     ("LEVEL_MODE_budgets.sdc", "port delays of one mode with their clocks, a subset of the mode's constraints"),
     ("budgets.csv", "port budgets of both modes, by bus"),

@@ -1,9 +1,22 @@
 # Procedures shared by the stages from the clock tree on
 
-# Extracted parasitics handed to the timer through a SPEF file
+# Routed wires extracted to a SPEF file
+# The router's own extractor read 14% more capacitance and 4% less resistance
+# than the sign-off extraction, and hold at FF 3 to 4 ps better (run 024), so
+# the DEF goes to OpenROAD's extractor, which gives the sign-off figures.
+proc extract_routed {spef} {
+  set def [file rootname $spef].extract.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_splash -no_init -threads 1 -exit flow/common/extract.tcl \
+    > [file rootname $spef].extract.log 2>@1
+  file delete $def
+}
+
+# Extracted parasitics handed to the timer
 proc read_extraction {spef} {
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-  write_spef $spef
+  extract_routed $spef
   read_spef $spef
 }
 

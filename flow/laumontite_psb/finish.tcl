@@ -39,6 +39,7 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_R] $res
 # Parasitics for the hand-off, one file a corner; the kit has one set of
 # extraction rules, so the files differ only in name
 read_extraction $results/final.spef
+read_sdc $::env(SDC_FILE)
 foreach corner {slow typical fast} {
   file copy -force $results/final.spef $results/laumontite_psb_$corner.spef
 }

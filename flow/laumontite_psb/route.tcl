@@ -45,8 +45,11 @@ global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
 detailed_route {*}$route_layers -output_drc $reports/5_route_drc.rpt
 
 # Hold with its margin on extracted wires; the new cells are placed and routed
-# in one incremental round
+# in one incremental round. The constraints are read again on the extracted
+# wires, since the port budgets start from the register whose clock arrives
+# nearest the mean.
 read_extraction $results/5_route.spef
+read_sdc $::env(SDC_FILE)
 global_route -start_incremental
 # The test ports' nets once more, now on extracted wires
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -72,6 +75,7 @@ write_def $results/5_route.def
 
 # Reports on extracted wires
 read_extraction $results/5_route.spef
+read_sdc $::env(SDC_FILE)
 report_design_area
 report_corner_slack $reports/5_route_slack.rpt
 report_top_clock_arrivals $reports/5_route_clock.rpt $liberty_of

@@ -1,5 +1,6 @@
 # Top views for chip integration, one corner a session: Liberty and the abstract
 source flow/common/read_kit.tcl
+source flow/common/stages.tcl
 source flow/laumontite_psb/read_partition.tcl
 read_db $::env(RESULTS_DIR)/final.odb
 set ::clock_tree_built 1
@@ -9,9 +10,8 @@ set results $::env(RESULTS_DIR)
 set corner $::env(CORNERS)
 
 # Parasitics of the routed top; the partitions come in through their own Liberty
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $results/views_$corner.spef
-read_spef $results/views_$corner.spef
+read_extraction $results/views_$corner.spef
+read_sdc $::env(VIEWS_SDC)
 
 # Timing model
 # One corner is loaded, so the clock-to-output is this corner's own, and the SDC

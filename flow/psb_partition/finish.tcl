@@ -35,6 +35,7 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_R] $res
 
 # Reports on extracted wires
 read_extraction $results/final.spef
+read_sdc $::env(SDC_FILE)
 report_design_area
 report_corner_slack $reports/6_final_slack.rpt
 report_clock_arrivals $reports/6_final_clock.rpt

@@ -40,8 +40,11 @@ global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
 detailed_route {*}$route_layers -output_drc $reports/5_route_drc.rpt
 
 # Hold with its margin on extracted wires, the hold cells free as before; the
-# new cells are then placed and routed in one incremental round
+# new cells are then placed and routed in one incremental round. The
+# constraints are read again on the extracted wires, since the port budgets
+# start from the register whose clock arrives nearest the mean.
 read_extraction $results/5_route.spef
+read_sdc $::env(SDC_FILE)
 global_route -start_incremental
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -70,6 +73,7 @@ write_def $results/5_route.def
 
 # Reports on extracted wires
 read_extraction $results/5_route.spef
+read_sdc $::env(SDC_FILE)
 report_design_area
 report_corner_slack $reports/5_route_slack.rpt
 report_clock_arrivals $reports/5_route_clock.rpt

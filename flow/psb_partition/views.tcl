@@ -1,5 +1,6 @@
 # Partition views for the top, one corner a session: Liberty, parasitics and the abstract
 source flow/common/read_kit.tcl
+source flow/common/stages.tcl
 read_db $::env(RESULTS_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
@@ -8,9 +9,8 @@ set results $::env(RESULTS_DIR)
 set corner $::env(CORNERS)
 
 # Parasitics of the routed partition
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $results/psb_partition_$corner.spef
-read_spef $results/psb_partition_$corner.spef
+read_extraction $results/psb_partition_$corner.spef
+read_sdc $::env(VIEWS_SDC)
 
 # Timing model
 # One corner is loaded, so the model's clock-to-output is this corner's own, and
