@@ -59,10 +59,10 @@ of the trial's DEF with one pair moved onto its neighbour (run 022).
 The timing scripts use the router's timer, whose own commands stay in
 ``tools/`` (see ``tools/README.rst``). Results are given for run 020, the
 last run whose checks are all recorded, with the partition's rows of record
-and the top's old grid, and for run 023, the closing run on the present
-layouts. Figures of the checks' first runs, on the partition of run 011 and
-the first routed top, are no longer given, except where a check was seen to
-fail.
+and the top's old grid, and for run 026, the sign-off run of the layouts
+of record (commit e15cdc3). Figures of the checks' first runs, on the
+partition of run 011 and the first routed top, are no longer given, except
+where a check was seen to fail.
 
 Flat timing
 -----------
@@ -93,25 +93,25 @@ boundary paths for each check, 401 into it (the ``wr_``, ``prog_``,
 
    * - figure
      - run 020
-     - run 023
+     - run 026
    * - ``func`` setup WNS at SS
      - +6.5
-     - +36.2
+     - +11.7
    * - ``func`` hold WNS at FF
      - +7.3
-     - +6.1 (est.)
+     - +6.5 (est.)
    * - ``shift`` setup WNS at SS
      - +153.6
-     - +127.3
+     - +136.0
    * - ``shift`` hold WNS at FF
      - +7.3
-     - +6.1 (est.)
+     - +6.5 (est.)
    * - boundary paths that pass
      - 1,948 of 1,948
      - 1,948
    * - worst boundary setup at SS, hold at FF
      - +80.7, +55.3
-     - +92.8, +54.7
+     - +68.8, +53.1
    * - verdict
      - PASS, 4 of 4 sessions
      - PASS
@@ -166,36 +166,36 @@ Every pin's arrival is listed in
 
    * - level
      - insertion, run 020
-     - run 023
+     - run 026
      - skew, run 020
-     - run 023
+     - run 026
      - hold buffers, run 020
-     - run 023
+     - run 026
    * - ``psb_partition``
      - 341.0 ps
-     - 339.1 ps
+     - 345.3 ps
      - 31.2 ps
-     - 34.3 ps
+     - 36.3 ps
      - 8.32%
-     - 9.12%
+     - 9.68%
    * - ``laumontite_psb``
      - not recorded
-     - 536.3 ps
+     - 564.0 ps
      - 50.4 ps
-     - 46.2 ps
+     - 47.2 ps
      - 6.74%
-     - 6.14%
+     - 5.28%
    * - flat
      - 560.3 ps
-     - 543.7 ps
+     - 564.0 ps
      - 64.9 ps
-     - 52.2 ps
+     - 47.2 ps
      - 7.83%
-     - 8.25%
+     - 8.39%
 
 At FF the flat insertion was 340.7 ps in run 020 and is
-339.0 ps in run 023. Run 020's report passed all six
-sessions, and run 023's verdict is PASS.
+366.7 ps in run 026. Run 020's report passed all six
+sessions, and run 026's verdict is PASS.
 
 Seen to fail: the partition's SPEF with 200 times the wire resistance on one
 leaf net of its clock tree (``clknet_leaf_15_core_clk``, which clocks the
@@ -216,11 +216,11 @@ Targets of the netlists and DEFs
    * - check
      - rule
      - run 020
-     - run 023
+     - run 026
    * - SLVT share
      - SLVT cells over all standard cells of each final netlist, at most 28%; the flat design counts four partitions
      - pass
-     - 9.1% psb_partition, 2.1% laumontite_psb, 7.3% flat
+     - 9.0% psb_partition, 3.5% laumontite_psb, 7.6% flat
    * - partition aspect
      - width over height of the partition's die, 2.0 within 10%
      - 354.5 x 189.8 um, 1.87: pass
@@ -291,7 +291,7 @@ inverts, and some chains also pass inverters of the functional logic.
      - chains
      - flops a chain
      - run 020
-     - run 023
+     - run 026
    * - ``psb_partition`` alone (24 SRAM models)
      - 12
      - 227 to 228
@@ -326,7 +326,7 @@ without their timing.
      - control outputs
      - samples after reset
      - unknown, run 020
-     - run 023
+     - run 026
    * - ``laumontite_psb`` RTL
      - 21
      - 72
@@ -439,9 +439,9 @@ The resolution fails before that when a line of the committed SDC still
 names the sign-off installation's procedures after the known lines have been
 replaced, or when a clock has no reference register.
 
-It first runs in full in run 023 (8 of 8 files read without a message). It was seen to
-fail when it was written, on a copy of the partition's constraints with one
-port misspelt::
+It first ran in full in run 023 (8 of 8 files read without a message). In
+run 026, 8 of 8 files read without a message. It was seen to fail when it was written, on
+a copy of the partition's constraints with one port misspelt::
 
    FAIL psb_partition_func.sdc: messages while reading
    Warning 366: ... line 47, port 'chx*_cmd_ready' not found.

@@ -78,13 +78,13 @@ commit they were made on.
      - medium
      - M7 straps at a 40 um pitch over the partitions. The partition's analysis is fed only at the M6 points under them.
      - partition IR run (against one fed at every M6 pin)
-     - done: fed only at the points under the top's M7 straps, VDD 0.78% and VSS 0.75% against 0.31% fed at every M6 pin; with the top's own drop the rails add up to 2.12% and 2.09% against 3% (run 023, estimates; 0.78% and 0.30% in run 016)
+     - done: fed only at the points under the top's M7 straps, VDD 0.78% and VSS 0.75% against 0.34% fed at every M6 pin; with the top's own drop the rails add up to 2.12% and 2.09% against 3% (run 026, estimates; 0.78% and 0.30% in run 016)
    * - DR-11
      - Partitions flush with the east edge leave no room for the buffer that the electrical check asks for on each of the 744 channel ports.
      - medium
      - Partitions set 14 um in from the east edge, with one buffer a port in that column.
      - top placement and electrical check
-     - done: placed (run 009), every one of the 744 channel pins on the east edge since run 021, and the top's electrical check passes in its sign-off run (run 023)
+     - done: placed (run 009), every one of the 744 channel pins on the east edge since run 021, and the top's electrical check passes in its sign-off run (run 026, 13 of 13 items)
    * - DR-12
      - The plane bit's place in the row was undefined. With the plane bit at row[0], mask 11 and row 0x200 sends 0x200 and 0x201, putting plane 1's data in page 1 of plane 0, and a retry with stride 1 programs the same pages again.
      - high

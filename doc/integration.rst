@@ -13,16 +13,23 @@ partition that serves it. The controller uses two of these blocks, each
 serving eight of its 16 channels. The outline follows ``BANK_PAIRS``, and the
 plan (Laumontite-PSB design plan, Sizes and Floorplan) derives it.
 
-The figures in these notes come from the layouts of record, run 023 (``make
-signoff`` in a clean checkout of commit 4ed8faf), unless another
-run is named. Release 1.0 (commit f8ba8a4) ships the same layouts: its
-release run, run 024, rebuilt none of them and read the same sign-off
-figures. Since run 020 the partition's pair rows are split around its
-standard cells (run 022) and the top has a new bump grid, its tied command
-bits on the east edge and the ECO stage (run 021). Neither outline nor any
-partition pin moved. The SRAMs are abstract models with one typical timing
-view and no real power data, so every figure that rests on them is marked as
-an estimate: timing into and out of the SRAMs, power and IR drop.
+The figures in these notes come from the layouts of record, run 026 (``make
+signoff`` in a clean checkout of commit e15cdc3), unless another
+run is named. From that commit on, the flow extracts the routed wires of
+each level with OpenROAD's extractor on a DEF, which gives exactly the
+sign-off parasitics, and the partition's hold repair works to a 4 ps margin
+in place of 5 ps (run 025). Clock trees, hold cells and slacks therefore
+differ from those of release 1.0 (commit f8ba8a4), which ships the layouts
+of run 023 (its release run, run 024, rebuilt none of them). Since run 020
+the partition's pair rows are split around its standard cells (run 022) and
+the top has a new bump grid, its tied command bits on the east edge and the
+ECO stage (run 021). Neither outline nor any partition pin moved. The top's
+pins were placed again with run 026's layout, and 430 of its 1,335 pins lie
+up to 48 um from their places in release 1.0, within the stretches given
+below. The SRAMs
+are abstract models with one typical timing view and no real power data, so
+every figure that rests on them is marked as an estimate: timing into and
+out of the SRAMs, power and IR drop.
 
 Pins
 ----
@@ -89,7 +96,7 @@ since run 020. The other 17 pins of each channel are bits of ``ch<N>_cmd``
 that are 0 in every command word (the column, bits 35:24, and bits 41, 42,
 43, 45 and 46, which 80h, 11h and 10h all leave low). The top drives them
 from its own tie cells, and the floorplan places them on the east edge within
-10 um of their channel's other pins, at y = 706.4 to 708.4 um (channel 0), 684.5 to 686.5 um (channel 1), 499.7 to 501.7 um (channel 2), 482.8 to 484.8 um (channel 3), 327.5 to 329.6 um (channel 4), 305.6 to 307.7 um (channel 5), 125.6 to 127.7 um (channel 6) and 108.8 to 110.8 um (channel 7) (run 023).
+10 um of their channel's other pins, at y = 706.4 to 708.4 um (channel 0), 684.5 to 686.5 um (channel 1), 499.7 to 501.7 um (channel 2), 482.8 to 484.8 um (channel 3), 327.5 to 329.6 um (channel 4), 305.6 to 307.7 um (channel 5), 125.6 to 127.7 um (channel 6) and 108.8 to 110.8 um (channel 7) (run 026).
 They carry nothing, so the channel controller can tie those bits itself and
 these pins can be left open. Up to run 020 they stood on the west edge among
 the host pins.
@@ -101,7 +108,7 @@ south.
 Clocks
 ------
 
-.. list-table:: Clocks in the functional mode, run 023
+.. list-table:: Clocks in the functional mode, run 026
    :header-rows: 1
    :widths: 12 18 14 28 28
 
@@ -113,23 +120,23 @@ Clocks
    * - ``core_clk``
      - 941 ps
      - west, 405.6 um
-     - 486.8 / 371.6 / 306.7
-     - 538.6 at the latest SRAM clock pin, 543.7 at the latest register
+     - 486.5 / 374.6 / 311.4
+     - 564.0 at the latest SRAM clock pin, 559.0 at the latest register
    * - ``apb_clk``
      - 10 ns, asynchronous to ``core_clk``
      - west, among the APB pins
-     - 105.1 / 77.3 / 62.0
-     - 116.2
+     - 98.1 / 71.9 / 57.7
+     - 106.8
 
 In shift mode every clock runs at 10 ns.
 
 The plan expected about 450 ps from the ``core_clk`` pin to the furthest
 register or SRAM clock pin. As built, the latest arrival at a port register
-or SRAM clock pin is 543.7 ps at SS against the limit
-of 600 ps, and 339.0 ps at FF. The partitions' own
-trees take up to 339.1 ps of it at SS.
-Skew is 52.2 ps flat at SS (limit 100 ps),
-46.2 ps within the top and 34.3 ps
+or SRAM clock pin is 564.0 ps at SS against the limit
+of 600 ps, and 366.7 ps at FF. The partitions' own
+trees take up to 345.3 ps of it at SS.
+Skew is 47.2 ps flat at SS (limit 100 ps),
+47.2 ps within the top and 36.3 ps
 within a partition (limit 80 ps), over the port registers and SRAM clock
 pins. In run 020 these were 560.3 ps at SS, 340.7 ps at FF, and skews of
 64.9, 50.4 and 31.2 ps. The mean arrivals come from the sign-off runs and
@@ -143,7 +150,7 @@ Port budgets
 
 Every budget is counted from the mean clock arrival at the block's port
 registers, not from the clock pin. At SS that mean is
-486.8 ps after the ``core_clk`` pin (table above).
+486.5 ps after the ``core_clk`` pin (table above).
 The chip's clock tree should therefore clock the registers that talk to the
 block at that mean arrival, or count the difference in its own budget.
 
@@ -183,9 +190,9 @@ Partition boundary
 
 The partition is signed off on its own, under port budgets that must hold in
 all four placements. They count from the mean clock arrival at the
-partition's port registers, which is 301.7 ps
-after its clock pin at SS, 227.5 ps at TT and
-186.3 ps at FF (run 023; 309.5, 234.4 and
+partition's port registers, which is 301.9 ps
+after its clock pin at SS, 227.6 ps at TT and
+186.4 ps at FF (run 026; 309.5, 234.4 and
 192.2 ps in run 020, before the rows were split).
 
 .. list-table:: Budgets of ``psb_partition``
@@ -208,9 +215,9 @@ after its clock pin at SS, 227.5 ps at TT and
 The minimum of -30 ps allows a top flop to change a west pin 30 ps before
 the partition's mean edge. The partition holds its inputs past that and
 fixes boundary hold inside itself, so the top needs few hold buffers on these
-paths. Hold cells are 9.12% of the partition's
-cell area, 6.14% of the top's and
-8.25% flat, against 10% (run 023; 8.32%, 6.74% and
+paths. Hold cells are 9.68% of the partition's
+cell area, 5.28% of the top's and
+8.39% flat, against 10% (run 026; 8.32%, 6.74% and
 7.83% in run 020).
 
 Neither level alone shows that the real clock arrivals keep to these
@@ -222,7 +229,7 @@ clocks, so every boundary path runs through real cells at the real arrivals
 on both sides. Each partition has 487 boundary paths, 401 into it and 86 out
 of it, 1,948 in all (run 020).
 
-.. list-table:: Worst boundary slack, flat, functional mode, run 023 (ps)
+.. list-table:: Worst boundary slack, flat, functional mode, run 026 (ps)
    :header-rows: 1
 
    * - instance
@@ -231,36 +238,36 @@ of it, 1,948 in all (run 020).
      - hold into, FF
      - hold out of, FF
    * - ``u_partition0``
-     - +92.8
-     - +110.1
-     - +149.0
-     - +146.3
+     - +90.0
+     - +115.8
+     - +150.6
+     - +142.0
    * - ``u_partition1``
-     - +213.9
-     - +334.4
-     - +89.8
-     - +54.7
+     - +268.3
+     - +305.9
+     - +97.9
+     - +53.1
    * - ``u_partition2``
-     - +218.2
-     - +391.5
-     - +86.3
-     - +56.1
+     - +168.9
+     - +443.6
+     - +99.4
+     - +54.3
    * - ``u_partition3``
-     - +98.9
-     - +146.0
-     - +130.7
-     - +70.0
+     - +68.8
+     - +157.2
+     - +131.7
+     - +110.8
 
 In run 020 the end partitions set the setup margin, as the plan expected
 (+80.7 ps into ``u_partition0`` and +83.6 ps into ``u_partition3``), and the
 worst boundary hold was +55.3 ps. Flat, the mean arrivals at the port
-registers of both levels spread over 52.2 ps at SS
-and 36.9 ps at FF, within the 50 ps of clock
+registers of both levels spread over 44.0 ps at SS
+and 41.1 ps at FF, within the 50 ps of clock
 offset that the west budget allows for (43.2 and 40.3 ps in run 020). Over
-the whole flat design the functional mode has +36.2 ps of
-setup at SS and +6.1 ps of hold at FF (est.), and shift mode
-+127.3 ps of setup at SS and
-+6.1 ps of hold at FF (est.). Paths that start or end at
+the whole flat design the functional mode has +11.7 ps of
+setup at SS and +6.5 ps of hold at FF (est.), and shift mode
++136.0 ps of setup at SS and
++6.5 ps of hold at FF (est.). Paths that start or end at
 an SRAM are estimates.
 
 Resets
@@ -336,7 +343,7 @@ stitched by location, so it can change with the layout. The hand-off's
 polarity at ``scan_out``, traced from the final netlists. The shift
 simulation (``make scan-sim``) saw every chain's pattern at its
 ``scan_out`` after exactly as many cycles as the chain has flops, with the
-traced polarity (run 023, the whole block: 64 of 64 chains pass).
+traced polarity (run 026, the whole block: 64 of 64 chains pass).
 
 Power
 -----
@@ -384,7 +391,7 @@ The static IR drop limit of 3% a rail is shared, 1.0% in the partitions and
 2.0% in the top, measured from the bump feed points with ideal supplies
 there, so the chip's share ends at the bumps.
 
-.. list-table:: Static IR drop, run 023 (estimates)
+.. list-table:: Static IR drop, run 026 (estimates)
    :header-rows: 1
    :widths: 30 12 30 28
 
@@ -394,7 +401,7 @@ there, so the chip's share ends at the bumps.
      - fed at
    * - ``psb_partition``
      - 1.0%
-     - 0.31%
+     - 0.34%
      - every M6 supply pin
    * - ``psb_partition`` (DR-10)
      - 1.0%
@@ -409,12 +416,13 @@ there, so the chip's share ends at the bumps.
      - VDD 2.12%, VSS 2.09%
      - the partition fed under the M7 straps, and the top
 
-Power on the sustained workload at TT is 124.32 mW for a
-partition and 513.38 mW for the block, which counts each
-partition with its own run (run 023, estimates). The analysis takes each
+Power on the sustained workload at TT is 124.33 mW for a
+partition and 513.68 mW for the block, which counts each
+partition with its own run (run 026, estimates). The analysis takes each
 SRAM's Liberty power on the workload and adds the specification's figure
 (2.0 mW for each of the 96 256x128 macros, 1.2 mW for each of the two 256x64
-macros), so a 256x128 draws 5.0 mW and a 256x64 4.19 mW (estimates).
+macros), so a 256x128 draws 5.0 mW and a 256x64
+4.19 mW (estimates).
 
 Hand-off views
 --------------
@@ -444,7 +452,7 @@ when the content of its inputs changes. None of them is in the repository.
    * - ``<level>_<corner>.lib``
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a session of its own from the functional constraints without driving cells. A model's clock-to-output is therefore its own corner's, and no driver on the clock port is counted into its arcs, so the chip's own drivers and loads apply. Each carries the clock insertion as clock-tree path arcs. Arcs that start or end at an SRAM are estimates.
    * - ``<level>_<corner>.spef``
-     - Parasitics of the routed level. The kit has one set of extraction rules, so the three files are equal. The partition's file is read once for each instance (``read_spef -path u_partition<k>``). These files and the Liberty views above come from the router's own extractor, which reads 14% more capacitance and 4% less resistance than the sign-off extraction. With the sign-off parasitics, flat hold at FF reads +2.7 ps (est.) in place of +6.1 ps (run 024's record), so allow a few ps more hold margin when timing with these files.
+     - Parasitics of the routed level. The kit has one set of extraction rules, so the three files are equal. The partition's file is read once for each instance (``read_spef -path u_partition<k>``). They come from OpenROAD's extractor run on the level's routed DEF, as in every extraction of the flow, and equal the sign-off parasitics (run 025). The Liberty views above are timed on them. Release 1.0's files came from the router's own extractor, which read 14% more capacitance and 4% less resistance, and its flat hold at FF read +6.1 ps (est.) on those files and +2.7 ps (est.) on the sign-off parasitics (run 024's record).
    * - ``<level>_<mode>.sdc``
      - The constraints of each mode, for timing the level in any STA tool (below).
    * - ``<level>_<mode>_budgets.sdc``

@@ -138,7 +138,7 @@ leaves about 352 um of width. The built core is 352.35 x 187.65 um =
 66,118 um2, 53.0% at the floorplan, and with 1.08 um margins the partition is
 354.5 x 189.8 um, 1.87 times as wide as tall (run 020's floorplan, kept
 since). After scan, the clock tree, hold repair and port buffers its standard
-cells take 2,198.5 um2 (run 023; 2,191.0 um2 in run
+cells take 2,212.0 um2 (run 026; 2,191.0 um2 in run
 022's trial of the present arrangement).
 
 The top holds its own logic and two 256x64 macros of 16.72 x 42 um in a
@@ -153,12 +153,12 @@ read mux). The rest of the partition, about 5,600 cells, does not grow with
 the pairs. No legal value comes near the planned 24,000 cells, so
 ``BANK_PAIRS`` is 12, the nearest, and the planned size is corrected.
 Nothing was added to reach the old estimate. A partition has 7,660 cells
-after synthesis, with 2,725 registers, and the top 13,551 cells, with 5,426
+after synthesis, with 2,725 registers, and the top 13,542 cells, with 5,426
 registers, most of them the dispatch tables, against 14,000 cells and 2,000
-flops planned (run 023; the top had 13,250 in run 020 with the same RTL, as
+flops planned (run 026; the top had 13,250 in run 020 with the same RTL, as
 its synthesis times the partition's views, which changed). In the
-layouts of record (run 023) a partition has 16,062
-placed cells and the top 23,192.
+layouts of record (run 026) a partition has 16,295
+placed cells and the top 22,728.
 
 Floorplan
 ---------
@@ -245,8 +245,9 @@ between the halves and along the middle band:
 The baseline it replaced, with the cells east of the rows, is
 ``images/psb_partition_baseline_placed.png``. The layout of record is drawn
 by ``make image-partition`` (placed, ``images/psb_partition_placed.png``)
-and ``make image-partition-routed`` (routed, ``images/psb_partition.png``)
-from run 023's build.
+and ``make image-partition-routed`` (routed, ``images/psb_partition.png``).
+The routed picture is drawn from run 026's build, and the placed one from
+run 023's, whose placement run 026 kept.
 
 The floorplan script derives the rows and the outline from ``BANK_PAIRS``:
 one row of pairs up to 8 pairs, and two rows of n/2 pairs above that. The
@@ -311,10 +312,10 @@ wide as tall, against "about twice as wide as tall". Run 018 tried narrower
 bands: 17.3 um (1.79) and 7.4 um (1.98) both routed with no router violation
 and positive slack, the latter with 100 to 155 ps more clock insertion. The
 partition is built with a 13 um band (``MIDDLE_BAND``, run 019). Its own
-clock tree reaches its registers by 339.1
-ps at SS, with 34.3 ps of skew over all its
-registers, and its hold cells are 9.12% of its
-cell area (run 023). With the rows of record these were 351.8 ps, 49.5 ps
+clock tree reaches its registers by 345.3
+ps at SS, with 36.3 ps of skew over all its
+registers, and its hold cells are 9.68% of its
+cell area (run 026). With the rows of record these were 351.8 ps, 49.5 ps
 and 8.32% (run 020), and 260.4 ps of insertion with the 36 um band
 (run 012).
 
@@ -425,10 +426,10 @@ top's flops are delayed to match. By our estimate a stock tree on M5 would
 take 600 to 670 ps to the far sinks of an end partition, so the trunks must
 be built on the upper layers.
 
-As built (run 023), a partition's own tree reaches its registers by
-339.1 ps at SS. In the flat design the
-latest register is at 543.7 ps and the latest
-SRAM clock pin at 538.6 ps. In run 020, with the
+As built (run 026), a partition's own tree reaches its registers by
+345.3 ps at SS. In the flat design the
+latest register is at 559.0 ps and the latest
+SRAM clock pin at 564.0 ps. In run 020, with the
 partition's rows of record, these were 351.8, 548.2 and 560.3 ps (the top's
 two SRAM clock pins, the latest of all).
 
@@ -440,27 +441,27 @@ two SRAM clock pins, the latest of all).
      - limit
      - plan
      - run 020, SS
-     - run 023, SS
+     - run 026, SS
    * - insertion delay, every register and SRAM clock pin
      - 600 ps
      - about 450 ps
      - 560.3 ps
-     - 543.7 ps
+     - 564.0 ps
    * - skew, flat
      - 100 ps
      -
      - 64.9 ps
-     - 52.2 ps
+     - 47.2 ps
    * - skew within one level
      - 80 ps
      -
      - 50.4 ps top, 31.2 ps partition
-     - 46.2 ps top, 34.3 ps partition
+     - 47.2 ps top, 36.3 ps partition
    * - hold buffers
      - 10% of cell area
      -
      - 7.83% flat, 6.74% top, 8.32% partition
-     - 8.25% flat, 6.14% top, 9.12% partition
+     - 8.39% flat, 5.28% top, 9.68% partition
 
 The skews are over the port registers and SRAM clock pins, as
 ``make clock-report`` judges them.
@@ -492,9 +493,9 @@ Uncertainty is 30 ps for setup and 10 ps for hold. Every port budget is
 counted from the mean clock arrival at the registers, and the minimum input
 and output delay is 0 for every port at the die edge. In the layouts of
 record that mean arrival at the port registers is
-486.8 ps after the top's clock pin and
-301.7 ps after the partition's, at SS
-(run 023; 496.8 and 309.5 ps in run 020, and 292.1 ps in the partition of
+486.5 ps after the top's clock pin and
+301.9 ps after the partition's, at SS
+(run 026; 496.8 and 309.5 ps in run 020, and 292.1 ps in the partition of
 run 022's trial).
 
 Die ports
@@ -549,13 +550,13 @@ set these minimum delays:
      - ``TOP_OUTPUT_HOLD_MARGIN``
 
 An input is then held as if it could change 20 ps before the mean edge, and
-an output is kept from changing until 40 ps after it, on top of the flow's
-5 ps hold margin. The constraints are read again after each repair, so
-timing and sign-off see the committed budgets. The input margin came in
-after flat timing failed hold by 7.3 ps at FF on host inputs (run 016's
-layout, in run 017's record), and the output margin after the top's
-``scan_out`` and host ready outputs held flat by only 1.1 to 7.9 ps at FF
-(run 021).
+an output is kept from changing until 40 ps after it, on top of the top's
+own hold margin of 5 ps (``TOP_HOLD_MARGIN``). The constraints are read
+again after each repair, so timing and sign-off see the committed budgets.
+The input margin came in after flat timing failed hold by 7.3 ps at FF on
+host inputs (run 016's layout, in run 017's record), and the output margin
+after the top's ``scan_out`` and host ready outputs held flat by only 1.1 to
+7.9 ps at FF (run 021).
 
 Partition boundary
 ~~~~~~~~~~~~~~~~~~
@@ -583,10 +584,10 @@ inner partitions are nearer, and the ``done_``, ``free_`` and credit paths
 run between the partition's north pins and flops in the strip beside it, so
 every placement meets 500 ps. Flat timing, with the real clocks on both
 sides, finds the worst boundary setup slack at SS into the end partitions,
-+92.8 ps into ``u_partition0`` and
-+98.9 ps into ``u_partition3``, against
-+213.9 and +218.2 ps into
-the inner two (run 023; +80.7, +83.6, +243.9 and +207.2 ps in run 020).
++90.0 ps into ``u_partition0`` and
++68.8 ps into ``u_partition3``, against
++268.3 and +168.9 ps into
+the inner two (run 026; +80.7, +83.6, +243.9 and +207.2 ps in run 020).
 
 For hold, the minimum input and output delay at the west edge is -30 ps.
 It stands for a top flop whose clock arrives early enough to change a pin
@@ -598,9 +599,9 @@ a flop's clock to output delay and the wire on top of that margin. The plan
 first took -60 ps, for a top flop clocked 60 ps early with no delay after
 it, and the constraints have used -30 ps since run 002.
 Flat, the mean arrivals at the port registers of both levels spread over
-52.2 ps at SS and 36.9 ps
+44.0 ps at SS and 41.1 ps
 at FF, and the worst of the 1,948 boundary paths holds by
-+54.7 ps at FF (run 023; 43.2 ps, 40.3 ps and
++53.1 ps at FF (run 026; 43.2 ps, 40.3 ps and
 +55.3 ps in run 020).
 
 SRAM paths
@@ -613,7 +614,10 @@ one-hot AND-OR tree of about four levels across the pairs, mux flop) leaves
 about 200 ps of slack at SS (est.). A chain of eight stages of small cells in place
 of the tree would leave about 10 ps (est.). The write bus from the partition input
 flops reaches each bit's 12 macro pins (one per pair) within the cycle. Hold
-into the SRAMs may need a few buffers on the nearest pairs.
+into the SRAMs may need a few buffers on the nearest pairs. In the layouts of
+record the partition's worst hold path at FF is one of these, from
+``u_write_path.write_data[165]`` into the ``u_high`` macro of ``g_pair[0]``,
+with +6.5 ps (run 026, est.).
 
 Power grid and IR drop
 ----------------------
@@ -634,8 +638,8 @@ The sign-off analysis counts more than that. It adds these figures to each
 SRAM's power from its Liberty view on the workload (3.0 mW), so a 256x128
 draws 5.0 mW and a 256x64 4.19 mW (estimates), and it gives each partition at the top
 its own whole run's power. In the layouts of record a partition draws
-124.32 mW and the top carries 513.38 mW
-(run 023, estimates; 124.1 and 513.7 mW in run 020, and the split rows of
+124.33 mW and the top carries 513.68 mW
+(run 026, estimates; 124.1 and 513.7 mW in run 020, and the split rows of
 run 022 drew 0.24 mW more a partition). The analysis draws a partition's
 current from its M6 pins on the partition's middle line, x = 225.6 um in the
 die, so the top's grid is built around that line (runs 016 and 021):
@@ -673,7 +677,7 @@ grid generator's offset places a strap's centre, and they are now centred.
 The strip's M5 straps went from 10.8 to 5.4 um because, with the middle line
 fed, the clock root buffers in the strip became the worst point on VDD. The
 top's own check, fed at the bumps, reads VDD 1.34% and VSS
-1.34% against its 2.0% (run 023, estimates). Run 021 read
+1.34% against its 2.0% (run 026, estimates). Run 021 read
 1.34% and 1.33% (estimates) on the new grid with run 020's partition.
 
 The partition's own analysis is fed only at the M6 points under the top's
@@ -683,8 +687,8 @@ spacing. At a 100 um pitch it was estimated at about 8 mV, 1.2%, which
 would break the partition's share alone. At 40 um the sign-off check fed at
 those points (350 of VDD and 385 of VSS, unchanged by run 021's grid) reads
 VDD 0.78% and VSS
-0.75%, against 0.31% fed at
-every M6 pin (run 023, estimates; 0.76% and 0.28% in run 020). The configuration is
+0.75%, against 0.34% fed at
+every M6 pin (run 026, estimates; 0.76% and 0.28% in run 020). The configuration is
 ``signoff/psb_partition_feed.toml``, written by ``make partition-feed`` from
 the top's floorplan. With the top's drop the levels add to
 2.12% on VDD and 2.09% on
@@ -753,7 +757,10 @@ Each level is built by one script a stage in ``flow/<level>/``, each reading
 the database that the stage before it wrote: floorplan (with the power grid
 and the scan swap), placement (with the scan stitch), clock tree, route, ECO
 and finish (fill, final checks, final database, DEF and netlist). The views
-and the GDS follow from the final database.
+and the GDS follow from the final database. Every extraction of routed wires,
+in these stages and in the views, writes a DEF and runs OpenROAD's extractor
+on it (``flow/common/extract.tcl``), which gives exactly the sign-off
+parasitics, and the constraints are then read again (run 025).
 
 The ECO stage (``eco.tcl``) reads the routed database ``5_route.odb`` and
 writes ``5_1_eco.odb``, which the finish stage reads. Hold repair pads in
@@ -763,10 +770,11 @@ delay costs about 2.7 times what it buys at FF. The stage therefore steps a
 hold cell down to the next smaller one on every setup path short of its
 target (``ECO_SETUP_TARGET``, 40 ps in the partition, and
 ``TOP_ECO_SETUP_TARGET``, 30 ps at the top), as long as every hold path
-through the cell keeps the 5 ps hold margin. Hold repair then runs only if a
-hold path fails, with a margin just under zero, because with a margin it
-also pads every endpoint that passes narrowly (96 cells and 10 ps of setup
-on its first run). Slew, load and fanout repair run only on a miss, with the
+through the cell keeps the level's hold margin (``HOLD_MARGIN``, 4 ps in the
+partition since run 025, and ``TOP_HOLD_MARGIN``, 5 ps at the top). Hold
+repair then runs only if a hold path fails, with a margin just under zero,
+because with a margin it also pads every endpoint that passes narrowly (96
+cells and 10 ps of setup on its first run). Slew, load and fanout repair run only on a miss, with the
 hold cells untouched. The changed cells are legalised with the rest locked
 and their nets routed again, and any router violation stops the stage. At
 the top it keeps the port hold margins of Timing budgets. Each change is
@@ -793,9 +801,10 @@ Measured figures
 ----------------
 
 Figures from runs, with the run that produced them. The layouts of record
-are those of run 023, built from commit 4ed8faf, with the
-partition's rows split around the standard cells and the top's grid of
-run 021. SRAM-based figures (read timing, power, IR drop) rest on the
+are those of run 026, built from commit e15cdc3, with the
+partition's rows split around the standard cells, the top's grid of
+run 021 and the sign-off extraction in the flow (run 025). SRAM-based
+figures (timing into and out of the SRAMs, power, IR drop) rest on the
 fakeram model's typical view and are estimates.
 
 .. list-table::
@@ -818,26 +827,26 @@ fakeram model's typical view and are estimates.
      - 421.3 x 811.4 um
      - run 020, unchanged since
    * - setup at SS and hold at FF, partition
-     - +43.4 / +1.7 ps
-     - run 023, sign-off
+     - +43.3 ps / +6.5 ps (est.)
+     - run 026, sign-off
    * - setup at SS and hold at FF, top
-     - +32.0 / +6.8 ps
-     - run 023, sign-off
+     - +41.4 / +7.0 ps
+     - run 026, sign-off
    * - setup at SS and hold at FF, flat
-     - +36.2 ps / +6.1 ps (est.)
-     - run 023, ``make flat-timing``
+     - +11.7 ps / +6.5 ps (est.)
+     - run 026, ``make flat-timing``
    * - partition insertion and skew at SS
-     - 339.1 ps, 34.3 ps
-     - run 023, ``make clock-report``
+     - 345.3 ps, 36.3 ps
+     - run 026, ``make clock-report``
    * - flat insertion and skew at SS
-     - 543.7 ps, 52.2 ps
-     - run 023, ``make clock-report``
+     - 564.0 ps, 47.2 ps
+     - run 026, ``make clock-report``
    * - power, partition and top (estimate)
-     - 124.32 mW, 513.38 mW
-     - run 023, sign-off
+     - 124.33 mW, 513.68 mW
+     - run 026, sign-off
    * - static IR drop, partition (estimate)
-     - 0.31% fed at every M6 pin, VDD 0.78% and VSS 0.75% fed under the top's M7 straps
-     - run 023, sign-off
+     - 0.34% fed at every M6 pin, VDD 0.78% and VSS 0.75% fed under the top's M7 straps
+     - run 026, sign-off
    * - static IR drop, top (estimate)
      - VDD 1.34%, VSS 1.34%
-     - run 023, sign-off
+     - run 026, sign-off
