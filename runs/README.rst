@@ -398,7 +398,7 @@ are in the run's record.
      - n/a
      - 0
      - 3624
-   * - 025_extraction_trial (partition, OpenROAD's extraction in the flow, not adopted)
+   * - 025_extraction_trial (partition, trial A, OpenROAD's extraction in the flow, not adopted)
      - final
      - +44.9
      - 0
@@ -406,7 +406,7 @@ are in the run's record.
      - 1
      - 0
      - 2221
-   * - 025_extraction_trial (top, OpenROAD's extraction in the flow, not adopted)
+   * - 025_extraction_trial (top, trial A, OpenROAD's extraction in the flow, not adopted)
      - final
      - +2.1
      - 0
@@ -414,3 +414,35 @@ are in the run's record.
      - 10
      - 0
      - 3854
+   * - 025_extraction_trial (partition, trial B, hold margin 4 ps, adopted)
+     - final
+     - +44.9
+     - 0
+     - +6.5
+     - 1
+     - 0
+     - 2212
+   * - 025_extraction_trial (top, trial B, adopted)
+     - final
+     - +41.7
+     - 0
+     - +7.0
+     - 1
+     - 0
+     - 3666
+   * - 026_closing_signoff (partition, sign-off, whole run from a clean checkout, SIGNOFF PASS)
+     - final
+     - +43.3
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 2212
+   * - 026_closing_signoff (top, sign-off, whole run from a clean checkout, SIGNOFF PASS)
+     - final
+     - +41.4
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 3666
