@@ -446,3 +446,19 @@ are in the run's record.
      - n/a
      - 0
      - 3666
+   * - 027_release (partition, sign-off with the release bars, clean checkout of release 1.1, SIGNOFF PASS)
+     - final
+     - +43.3
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 2212
+   * - 027_release (top, sign-off with the release bars, clean checkout of release 1.1, SIGNOFF PASS)
+     - final
+     - +41.4
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 3666

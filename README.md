@@ -20,30 +20,34 @@ in [doc/model.rst](doc/model.rst).
 
 ## Status
 
-**Release 1.0 is commit `f8ba8a4`.** In a clean clone of it,
-`make signoff SIGNOFF_FLAGS=--release HANDOFF_RUN=024` (run 024) gave SIGNOFF
+**Release 1.1 is commit `65f0e15`.** In a clean clone of it,
+`make signoff SIGNOFF_FLAGS=--release HANDOFF_RUN=027` (run 027) gave SIGNOFF
 PASS at both levels under the sign-off command's release bars, with nothing
 open and every recorded figure within 2% of runs/signoff.csv, and the
 partition's DR-10 ir check and every one of the project's own checks passed.
-The layouts are those of run 023 (`make signoff SIGNOFF_FLAGS=--record` in a
-clean clone of `4ed8faf`), which wrote runs/signoff.csv; run 024 rebuilt none
-of them and read the same figures. signoff/pending is empty. The figures
-below come from run 024 and its record,
-[runs/024_release.rst](runs/024_release.rst); figures that rest on the SRAMs'
-abstract model (fakeram, one typical view: timing into and out of the macros,
-power and IR drop) are estimates and are marked (est.).
+Its layouts were built and recorded by run 026 (`make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of `e15cdc3`), the first with the
+flow's extraction equal to sign-off's (run 025). Release 1.0 is commit
+`f8ba8a4` (run 024, tag `v1.0`), with the layouts of run 023; release 1.1 is tag
+`v1.1`.
+signoff/pending is empty. The figures below come from run 026 and its
+record, [runs/026_closing_signoff.rst](runs/026_closing_signoff.rst), and
+run 027 read the same ([runs/027_release.rst](runs/027_release.rst));
+figures that rest on the SRAMs' abstract model (fakeram, one typical view:
+timing into and out of the macros, power and IR drop) are estimates and are
+marked (est.).
 
 | target (specification) | partition | top | flat, both levels | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +43.4 ps | +32.0 ps | +36.2 ps | sign-off `slack`; `make flat-timing` |
-| hold at SS and FF, 10 ps uncertainty | +24.4 / +1.7 ps | +22.0 / +6.8 ps | +20.0 ps / +6.1 ps (est.) | sign-off `slack`; `make flat-timing` |
-| shift mode (10 ns), setup at SS | +5,573.3 ps | +145.1 ps | +127.3 ps | sign-off `slack`; `make flat-timing` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +43.3 ps | +41.4 ps | +11.7 ps | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF, 10 ps uncertainty | +22.2 ps / +6.5 ps (est.) | +21.9 / +7.0 ps | +21.9 ps / +6.5 ps (est.) | sign-off `slack`; `make flat-timing` |
+| shift mode (10 ns), setup at SS | +5,572.2 ps | +139.8 ps | +136.0 ps | sign-off `slack`; `make flat-timing` |
 | port budgets: host 500 ps, channel 380 ps, APB 5 ns | met | met | met | `sdc` and `slack` checks, flat boundary paths |
-| SLVT at most 28% of cells | 9.1% | 2.1% | 7.3% | `make checks` |
-| insertion delay at most 600 ps (SS) | 339.1 ps | 536.3 ps | 543.7 ps | `make clock-report` |
-| skew at most 100 ps flat, 80 ps within a level (SS) | 34.3 ps | 46.2 ps | 52.2 ps | `make clock-report` |
-| hold buffers under 10% of cell area | 9.12% | 6.14% | 8.25% | `make clock-report` |
-| static IR drop: 1.0% partition, 2.0% top, 3% a rail (est.) | 0.31% fed at every M6 pin; VDD 0.78%, VSS 0.75% fed under the top's M7 straps (DR-10) | VDD 1.34%, VSS 1.34% | VDD 2.12%, VSS 2.09% (sum of the levels) | sign-off `ir` checks |
+| SLVT at most 28% of cells | 9.0% | 3.5% | 7.6% | `make checks` |
+| insertion delay at most 600 ps (SS) | 345.3 ps | 564.0 ps | 564.0 ps | `make clock-report` |
+| skew at most 100 ps flat, 80 ps within a level (SS) | 36.3 ps | 47.2 ps | 47.2 ps | `make clock-report` |
+| hold buffers under 10% of cell area | 9.68% | 5.28% | 8.39% | `make clock-report` |
+| static IR drop: 1.0% partition, 2.0% top, 3% a rail (est.) | 0.34% fed at every M6 pin; VDD 0.78%, VSS 0.75% fed under the top's M7 straps (DR-10) | VDD 1.34%, VSS 1.34% | VDD 2.12%, VSS 2.09% (sum of the levels) | sign-off `ir` checks |
 | die area goal: 68,000 um2 partition, 345,000 um2 top | 67,290 um2 | 341,817 um2 | | sign-off `goals` |
 | partition about twice as wide as tall, 53% at the floorplan | 354.5 x 189.8 um, 1.87 wide to 1 tall | | | `make checks`, layout check |
 | channels between partitions at most 12 um | | 11.98 um | | `make checks` |
@@ -51,8 +55,8 @@ power and IR drop) are estimates and are marked (est.).
 | one beat a cycle while slots are free, one program in 16 failing | | | 1000 per mille | bench `workload` |
 | no reserved slot lost | | | 0 | bench `workload` |
 | write latency (P1) and read latency (P9) at most 6 cycles | | | P1 4 cycles, P9 5 cycles, worst over the 12 runs | `make test` at commit `c3dacd5`, checkers in `tb/checks` |
-| power on the sustained workload (est.) | 124.32 mW | 513.38 mW, the four partitions included | | sign-off `power` |
-| cells (planned 24,000 a partition, 14,000 top) | 7,660 synthesized | 13,551 synthesized; 43,849 over both levels | | sign-off `size`, `levels` |
+| power on the sustained workload (est.) | 124.33 mW | 513.68 mW, the four partitions included | | sign-off `power` |
+| cells (planned 24,000 a partition, 14,000 top) | 7,660 synthesized | 13,542 synthesized; 43,840 over both levels | | sign-off `size`, `levels` |
 | router violations, DRC, LVS | 0, clean (137 of 684 windows), clean | 0, clean (706 of 3,526 windows), clean | | sign-off runs |
 
 No entry misses its target; the thin margins are listed under Open.
@@ -76,11 +80,22 @@ No entry misses its target; the thin margins are listed under Open.
 - Both levels from RTL to GDS, with an ECO stage on each routed database,
   rebuilt by one command from a clean checkout (`make signoff`).
 - Sign-off: SIGNOFF PASS for `psb_partition` and for `laumontite_psb` with
-  the die-area goals of the locked limits (run 023), with DR-10's ir check;
-  figures recorded in [runs/signoff.csv](runs/signoff.csv).
-- Release 1.0 (commit `f8ba8a4`): the same sign-off with the release bars
-  from a clean clone (run 024), and its hand-off (`make handoff
-  HANDOFF_RUN=024`), whose manifest names the run and the commit.
+  the die-area goals of the locked limits (run 026, commit `e15cdc3`), with
+  DR-10's ir check; figures recorded in [runs/signoff.csv](runs/signoff.csv).
+- Release 1.1 (commit `65f0e15`, run 027) and release 1.0 (commit
+  `f8ba8a4`, run 024): the same sign-off with the release bars from a clean
+  clone, and the hand-off (`make handoff HANDOFF_RUN=<run>`), whose manifest
+  names the run and the commit.
+- The flow's extraction (run 025): the router's own extractor read 14% more
+  capacitance and 4% less resistance than sign-off's, so the flow's reports,
+  the partition's Liberty views and `make flat-timing` were optimistic at FF
+  (release 1.0's flat hold +6.1 ps read +2.7 ps (est.) on sign-off's
+  parasitics, [runs/024_release.rst](runs/024_release.rst)). Every routed
+  extraction now runs OpenROAD's extractor on a DEF, which gives the
+  sign-off parasitics exactly, the constraints are read again after it, and
+  the partition's hold margin is 4 ps. The flow's slacks lie within 1.6 ps
+  of sign-off's, and the partition's hold at FF went from +1.7 to
+  +6.5 ps (est.).
 - The top's grid with margin (run 021): a bump column pair on the
   partitions' middle line and M5 straps every 5.4 um took the top's drop from
   1.91% / 1.998% to 1.34% / 1.34% (est.).
@@ -91,17 +106,17 @@ No entry misses its target; the thin margins are listed under Open.
 - The partition's floorplan (run 022): each pair row split in two halves
   with the read tree and gearboxes between them; setup +43.4 ps (run 020:
   +30.0) and clock insertion at SS 339.1 ps in the partition and 543.7 ps
-  flat (run 020: 341.0 and 560.3 ps). It cost hold margin (Open).
+  flat (run 020: 341.0 and 560.3 ps), in run 023.
 - The hand-off (`make handoff`): database, GDS, LEF, netlist, Liberty and
   SPEF of slow, typical and fast, SDC of both modes with the clock reference
   resolved and read by OpenSTA alone, the budgets as a table and as SDC, the
   scan chains, the clock report and flat-timing summary, and a manifest, for
   both levels ([doc/integration.rst](doc/integration.rst)).
-- CI (`.ci/run`) from a clean clone with an empty HOME and a bare
-  environment: bench (12 passed, 0 failed), the sign-off command's lock,
-  design, bench, coverage and mutants checks, the partition through
-  placement with its layout check and equivalence proof, and the early
-  checks of both levels (commit `084143e`).
+- CI (`.ci/run`) from a clean clone with an empty HOME and no environment
+  but PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE: bench (12 passed, 0 failed),
+  the sign-off command's lock, design, bench, coverage and mutants checks,
+  the partition through placement with its layout check and equivalence
+  proof, and the early checks of both levels (commit `e15cdc3`, 11 minutes).
 - The project's own checks: flat timing in both modes at SS and FF, the
   clock report, SLVT share, aspect, channel width, chain lengths, the
   configuration's power sources, a shift simulation of every chain and a
@@ -112,26 +127,16 @@ No entry misses its target; the thin margins are listed under Open.
 Nothing stands in [signoff/pending](signoff/pending). Weaknesses that pass
 their limits, and what was not done:
 
-- runs/signoff.csv holds run 023's figures rather than the release run's:
-  the sign-off command writes the record only in a run of its own and
-  refuses `--record` with `--release` ("CI and releases compare figures with
-  the record; write it in a run of your own"). Run 024 found every recorded
-  figure equal to run 023's.
-- The flow extracts its routed wires with the router's own extractor, which
-  reads 14% more capacitance and 4% less resistance than the sign-off
-  command's extraction. The flow's reports, the partition's Liberty views
-  that the top's sign-off reads, the hand-off SPEF and `make flat-timing`
-  all rest on it, so they are optimistic at FF. Flat timing with the sign-off
-  command's parasitics reads hold at FF +2.7 ps (est.) rather than +6.1 ps,
-  on the same partition write-data path into an SRAM, and setup at SS
-  +37.4 ps rather than +36.2 ps ([runs/024_release.rst](runs/024_release.rst)).
-  Trial run 025 moved every extraction of the flow to OpenROAD's extractor,
-  which gives the sign-off command's parasitics exactly, and read the
-  constraints again after each. The partition's own view then equalled
-  sign-off's (hold at FF +6.1 ps), but its hold cells reached 10.05% of its
-  cell area against 10%, and the top's tree, built against partition views
-  5 ps later, left the top's setup at +2.1 ps and flat setup at +1.6 ps. It
-  was not adopted ([runs/025_extraction_trial.rst](runs/025_extraction_trial.rst)).
+- runs/signoff.csv holds run 026's figures, and release 1.1's run compared
+  with them: the sign-off command writes the record only in a run of its own
+  and refuses `--record` with `--release` ("CI and releases compare figures
+  with the record; write it in a run of your own").
+- Flat setup at SS is +11.7 ps where the top alone has
+  +41.4 ps: the top's tree clocks the partitions'
+  registers 10 to 30 ps after its own, so the flat mean arrival, from which
+  the host inputs' 500 ps budget counts, moves later, and the worst flat path
+  is `host_wr_valid` into `u_ingress.budget[9]`. Release 1.0 had +36.2 ps
+  flat ([runs/025_extraction_trial.rst](runs/025_extraction_trial.rst)).
 - DRC ran on a sample of each die's 10 um windows, as the sign-off command
   draws them: 706 of 3,526 windows at the top and
   137 of 684 in the partition ("--seed draws others");
@@ -144,26 +149,26 @@ their limits, and what was not done:
 - The SRAMs are the kit's fakeram abstracts with one typical view, derated
   10% either way, and Liberty's power, so timing into and out of them,
   power and IR drop are estimates.
-- The partition's hold at FF is thin: +1.7 ps in sign-off (run 020:
-  +7.6 ps), on the west-edge write data inputs with their -30 ps budget
-  (`wr_data[11]` into `u_write_path.write_data[11]`), and its hold cells
-  are 9.12% of its cell area against 10% (run 020: 8.32%). Run 022's trial
-  of the split rows read +8.0 ps and 8.0% before the partition's outputs got
-  their slew limit and the ECO its slew repair (run 023); the flow's own view
-  read +4.6 ps, so its hold repair stopped short of sign-off's margin. Run
-  025 found two causes: the router's extraction (above), and the routed hold
-  repair, which timed the port budgets from the clock arrivals before
-  extraction (the constraints were not read again).
-- Hold at FF at the top is +6.8 ps in sign-off and +6.1 ps (est.) flat,
-  against +7.3 ps and +7.3 ps in run 020: the aim of no worse hold while
-  setup gained (top +10.2 to +32.0 ps, flat +6.5 to +36.2 ps) was missed by
-  0.5 and 1.2 ps (est.). The flat worst is the partition's own write data
-  into an SRAM, so it rests on the SRAM model, and it reads +2.7 ps (est.)
-  with the sign-off command's parasitics.
+- Hold at FF is below run 020's at both levels: the partition
+  +6.5 ps (est.; run 020 +7.6 ps), on its write data
+  into an SRAM, the top +7.0 ps (run 020 +7.3 ps) and flat
+  +6.5 ps (est.; run 020 +7.3 ps), so the aim of no worse
+  hold while setup gained is still missed, by less than in release 1.0
+  (+1.7, +6.8 and, on sign-off's parasitics, +2.7 ps (est.)). The
+  partition's hold cells are 9.68% of its cell
+  area against 10%.
 - The top's tree builder leaves the partitions' registers within its 40 ps
   skew bound of the top's, and which way decides whether the top's inputs or
-  outputs need hold margin for flat timing; both get it now (20 and 40 ps),
-  and the top's hold cells are 6.14% of its cell area.
+  outputs need hold margin for flat timing; both get it (20 and 40 ps), and
+  the top's hold cells are 5.28% of its cell area. The
+  tree's outcome moves with small changes in the partition's views: on run
+  025's trial A partition (hold margin 5 ps) the top's setup came out at
+  +2.1 ps, on trial B's (4 ps) at +41.7 ps.
+- Release 1.1's top pins are not where release 1.0 put them: the top was
+  laid out again, and 430 of its 1,335 pins moved by up to 48 um, within the
+  stretches of the integration notes. The partition's pins did not move.
+- The hand-off's constraint check reads each SDC file against the slow
+  Liberty only; the typical and fast views were not read with them.
 - The read-latency checker (P9) judges only beats with nothing of their
   channel ahead of them, a few per run; the others are checked for data and
   order only. The latency checkers bind into the RTL, so the sign-off
@@ -210,7 +215,7 @@ The project needs the sign-off command `signoff`, which judges every level
 from `signoff/NAME.toml`; only its SIGNOFF PASS counts as signed off. The
 synthesis, place-and-route, simulation and equivalence tools, their versions
 and which step each runs are listed in [tools/README.rst](tools/README.rst).
-It also uses Verilator, OpenROAD (pictures), OpenSTA (the hand-off constraints
+It also uses Verilator, OpenROAD (extraction of routed wires, pictures), OpenSTA (the hand-off constraints
 check), KLayout with its Python module (GDS), Python 3, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 and rumur from Debian (`make model` only).
 
