@@ -116,7 +116,8 @@ No entry misses its target; the thin margins are listed under Open.
   but PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE: bench (12 passed, 0 failed),
   the sign-off command's lock, design, bench, coverage and mutants checks,
   the partition through placement with its layout check and equivalence
-  proof, and the early checks of both levels (commit `e15cdc3`, 11 minutes).
+  proof, and the early checks of both levels (commit `94587ba`, 9 minutes;
+  also at `e15cdc3`).
 - The project's own checks: flat timing in both modes at SS and FF, the
   clock report, SLVT share, aspect, channel width, chain lengths, the
   configuration's power sources, a shift simulation of every chain and a
