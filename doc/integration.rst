@@ -294,6 +294,17 @@ Firmware must therefore write the configuration again after every core
 reset. A reset of ``apb_rst_n`` alone keeps the configuration and leaves
 core traffic running.
 
+Write-protected dies
+--------------------
+
+From release 1.2 a status with WP# (bit 7) at 0 ends the program without a
+re-issue, whatever FAIL says and whatever ``RETRY_LIMIT`` allows. The
+completion then has fail = 1, the status byte as the die returned it, and the
+re-issues done before that status. Firmware tells a write-protected die from
+a worn page by bit 7 of the completion's status field (bit 23 of
+``host_cpl_data``). No port, register or completion field changed. Up to
+release 1.1 such a program was sent ``RETRY_LIMIT`` + 1 times.
+
 Configuration
 -------------
 

@@ -394,8 +394,29 @@ sequence in Design of High-speed Solid State Drive in FPGA, section 2.2.
 Status (``ch<N>_status``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bit 0 is FAIL. The other bits are not interpreted and are carried into the
-completion.
+Bit 0 is FAIL and bit 7 is WP#, which the die drives to 0 while it is
+write-protected. The other bits are not interpreted. The whole byte is carried
+into the completion as it was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bit 7 (WP#)
+     - bit 0 (FAIL)
+     - outcome of the attempt
+   * - 1
+     - 0
+     - passed, and the program completes with fail = 0
+   * - 1
+     - 1
+     - failed, and the program is re-issued while retries are left (see Retry and completion)
+   * - 0
+     - any
+     - failed, and the program completes at once with fail = 1
+
+The WP# rule holds from release 1.2. Up to release 1.1 bit 7 was not
+interpreted, so a FAIL with WP# at 0 was re-issued like any other FAIL.
 
 Completion (``host_cpl_data``) and completion word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,7 +446,7 @@ returned on ``host_cpl_data``, and bits 63:32 can be read in
      - the descriptor's channel
    * - 31
      - fail
-     - 1 when the last attempt failed or the program was rejected
+     - 1 when the last attempt's status had FAIL at 1 or WP# at 0, or the program was rejected
    * - 55:32
      - final row
      - row of the last attempt with the plane bit cleared, or the descriptor's row as given for a rejected program
@@ -469,7 +490,7 @@ Completion record (``done_record``)
      - re-issues done
    * - 56
      - fail
-     -
+     - FAIL of the last status, or WP# at 0
    * - 57
      - local channel
      - the top reports channel 2k + this bit
@@ -589,14 +610,23 @@ next 80h on a channel follows the status of the previous attempt.
 Retry and completion
 ~~~~~~~~~~~~~~~~~~~~
 
-On a FAIL status with retries below ``RETRY_LIMIT``, the retry count goes up
-by one and the whole program is sent again (all planes, same slots, same
-data) at the next row. On a FAIL with retries equal to ``RETRY_LIMIT`` the
-program completes with fail = 1, and on a passing status it completes with
-fail = 0. In both cases the partition then releases the program's slots
-with a ``free_`` pulse and sends its record on ``done_``. With
-``RETRY_LIMIT`` = 3, a program that keeps failing is sent 4 times and
-completes with retries = 3.
+The decision is made on the status byte that was taken, never on the pins
+later. On a FAIL status with WP# at 1 and retries below ``RETRY_LIMIT``, the
+retry count goes up by one and the whole program is sent again (all planes,
+same slots, same data) at the next row. Every other taken status is final.
+The program completes with fail = 0 on a passing status (FAIL at 0, WP# at
+1), and with fail = 1 on a FAIL with retries equal to ``RETRY_LIMIT`` or on
+any status with WP# at 0. In every case the partition then releases the
+program's slots with a ``free_`` pulse and sends its record on ``done_``,
+carrying the status byte as taken and the re-issues done so far. With
+``RETRY_LIMIT`` = 3, a program that keeps failing with WP# at 1 is sent 4
+times and completes with retries = 3.
+
+A write-protected die performs no program, so a re-issue to it cannot
+succeed. From release 1.2 a status with WP# at 0 ends the program at once.
+For example, with ``RETRY_LIMIT`` = 3, a program whose first attempt fails
+with WP# at 1 and whose second attempt returns 0x0D (FAIL at 1, WP# at 0)
+is sent twice and completes with fail = 1, status 0x0D and retries = 1.
 
 Completions of the issued programs of one channel leave in program order.
 The order between channels, and between partitions, is free.
@@ -650,7 +680,7 @@ high unless stated, and are checked by the testbench.
    * - P1
      - A beat accepted at ``host_wr`` in cycle t is written to its bank within 6 cycles.
    * - P2
-     - When the status that ends a program (pass, or the last failure) is taken at ``ch<N>_status_valid`` in cycle t, its slots can be allocated from cycle t + 8 at the latest. If the unit of the next beat waits only for those slots, ``host_wr_ready`` is high by cycle t + 10.
+     - When the status that ends a program (pass, the last failure, or any status with WP# at 0) is taken at ``ch<N>_status_valid`` in cycle t, its slots can be allocated from cycle t + 8 at the latest. If the unit of the next beat waits only for those slots, ``host_wr_ready`` is high by cycle t + 10.
    * - P3
      - With the channel idle and its credit back, the first 80h of a program is valid at ``ch<N>_cmd`` within 16 cycles after its last beat is accepted at ``host_wr``.
    * - P4
@@ -658,7 +688,7 @@ high unless stated, and are checked by the testbench.
    * - P5
      - With the completion queue empty and ``host_cpl_ready`` high, ``host_cpl_valid`` rises within 16 cycles after the status is taken.
    * - P6
-     - After a FAIL status with retries left, the re-issued 80h is valid within 8 cycles.
+     - After a FAIL status with WP# at 1 and retries left, the re-issued 80h is valid within 8 cycles. A status with WP# at 0 is never followed by a re-issue.
    * - P7
      - Ingress takes one beat a cycle while the unit of the next beat has a slot, across unit and program boundaries, provided each program's descriptor was accepted at least 4 cycles before its first beat. Each channel's data port sends one word a cycle while ``ch<N>_data_ready`` is high, which is 1,024 cycles a slot.
    * - P8
@@ -823,6 +853,16 @@ Meeting cases
      - Completes with ``apb_pslverr`` and no effect (see Reset).
    * - A status with no program waiting
      - Ignored. This covers a status before the 10h has transferred, a status on an idle channel, a second status after one has been taken, and a status during or after a core reset.
+   * - WP# at 0 on the first attempt
+     - The program is not re-issued. It completes with fail = 1, the status as taken and retries = 0, and its slots are released as for any final status (P2).
+   * - WP# at 0 on a re-issue
+     - The program completes with fail = 1, the status of that attempt and retries equal to the re-issues already done, without a further re-issue, whatever ``RETRY_LIMIT`` allows.
+   * - WP# at 0 with FAIL at 0
+     - Treated as a failure. The program completes with fail = 1 and is not re-issued.
+   * - WP# at 0 with ``RETRY_LIMIT`` = 0
+     - Same outcome as a FAIL with no retries: one attempt, fail = 1, retries = 0.
+   * - A stray or second status with WP# at 0 after a passing status
+     - Ignored like any status with no program waiting. The program completes once, passed, with the byte that was taken.
    * - A beat whose tag differs from its program's
      - The beat is still accepted and written, so unit and beat counts stay aligned. The program is marked, its later beats are taken as usual, and it is never sent to the channel. Its slots are freed once its last beat is written, and it completes with fail = 1, status 0, retries 0 and bit 60 set.
    * - A descriptor with plane mask 00

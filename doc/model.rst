@@ -51,7 +51,9 @@ Message model
   It can also send a status when none is owed, which the sequencer must
   ignore.
 * A fail with retries left re-issues the program. A pass, or a fail at the
-  limit (1 in the model), frees the slots and completes the program.
+  limit (1 in the model), frees the slots and completes the program. A
+  status with WP# at 0 (release 1.2) ends the program like a fail at the
+  limit, so the models' final status stands for it too.
 * An APB write of either reservation can come at any time, with any value from
   0 to one above the bound. The pslverr rules decide whether the register
   changes.

@@ -38,8 +38,9 @@ sends the program (descriptor fields and slot list) to the pending-program
 register of its channel in the partition. The sequencer then reads the
 plane's four slots through the partition's read path and gearbox, sends
 command and data words to the channel controller, and waits for the status.
-On pass, or after the last retry, it frees the slots and sends a completion
-record to the top's completion queue, a second 256x64 SRAM.
+On pass, after the last retry, or on a status that says the die is
+write-protected (WP# at 0, from release 1.2), it frees the slots and sends a
+completion record to the top's completion queue, a second 256x64 SRAM.
 
 The write reaches its bank 4 cycles after the beat is accepted (port flop,
 steering flop, partition input flop, SRAM write), against a limit of 6. A
