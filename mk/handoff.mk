@@ -2,6 +2,10 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUN ?= unnamed
+HANDOFF_RELEASE = Release 1.2: the write-protect ECO on the routed layouts of release 1.1.|\
+  The patched logic of the partition went into its released routed database (eco/, mk/release_eco.mk).|\
+  The top keeps the netlist, placement, pins and clock tree of release 1.1 and was timed with the new partition views.|\
+  Pins, outlines and LEF files of both levels are those of release 1.1.
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_THREADS = 2
@@ -32,20 +36,20 @@ handoff_copy = @mkdir -p $(@D) && cp $< $@ && echo "hand-off: $@"
 # One level's hand-off: $(1) the level, $(2) its layout results, $(3) the files
 # that its constraints are resolved from, $(4) the router's extra settings,
 # $(5) the netlists that its scan chains run through, $(6) the Liberty that
-# stands for its partitions
+# stands for its partitions, $(7) the hand-off folder
 define handoff_level
 HANDOFF_FILES += $$(foreach suffix,.odb .gds .lef .v \
     $$(foreach corner,$$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef) \
-    $$(foreach mode,$$(HANDOFF_MODES),_$$(mode).sdc _$$(mode)_budgets.sdc),$$(HANDOFF)/$(1)/$(1)$$(suffix)) \
-  $$(HANDOFF)/$(1)/budgets.csv $$(HANDOFF)/$(1)/scan_chains.csv $$(HANDOFF)/$(1)/sdc_check.txt
+    $$(foreach mode,$$(HANDOFF_MODES),_$$(mode).sdc _$$(mode)_budgets.sdc),$(7)/$(1)/$(1)$$(suffix)) \
+  $(7)/$(1)/budgets.csv $(7)/$(1)/scan_chains.csv $(7)/$(1)/sdc_check.txt
 
 # Views as the layout wrote them
-$$(HANDOFF)/$(1)/$(1).odb: $(2)/final.odb ; $$(handoff_copy)
-$$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds ; $$(handoff_copy)
-$$(HANDOFF)/$(1)/$(1).v: $(2)/final.v ; $$(handoff_copy)
-$$(HANDOFF)/$(1)/$(1).lef: $(2)/$(1).lef ; $$(handoff_copy)
-$$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF)/$(1)/$(1)_$$(corner).lib): $$(HANDOFF)/$(1)/%: $(2)/% ; $$(handoff_copy)
-$$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF)/$(1)/$(1)_$$(corner).spef): $$(HANDOFF)/$(1)/%: $(2)/% ; $$(handoff_copy)
+$(7)/$(1)/$(1).odb: $(2)/final.odb ; $$(handoff_copy)
+$(7)/$(1)/$(1).gds: $(2)/final.gds ; $$(handoff_copy)
+$(7)/$(1)/$(1).v: $(2)/final.v ; $$(handoff_copy)
+$(7)/$(1)/$(1).lef: $(2)/$(1).lef ; $$(handoff_copy)
+$$(foreach corner,$$(HANDOFF_CORNERS),$(7)/$(1)/$(1)_$$(corner).lib): $(7)/$(1)/%: $(2)/% ; $$(handoff_copy)
+$$(foreach corner,$$(HANDOFF_CORNERS),$(7)/$(1)/$(1)_$$(corner).spef): $(7)/$(1)/%: $(2)/% ; $$(handoff_copy)
 
 # Constraints of each mode with the mean clock arrival resolved on the final
 # layout, every corner loaded; the router also writes them back whole, for the budgets
@@ -65,7 +69,7 @@ $$(foreach mode,$$(HANDOFF_MODES),$(2)/handoff_$$(mode).sdc): $(2)/handoff_%.sdc
 
 $(2)/handoff_%_flat.sdc: $(2)/handoff_%.sdc ;
 
-$$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF)/$(1)/$(1)_$$(mode).sdc): $$(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/handoff_%.sdc
+$$(foreach mode,$$(HANDOFF_MODES),$(7)/$(1)/$(1)_$$(mode).sdc): $(7)/$(1)/$(1)_%.sdc: $(2)/handoff_%.sdc
 	$$(handoff_copy)
 
 # Port budgets of both modes, as a table and as SDC
@@ -73,17 +77,17 @@ $(2)/budgets.inputs: $(2)/final.v $$(foreach mode,$$(HANDOFF_MODES),$(2)/handoff
   scripts/budgets.py scripts/netlist.py FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^))
 
-$$(HANDOFF)/$(1)/budgets.csv $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF)/$(1)/$(1)_$$(mode)_budgets.sdc) &: $(2)/budgets.inputs
-	@mkdir -p $$(HANDOFF)/$(1)
+$(7)/$(1)/budgets.csv $$(foreach mode,$$(HANDOFF_MODES),$(7)/$(1)/$(1)_$$(mode)_budgets.sdc) &: $(2)/budgets.inputs
+	@mkdir -p $(7)/$(1)
 	python3 scripts/budgets.py --level $(1) --netlist $(2)/final.v \
 	  $$(foreach mode,$$(HANDOFF_MODES),--mode $$(mode)=$(2)/handoff_$$(mode)_flat.sdc) \
-	  --csv $$(HANDOFF)/$(1)/budgets.csv --sdc-dir $$(HANDOFF)/$(1)
+	  --csv $(7)/$(1)/budgets.csv --sdc-dir $(7)/$(1)
 
 # Scan chains traced from the final netlists
 $(2)/scan.inputs: $(5) scripts/scan_chains.py scripts/check_targets.py scripts/netlist.py FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^))
 
-$$(HANDOFF)/$(1)/scan_chains.csv: $(2)/scan.inputs
+$(7)/$(1)/scan_chains.csv: $(2)/scan.inputs
 	@mkdir -p $$(@D)
 	python3 scripts/scan_chains.py --partition $$(firstword $(5)) $$(addprefix --top ,$$(word 2,$(5))) \
 	  --limit $$(SCAN_CHAIN_MAX) --csv $$@ || { rm -f $$@; exit 1; }
@@ -92,35 +96,59 @@ $$(HANDOFF)/$(1)/scan_chains.csv: $(2)/scan.inputs
 # and Liberty; any message while reading fails
 HANDOFF_SDC_$(1) = $$(foreach mode,$$(HANDOFF_MODES),$(1)_$$(mode) $(1)_$$(mode)_budgets)
 
-$$(foreach name,$$(HANDOFF_SDC_$(1)),$(2)/sdc_check_$$(name).inputs): $(2)/sdc_check_%.inputs: $$(HANDOFF)/$(1)/%.sdc \
-  $$(HANDOFF)/$(1)/$(1).v $(6) scripts/check_handoff_sdc.tcl FORCE
+$$(foreach name,$$(HANDOFF_SDC_$(1)),$(2)/sdc_check_$$(name).inputs): $(2)/sdc_check_%.inputs: $(7)/$(1)/%.sdc \
+  $(7)/$(1)/$(1).v $(6) scripts/check_handoff_sdc.tcl FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^))
 
 $$(foreach name,$$(HANDOFF_SDC_$(1)),$(2)/sdc_check_$$(name).txt): $(2)/sdc_check_%.txt: $(2)/sdc_check_%.inputs
 	@mkdir -p $(2)/logs
 	KIT_DIR=$$(KIT_DIR) CELL_VTS='$$(CELL_VTS)' CORNER=$$(HANDOFF_CHECK_CORNER) DESIGN_TOP=$(1) \
-	  NETLISTS=$$(HANDOFF)/$(1)/$(1).v BLOCK_LIBERTY=$$(strip $(6)) SDC_FILE=$$(HANDOFF)/$(1)/$$*.sdc \
+	  NETLISTS=$(7)/$(1)/$(1).v BLOCK_LIBERTY=$$(strip $(6)) SDC_FILE=$(7)/$(1)/$$*.sdc \
 	  sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(2)/logs/9_sdc_check_$$*.log 2>&1 \
 	  || { grep -A20 '^FAIL' $(2)/logs/9_sdc_check_$$*.log || tail -3 $(2)/logs/9_sdc_check_$$*.log; exit 1; }
 	grep -q '^PASS ' $(2)/logs/9_sdc_check_$$*.log
 	grep -E '^(PASS |check_setup: )' $(2)/logs/9_sdc_check_$$*.log > $$@
 
-$$(HANDOFF)/$(1)/sdc_check.txt: $$(foreach name,$$(HANDOFF_SDC_$(1)),$(2)/sdc_check_$$(name).txt)
+$(7)/$(1)/sdc_check.txt: $$(foreach name,$$(HANDOFF_SDC_$(1)),$(2)/sdc_check_$$(name).txt)
 	cat $$^ > $$@
 endef
 
-# The partition first: the top's check reads its Liberty from the hand-off
-$(eval $(call handoff_level,psb_partition,$(PARTITION_RESULTS),\
-  $(PARTITION_RESULTS)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_RESULTS)/psb_partition_$(corner).spef) \
+# Release 1.2 is the ECO's layouts (mk/release_eco.mk). The partition first: the
+# top's check reads its Liberty from the hand-off.
+HANDOFF_PARTITION = $(BUILD)/psb_partition_eco
+HANDOFF_TOP = $(BUILD)/laumontite_psb_eco
+
+define handoff_release
+$(eval $(call handoff_level,psb_partition,$(1),\
+  $(1)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(1)/psb_partition_$(corner).spef) \
   flow/common/read_kit.tcl flow/psb_partition/handoff_sdc.tcl scripts/resolve_sdc.tcl,,\
-  $(PARTITION_RESULTS)/final.v,))
-$(eval $(call handoff_level,laumontite_psb,$(TOP_RESULTS),\
-  $(TOP_RESULTS)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(TOP_RESULTS)/laumontite_psb_$(corner).spef) \
-  $(PARTITION_RESULTS)/psb_partition.lef $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_RESULTS)/psb_partition_$(corner).lib) \
+  $(1)/final.v,,$(3)))
+$(eval $(call handoff_level,laumontite_psb,$(2),\
+  $(2)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(2)/laumontite_psb_$(corner).spef) \
+  $(1)/psb_partition.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/psb_partition_$(corner).lib) \
   flow/common/read_kit.tcl flow/laumontite_psb/read_partition.tcl flow/laumontite_psb/handoff_sdc.tcl scripts/resolve_sdc.tcl,\
-  PARTITION_LEF=$(PARTITION_RESULTS)/psb_partition.lef PARTITION_LIBERTY=$(PARTITION_RESULTS)/psb_partition_slow.lib,\
-  $(PARTITION_RESULTS)/final.v $(TOP_RESULTS)/final.v,\
-  $(HANDOFF)/psb_partition/psb_partition_$(HANDOFF_CHECK_CORNER).lib))
+  PARTITION_LEF=$(1)/psb_partition.lef PARTITION_LIBERTY=$(1)/psb_partition_slow.lib,\
+  $(1)/final.v $(2)/final.v,\
+  $(3)/psb_partition/psb_partition_$(HANDOFF_CHECK_CORNER).lib,$(3)))
+endef
+
+$(eval $(call handoff_release,$(HANDOFF_PARTITION),$(HANDOFF_TOP),$(HANDOFF)))
+
+# Release 1.1's views, made again from the frozen design, only to be compared
+# with the digests recorded for release 1.1
+HANDOFF_RELEASED = $(BUILD)/handoff_1.1
+RELEASE_HANDOFF_FILES := $(HANDOFF_FILES)
+HANDOFF_FILES :=
+$(eval $(call handoff_release,$(PARTITION_RESULTS),$(TOP_RESULTS),$(HANDOFF_RELEASED)))
+RELEASED_HANDOFF_FILES := $(HANDOFF_FILES)
+HANDOFF_FILES := $(RELEASE_HANDOFF_FILES)
+
+.PHONY: handoff-released check-released
+handoff-released: $(RELEASED_HANDOFF_FILES)
+
+check-released: handoff-released
+	python3 scripts/handoff_digest.py --handoff $(HANDOFF_RELEASED) --compare runs/release_1.1_handoff.digests \
+	  --only psb_partition laumontite_psb
 
 # The run's flat timing and clock report, from the project's own check sessions.
 # They are run again whenever a netlist, parasitics, view, constraint or script
@@ -168,16 +196,19 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
 	  version=$$(klayout -v) && echo "GDS merge: $$version" && \
 	  version=$$(signoff --version) && echo "sign-off: $$version" && \
 	  version=$$(python3 --version) && echo "scripts: $$version"; } > $(HANDOFF)/versions.txt
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --run '$(HANDOFF_RUN)' --versions $(HANDOFF)/versions.txt
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --run '$(HANDOFF_RUN)' --versions $(HANDOFF)/versions.txt \
+	  --release '$(HANDOFF_RELEASE)'
 	@rm -f $(HANDOFF)/versions.txt
 
 .PHONY: handoff signoff
 handoff: $(HANDOFF)/MANIFEST.txt
 	@echo "hand-off in $(HANDOFF)"
 
-# Both levels to GDS, the sign-off command on each (partition first, since the
-# top's levels check needs its run), then the project's own checks. Every step
-# runs, and the target fails if any of them failed.
+# Release 1.2: release 1.1's layouts rebuilt from the frozen design, the ECO on
+# them, release 1.1's views compared with their recorded digests, then the
+# sign-off command on each ECO level (partition first, since the top's levels
+# check needs its run) and the project's own checks on the ECO's layouts. Every
+# step runs, and the target fails if any of them failed.
 # The checks are called as plain make, not $(MAKE), so that make -n shows this
 # recipe without running it. SIGNOFF_JOBS sets the command's cores;
 # SIGNOFF_FLAGS may add --record. The
@@ -186,9 +217,10 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 signoff: handoff
 	@failed=0; \
-	signoff run signoff/psb_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	signoff run signoff/psb_partition_feed.toml --only ir -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/laumontite_psb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	make --no-print-directory check-released || failed=1; \
+	signoff run signoff/psb_partition_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/psb_partition_eco_feed.toml --only ir -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/laumontite_psb_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in flat-timing clock-report checks scan-sim xprop; do \
 	  make --no-print-directory $$check || failed=1; \
 	done; \

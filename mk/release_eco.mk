@@ -110,7 +110,7 @@ $(ECO_TOP_RESULTS)/final.inputs: export STAMP_EXTRA = $(foreach name,$(TOP_SETTI
 $(ECO_TOP_RESULTS)/final.inputs: $(ECO_TOP_INPUTS) FORCE
 	$(call content_stamp,$(ECO_TOP_INPUTS))
 
-$(ECO_TOP_RESULTS)/final.odb: THREADS = 4
+$(ECO_TOP_RESULTS)/final.odb: private THREADS = 4
 $(ECO_TOP_RESULTS)/final.odb: $(ECO_TOP_RESULTS)/final.inputs
 	@mkdir -p $(ECO_TOP_RESULTS)/logs $(ECO_TOP_RESULTS)/reports
 	$(ECO_TOP_ENV) CORNERS='$(TOP_REPAIR_CORNERS)' $(TOP_PNR) -log $(ECO_TOP_RESULTS)/logs/1_views.log flow/laumontite_psb/function_eco.tcl

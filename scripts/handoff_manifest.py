@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--versions", required=True, help="file of 'role: version' lines")
+    parser.add_argument("--release", default="", help="lines on the release and how its layouts were made")
     arguments = parser.parse_args()
 
     commit = git("rev-parse", "HEAD").strip()
@@ -114,6 +115,10 @@ def main():
 
     lines = ["Laumontite-PSB hand-off", "=======================", ""]
     lines.append("laumontite_psb is the block, holding four copies of the hardened partition psb_partition.")
+    lines.append("")
+    for line in arguments.release.split("|"):
+        if line.strip():
+            lines.append(line.strip())
     lines.append("")
     lines.append("Run: %s" % arguments.run)
     lines.append("Commit: %s, %s" % (commit, "working tree clean" if not changes else

@@ -337,7 +337,7 @@ proc eco_endpoint_slacks {patch_report file} {
   set out [open $file w]
   puts $out [format "%-48s %10s %10s" endpoint setup_ps hold_ps]
   foreach line $lines {
-    if {[lindex $line 0] ne "changed"} {
+    if {[lindex $line 0] ne "changed" || [llength $line] != 3} {
       continue
     }
     set name "[lindex $line 1]/[lindex $line 2]"
