@@ -9,8 +9,8 @@ SIM_JOBS ?= 3
 # Assertions bound into the RTL, for these runs only: the sign-off bench has none inside dut
 SIM_CHECKS = $(sort $(wildcard tb/checks/*.sv))
 
-# Runs and the first clock's period, as the design description lists them
-SIM_RUNS = python3 -c 'import json; [print(p) for p in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]'
+# Runs and the first clock's period, as a design description lists them
+SIM_RUNS = python3 -c 'import json; [print(p) for p in json.load(open("$(1)"))["bench"]["plusargs"]]'
 SIM_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 
 SIM_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
@@ -21,33 +21,84 @@ $(SIM_BUILD)/verilator/Vlaumontite_psb_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_CHECKS)
 	$(SIM_VERILATOR) -Mdir $(SIM_BUILD)/verilator $(SIM_RTL) $(SIM_BENCH) $(SIM_CHECKS) \
 	  > $(SIM_BUILD)/verilator/build.log 2>&1 || (tail -40 $(SIM_BUILD)/verilator/build.log; exit 1)
 
-# Each run's verdict is the last line the bench prints, before the simulator's own report
+# Each run's verdict is the last line the bench prints, before the simulator's own report.
+# Arguments: log folder, bench command, design description.
 define sim_runs
-	@mkdir -p $(SIM_BUILD)/$(1); passed=0; failed=0; \
+	@mkdir -p $(1); passed=0; failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
 	  start=$$(date +%s.%N); \
-	  $(2) $$args +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/$(1)/$$name.log 2>&1; \
+	  $(2) $$args +period_ns=$(SIM_PERIOD) > $(1)/$$name.log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  verdict=$$(grep -v -e '^- ' -e '^\s*$$' $(SIM_BUILD)/$(1)/$$name.log | tail -1); \
+	  verdict=$$(grep -v -e '^- ' -e '^\s*$$' $(1)/$$name.log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then passed=$$((passed + 1)); result=PASS; \
 	  else failed=$$((failed + 1)); result=FAIL; fi; \
 	  printf '%-4s %-28s %6.1f s  %s\n' $$result "$$name" $$seconds \
-	    "$$(grep -h '^FIGURE' $(SIM_BUILD)/$(1)/$$name.log | tr '\n' ' ')"; \
-	done < <($(SIM_RUNS)); \
+	    "$$(grep -h '^FIGURE' $(1)/$$name.log | tr '\n' ' ')"; \
+	done < <($(call SIM_RUNS,$(3))); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-.PHONY: test test-four-state
+# ECO copy: rtl/ and tb/ with the patches in eco/ applied. The stamp is older than the
+# copied files, so rules on single files of the copy see them as up to date.
+ECO_BUILD = $(BUILD)/eco
+ECO_DESIGN := designs/laumontite_psb_eco.json
+ECO_RTL_PATCHES = $(sort $(wildcard eco/*_rtl.patch))
+ECO_BENCH_PATCHES = $(sort $(wildcard eco/*_tb.patch))
+ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*) $(shell find tb -type f)) $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)
+ECO_SOURCES = $(ECO_BUILD)/sources.stamp
+
+ECO_RTL = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(SIM_RTL))
+ECO_BENCH = $(patsubst tb/%,$(ECO_BUILD)/tb/%,$(SIM_BENCH))
+ECO_CHECKS = $(patsubst tb/%,$(ECO_BUILD)/tb/%,$(SIM_CHECKS))
+ECO_SIM_BUILD = $(ECO_BUILD)/sim
+
+# A patch must apply exactly, without fuzz or offset, and touch only its own folder
+$(ECO_SOURCES): $(ECO_SOURCE_INPUTS)
+	@test -n "$(ECO_RTL_PATCHES)" || { echo "ERROR: no RTL patch in eco/"; exit 1; }
+	@rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $@ $@.new
+	@mkdir -p $(ECO_BUILD)
+	@touch $@.new
+	cp -r rtl tb $(ECO_BUILD)/
+	@for patch in $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES); do \
+	  case $$patch in *_rtl.patch) folder=rtl;; *) folder=tb;; esac; \
+	  if grep '^+++ ' $$patch | grep -v -q "^+++ b/$$folder/"; then \
+	    echo "ERROR: $$patch changes files outside $$folder/"; rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $@.new; exit 1; fi; \
+	  echo "patch -p1 < $$patch"; \
+	  if ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $$patch > $(ECO_BUILD)/patch.log 2>&1 || \
+	     grep -q -i -e offset -e fuzz -e reject $(ECO_BUILD)/patch.log; then \
+	    cat $(ECO_BUILD)/patch.log; echo "ERROR: $$patch does not apply to the released sources"; \
+	    rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $@.new; exit 1; fi; \
+	done
+	@mv $@.new $@
+
+$(ECO_BUILD)/rtl/%: $(ECO_SOURCES) ;
+$(ECO_BUILD)/tb/%: $(ECO_SOURCES) ;
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)
+
+$(ECO_SIM_BUILD)/verilator/Vlaumontite_psb_tb: $(ECO_SOURCES)
+	@mkdir -p $(ECO_SIM_BUILD)/verilator
+	$(SIM_VERILATOR) -Mdir $(ECO_SIM_BUILD)/verilator $(ECO_RTL) $(ECO_BENCH) $(ECO_CHECKS) \
+	  > $(ECO_SIM_BUILD)/verilator/build.log 2>&1 || (tail -40 $(ECO_SIM_BUILD)/verilator/build.log; exit 1)
+
+# The released runs on the released sources, then the ECO's runs on the ECO copy
+.PHONY: test test-eco test-four-state
 test: SHELL := /bin/bash
-test: $(SIM_BUILD)/verilator/Vlaumontite_psb_tb
-	$(call sim_runs,verilator,$(SIM_BUILD)/verilator/Vlaumontite_psb_tb)
+test: $(SIM_BUILD)/verilator/Vlaumontite_psb_tb $(ECO_SIM_BUILD)/verilator/Vlaumontite_psb_tb
+	$(call sim_runs,$(SIM_BUILD)/verilator,$(SIM_BUILD)/verilator/Vlaumontite_psb_tb,$(SIM_DESIGN))
+	@echo "ECO copy, runs of $(ECO_DESIGN)"
+	$(call sim_runs,$(ECO_SIM_BUILD)/verilator,$(ECO_SIM_BUILD)/verilator/Vlaumontite_psb_tb,$(ECO_DESIGN))
+
+test-eco: SHELL := /bin/bash
+test-eco: $(ECO_SIM_BUILD)/verilator/Vlaumontite_psb_tb
+	$(call sim_runs,$(ECO_SIM_BUILD)/verilator,$(ECO_SIM_BUILD)/verilator/Vlaumontite_psb_tb,$(ECO_DESIGN))
 
 test-four-state: SHELL := /bin/bash
 test-four-state:
-	@mkdir -p $(SIM_BUILD)/poppy
-	$(call sim_runs,poppy,poppy sim --timescale 1ns/1ps --top laumontite_psb_tb --threads 1 --build-threads $(SIM_JOBS) --cache $(SIM_BUILD)/poppy/cache $(SIM_RTL) $(SIM_BENCH) $(SIM_CHECKS))
+	$(call sim_runs,$(SIM_BUILD)/poppy,poppy sim --timescale 1ns/1ps --top laumontite_psb_tb --threads 1 --build-threads $(SIM_JOBS) --cache $(SIM_BUILD)/poppy/cache $(SIM_RTL) $(SIM_BENCH) $(SIM_CHECKS),$(SIM_DESIGN))
 
 # Latency checks seen to fail. Each patch adds flops to a copy of the RTL and names a run, which must
 # fail with the check's message. The run goes on past the first failed assertion, because the
