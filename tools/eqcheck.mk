@@ -6,24 +6,26 @@ EQ_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard
 EQ_PARTITION_NETLIST = $(firstword $(wildcard $(BUILD)/psb_partition/place.v) $(BUILD)/psb_partition/synth.v)
 EQ_PARTITION_DIR = $(BUILD)/eqcheck/psb_partition
 
-.PHONY: equivalence-partition
-equivalence-partition: $(EQ_PARTITION_NETLIST)
-	rm -rf $(EQ_PARTITION_DIR)
-	mkdir -p $(EQ_PARTITION_DIR)/in
-	gatesyn ref --top psb_partition $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_PARTITION_DIR)/in/ref.findings -o $(EQ_PARTITION_DIR)/in/ref.v $(PARTITION_RTL)
+# One comparison: $(1) target, $(2) netlist, $(3) work folder, $(4) RTL, $(5) hint stages
+define equivalence_job
+.PHONY: $(1)
+$(1): $(2) $(4)
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	gatesyn ref --top psb_partition $$(addprefix --lib ,$$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(4)
 	@# The chain ends are compared nowhere: scan_out leaves the netlist's port list too
 	sed -e '1,/;/s/scan_out, *//' -e 's/^\( *\)output\( *\[[0-9]*:0\]\)* *scan_out *;/\1wire\2 scan_out;/' \
-	  $(EQ_PARTITION_NETLIST) > $(EQ_PARTITION_DIR)/in/net.v
-	cp -r $(BUILD)/psb_partition/stages $(EQ_PARTITION_DIR)/in/stages
+	  $(2) > $(3)/in/net.v
+	cp -r $(5) $(3)/in/stages
 	@# Scan is held off, as the sign-off comparison holds it
-	@libs=$$(printf "'%s', " $(EQ_LIBS)); \
+	@libs=$$$$(printf "'%s', " $$(EQ_LIBS)); \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'psb_partition'"; \
 	  echo "verilog_design2_top: 'psb_partition'"; \
-	  echo "liberty_files: [$${libs%, }]"; \
+	  echo "liberty_files: [$$$${libs%, }]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -34,5 +36,13 @@ equivalence-partition: $(EQ_PARTITION_NETLIST)
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
-	} > $(EQ_PARTITION_DIR)/job.yaml
-	cd "$$(realpath $(EQ_PARTITION_DIR))" && eqcheck --config job.yaml
+	} > $(3)/job.yaml
+	cd "$$$$(realpath $(3))" && eqcheck --config job.yaml
+endef
+
+# The RTL lists are set in synth.mk, read after this file, so they are passed unexpanded
+$(eval $(call equivalence_job,equivalence-partition,$(EQ_PARTITION_NETLIST),$(EQ_PARTITION_DIR),$$(PARTITION_RTL),$(BUILD)/psb_partition/stages))
+
+# The ECO copy: the patched RTL against its own synthesis
+EQ_ECO_PARTITION_RTL = $(patsubst rtl/%,$(BUILD)/eco/rtl/%,$(PARTITION_RTL))
+$(eval $(call equivalence_job,equivalence-partition-eco,$(BUILD)/psb_partition_eco/synth.v,$(BUILD)/eqcheck/psb_partition_eco,$$(EQ_ECO_PARTITION_RTL),$(BUILD)/psb_partition_eco/stages))

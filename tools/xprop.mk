@@ -1,8 +1,12 @@
-# Four-state reset runs (poppy): the RTL of both levels and the partition's final netlist
+# Four-state reset runs (poppy): the RTL of both levels and the partition's final netlist,
+# of release 1.2: the ECO copy of the RTL and the ECO's partition
 
 XPROP_DIR = $(BUILD)/checks/xprop
 XPROP_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-XPROP_PARTITION_NETLIST = $(BUILD)/psb_partition/final.v
+XPROP_PARTITION_NETLIST = $(BUILD)/psb_partition_eco/final.v
+XPROP_RTL_DIR = $(BUILD)/eco/rtl
+XPROP_TOP_RTL = $(patsubst rtl/%,$(XPROP_RTL_DIR)/%,$(SIM_RTL))
+XPROP_PARTITION_RTL = $(patsubst rtl/%,$(XPROP_RTL_DIR)/%,$(PARTITION_RTL))
 XPROP_TIMEOUT = 600
 XPROP_POPPY = timeout $(XPROP_TIMEOUT) poppy sim --timescale 1ns/1ps --top xprop_tb --threads 1 --build-threads 3
 
@@ -23,11 +27,11 @@ endef
 .PHONY: xprop xprop-rtl xprop-partition-rtl xprop-partition-netlist
 xprop: xprop-rtl xprop-partition-rtl xprop-partition-netlist
 
-xprop-rtl:
-	$(call xprop_run,rtl_top,laumontite_psb,--rtl rtl/laumontite_psb.sv,,$(SIM_RTL) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv)
+xprop-rtl: $(XPROP_TOP_RTL)
+	$(call xprop_run,rtl_top,laumontite_psb,--rtl $(XPROP_RTL_DIR)/laumontite_psb.sv,,$(XPROP_TOP_RTL) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv)
 
-xprop-partition-rtl:
-	$(call xprop_run,rtl_partition,psb_partition,--rtl rtl/psb_partition.sv,,$(PARTITION_RTL) tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv)
+xprop-partition-rtl: $(XPROP_PARTITION_RTL)
+	$(call xprop_run,rtl_partition,psb_partition,--rtl $(XPROP_RTL_DIR)/psb_partition.sv,,$(XPROP_PARTITION_RTL) tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv)
 
 # The netlist starts from X with the kit's own cell models, without their timing
 xprop-partition-netlist: $(XPROP_PARTITION_NETLIST)
