@@ -218,6 +218,7 @@ SIGNOFF_FLAGS ?=
 signoff: handoff
 	@failed=0; \
 	make --no-print-directory check-released || failed=1; \
+	make --no-print-directory check-top-unchanged || failed=1; \
 	signoff run signoff/psb_partition_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/psb_partition_eco_feed.toml --only ir -j $(SIGNOFF_JOBS) || failed=1; \
 	signoff run signoff/laumontite_psb_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \

@@ -148,3 +148,14 @@ $(ECO_TOP_RESULTS)/laumontite_psb_%.lib: $(ECO_TOP_RESULTS)/laumontite_psb_views
 $(ECO_TOP_RESULTS)/laumontite_psb.lef: $(ECO_TOP_RESULTS)/laumontite_psb_slow.lib ;
 $(ECO_PARTITION_RESULTS)/psb_partition_%.spef: $(ECO_PARTITION_RESULTS)/psb_partition_%.lib ;
 $(ECO_TOP_RESULTS)/laumontite_psb_%.spef: $(ECO_TOP_RESULTS)/final.odb ;
+
+# Stand-in for the sign-off command's frozen check at the top, which stops when
+# the final layout equals its start (signoff/pending): the ECO top's DEF must
+# equal release 1.1's byte for byte, so that nothing of it changed
+.PHONY: check-top-unchanged
+check-top-unchanged: $(ECO_TOP_RESULTS)/final.def $(TOP_RESULTS)/final.def
+	@if cmp -s $(TOP_RESULTS)/final.def $(ECO_TOP_RESULTS)/final.def; then \
+	  echo "top unchanged: the ECO top's DEF equals release 1.1's ($$(sha256sum < $(TOP_RESULTS)/final.def | cut -c1-12)): PASS"; \
+	else \
+	  echo "top unchanged: the ECO top's DEF differs from release 1.1's: FAIL"; exit 1; \
+	fi
