@@ -31,6 +31,33 @@ are abstract models with one typical timing view and no real power data, so
 every figure that rests on them is marked as an estimate: timing into and
 out of the SRAMs, power and IR drop.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one rule of the interface specification: a taken status
+with WP# (bit 7) at 0 ends the program without a re-issue (see
+Write-protected dies below). It went in as an ECO on the routed layouts of
+release 1.1 (Laumontite-PSB design plan, Functional ECO), so for the chip:
+
+* The pins, the outlines and the LEF files of both levels are those of
+  release 1.1, byte for byte. Floorplan, bumps, power grid and routing to the
+  block need no change.
+* The top's netlist, placement, clock tree and DEF are those of release 1.1.
+  Its GDS changes, because it holds the partitions' new GDS.
+* The partition's netlist, GDS, database, parasitics and timing views are
+  new: 65 gates of the sequencers' retry and slot-release logic were put in
+  and 61 released gates taken out, with 18 buffers added. Replace every view
+  of release 1.1 by those of ``build/handoff`` (``make handoff``) and time the
+  chip again with them; the block's own Liberty views are new too.
+* No port, register or completion field changed. Firmware reads bit 7 of the
+  completion's status field to tell a write-protected die from a failed
+  program.
+
+Release 1.1 stays buildable: ``git checkout v1.1`` and ``make signoff`` rebuild
+it from its own files, and ``make check-released`` in release 1.2 compares
+release 1.1's views, made again from the frozen design, with the digests of
+its hand-off (``runs/release_1.1_handoff.digests``, run 028).
+
 Pins
 ----
 

@@ -787,6 +787,60 @@ partition it made one (run 021). Once the tied command bits had left the
 west edge the top's setup was +55.6 ps in the flow, and the stage found
 nothing below its target.
 
+Functional ECO (release 1.2)
+----------------------------
+
+Release 1.2 adds the write-protect rule of the interface specification
+(Status, Retry and completion) as an ECO on the routed layouts of release
+1.1. The released RTL, bench and scripts stay as they are, so make still
+rebuilds release 1.1 exactly. The RTL and bench changes are patches in
+``eco/`` that make applies to a copy in ``build/eco``
+(``eco/write_protect_rtl.patch`` changes two lines of the sequencer), and
+``mk/release_eco.mk`` runs the ECO on release 1.1's final databases. Each
+level writes to a folder of its own (``build/psb_partition_eco``,
+``build/laumontite_psb_eco``), so no released stage is reached from the ECO
+and the top's floorplan, placement, tree and route are never run again.
+
+The patch is computed from two syntheses, of the released and of the
+patched RTL (``scripts/eco_patch.py``). Synthesis of a changed RTL restructures
+logic far from the change, so the two netlists are compared by function:
+every net gets a word of 8,192 random patterns over the registers, ports and
+SRAM outputs, which both netlists share by name. An endpoint (register
+input, clock gate enable, SRAM input or output port) whose word differs has
+changed, 35 of 9,135 here: in each sequencer ``state[2:1]``, ``plane_index``,
+the attempt clock gate's enable and the record's fail bit, and the
+partition's ``free_pulse`` and 24 ``free_slots_q`` bits. Their patched cones
+are built in the routed database down to the first net whose word some
+routed net already has. The routed netlist is simulated for this, not the
+released synthesis, because repair has renamed and restructured gates (one
+inverter of the released synthesis computes the complement in the routed
+database). Of the routed copies of a function, the one nearest the endpoint
+is taken, so that the new gates do not load far nets such as the reset.
+
+The partition's first round (``flow/psb_partition/function_eco.tcl``)
+removes the fill, applies the patch, removes the gates that lost their last
+load, places each new cell at the mean of its pins and legalises it with
+every released cell locked, and routes the touched nets again. The second
+round (``function_eco_finish.tcl``) repairs slew, setup and hold with every
+released cell held, so that only new cells are sized and only buffers are
+added, then fills and writes the final database. The views are written one
+corner a session, as for the release, and the LEF must equal release 1.1's.
+The top's stage (``flow/laumontite_psb/function_eco.tcl``) times the
+released top with the partition's new views and changes nothing unless a
+limit is missed.
+
+Each level has its own sign-off configuration
+(``signoff/psb_partition_eco.toml``, ``signoff/laumontite_psb_eco.toml`` and
+the partition's feed, ``psb_partition_eco_feed.toml``) with the same locked
+limits and a ``[frozen]`` table whose start is the released DEF. The
+partition keeps its ports, pins, pin order, outline, clock tree and
+placement, with the swept gates listed as exceptions
+(``scripts/frozen_except.py`` copies them from the change reports), and the
+top also keeps its logic. Goals bound the cells added (100), removed (61),
+resized and moved (0) and the nets routed again (1,600, a tenth of the
+partition's, since the router also rewires the neighbours of a changed net).
+No spare cells were added (review row CR-05).
+
 RTL freeze
 ----------
 
