@@ -38,9 +38,27 @@ reported as a miss, never as a pass.
    * - hand-off constraints readable by another timer
      - ``handoff``
      - ``scripts/resolve_sdc.tcl``, ``scripts/check_handoff_sdc.tcl``
+   * - release 1.1's views, made again from the frozen design, equal to its hand-off
+     - ``check-released``
+     - ``scripts/handoff_digest.py``, ``runs/release_1.1_handoff.digests``
+   * - the top's layout unchanged by the ECO (stands in for the sign-off command's ``frozen`` at the top)
+     - ``check-top-unchanged``
+     - ``mk/release_eco.mk``
+   * - the ECO copy's partition synthesis equal to the patched RTL
+     - ``equivalence-partition-eco``
+     - ``tools/eqcheck.mk``
 
-``make signoff`` runs the first five after the sign-off command, and fails
-if any of them fails. The latency checkers run in every bench run of
+Since release 1.2 the checks read the ECO's layouts (``build/psb_partition_eco``
+and ``build/laumontite_psb_eco``) and the four-state runs the ECO copy of the
+RTL. ``make signoff`` runs ``check-released`` and ``check-top-unchanged``
+before the sign-off command and the first five after it, and fails if any of
+them fails. ``check-released`` compares every file of the two levels'
+folders, with GDS files compared with their write times set to zero; it
+passed on run 028's digests in the working build of run 029 (34 files), and
+its GDS digest was seen to ignore a changed write time and to catch one
+changed byte. ``check-top-unchanged`` was seen to fail on a copy of the ECO
+top's DEF with one byte changed (run 029). The equivalence proof of the ECO
+copy runs in CI. The latency checkers run in every bench run of
 ``make test``, which CI runs. ``make bench-check-mutants`` is run on its
 own, since neither CI nor ``make signoff`` calls it. The constraint check
 runs inside ``make handoff``, which ``make signoff`` builds first.

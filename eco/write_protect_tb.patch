@@ -22,7 +22,7 @@ index 847372b..07f2b7e 100644
  endmodule
  
 diff --git a/tb/laumontite_psb_tb.sv b/tb/laumontite_psb_tb.sv
-index fd4911d..b16ad77 100644
+index fd4911d..b348d93 100644
 --- a/tb/laumontite_psb_tb.sv
 +++ b/tb/laumontite_psb_tb.sv
 @@ -1393,6 +1393,8 @@ module laumontite_psb_tb;
@@ -67,7 +67,7 @@ index fd4911d..b16ad77 100644
          "expect_held": begin
            core_cycles(20);
            reg_check(REG_HELD + 12'(4 * words[1].atoi()), words[2].atoi(), $sformatf("in %s", path));
-@@ -1540,6 +1563,113 @@ module laumontite_psb_tb;
+@@ -1540,6 +1563,115 @@ module laumontite_psb_tb;
      check_statuses();
    endtask
  
@@ -155,9 +155,11 @@ index fd4911d..b16ad77 100644
 +    wait_until_idle(20000, "P2 with WP# at 0");
 +    check_all_released();
 +
-+    // Retry counts past 7, and WP# at 0 on a late re-issue of channel 1
++    // Retry counts past 7, and WP# at 0 on a late re-issue of channel 1. Every
++    // stride bit is set, so that each bit of the stored stride shows in a row.
 +    watchdog_cycles = model.cycle + 60000;
 +    reg_write(REG_RETRY_LIMIT, 8);
++    reg_write(REG_RETRY_STRIDE, 'h7fffff);
 +    model.channel_knobs[1].protect_at_attempt = 7;
 +    for (int c = 0; c < CHANNELS; c++)
 +      chains[c] = model.add(c, 4'(c + 4), 2'(1 + c % 2), 24'(c * 'h1_1111), 'hffff);
@@ -181,7 +183,7 @@ index fd4911d..b16ad77 100644
    // Watchdog
    always @(posedge core_clk) begin
      if (model != null && bench_running && model.cycle > watchdog_cycles) begin
-@@ -1618,6 +1748,7 @@ module laumontite_psb_tb;
+@@ -1618,6 +1750,7 @@ module laumontite_psb_tb;
        "dispatch": run_dispatch();
        "model_cases": run_model_cases();
        "stress": run_stress();
