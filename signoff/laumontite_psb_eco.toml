@@ -30,6 +30,8 @@ name = "psb_partition"
 lef = "build/psb_partition_eco/psb_partition.lef"
 gds = "build/psb_partition_eco/final.gds"
 lib = { slow = "build/psb_partition_eco/psb_partition_slow.lib", typical = "build/psb_partition_eco/psb_partition_typical.lib", fast = "build/psb_partition_eco/psb_partition_fast.lib" }
+# The partition's own sign-off run, which the levels check reads
+report = "build/signoff/psb_partition_eco/report.json"
 
 [[mode]]
 name = "func"
