@@ -462,3 +462,43 @@ are in the run's record.
      - n/a
      - 0
      - 3666
+   * - 028_release_1.1_rebuild (both levels, clean clone of a4fec74, stopped after the hand-off)
+     - final
+     - +43.3 / +41.7
+     - 0
+     - +6.5 / +7.0
+     - n/a
+     - 0
+     - 2212 / 3666
+   * - 029_eco_trials (partition, trial A: reuse by gate name, equivalence failed)
+     - ECO final
+     - +43.3
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 2214
+   * - 029_eco_trials (top on trial A's views, no change)
+     - ECO final
+     - +26.0
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 3666
+   * - 029_eco_trials (partition, trial B: nearest routed copy of each function, adopted)
+     - ECO final
+     - +44.8
+     - 0
+     - +5.8
+     - n/a
+     - 0
+     - 2214
+   * - 029_eco_trials (top on trial B's views, no change)
+     - ECO final
+     - +41.7
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 3666
