@@ -22,19 +22,46 @@ index 847372b..07f2b7e 100644
  endmodule
  
 diff --git a/tb/laumontite_psb_tb.sv b/tb/laumontite_psb_tb.sv
-index fd4911d..b348d93 100644
+index fd4911d..9f63e5b 100644
 --- a/tb/laumontite_psb_tb.sv
 +++ b/tb/laumontite_psb_tb.sv
-@@ -1393,6 +1393,8 @@ module laumontite_psb_tb;
+@@ -1393,6 +1393,10 @@ module laumontite_psb_tb;
      bit expected;
      psb_program prog;
      logic [11:0] address;
 +    int channel;
++    int other;
++    int others;
 +    int strays;
  
      file = $fopen(path, "r");
      if (file == 0) begin
-@@ -1453,10 +1455,31 @@ module laumontite_psb_tb;
+@@ -1448,15 +1452,56 @@ module laumontite_psb_tb;
+           expect_true(model.statuses_sent[words[1].atoi()] > statuses, $sformatf("%s: no status wait for %s", path, line));
+           core_cycles(20);
+         end
++        "statuses": begin
++          channel = words[1].atoi();
++          other = words[3].atoi();
++          start = model.cycle;
++          while (!(model.channel_knobs[channel].status_due && model.channel_knobs[other].status_due) &&
++                 model.cycle - start < 20000)
++            core_cycles(1);
++          expect_true(model.channel_knobs[channel].status_due && model.channel_knobs[other].status_due,
++                      $sformatf("%s: no two statuses due for %s", path, line));
++          statuses = model.statuses_sent[channel];
++          others = model.statuses_sent[other];
++          model.channel_knobs[channel].forced_status = words[2] == "fail";
++          model.channel_knobs[other].forced_status = words[4] == "fail";
++          model.channel_knobs[channel].release_count = 1;
++          model.channel_knobs[other].release_count = 1;
++          core_cycles(1);
++          expect_true(model.statuses_sent[channel] > statuses && model.statuses_sent[other] > others,
++                      $sformatf("%s: statuses not sent in one cycle for %s", path, line));
++          core_cycles(20);
++        end
+         "expect_cpl": begin
+           prog = program_of(number(words[2]));
            if (prog != null) begin
              wait_program(prog, 20000);
              expect_true(prog.completion_word()[31] == 1'(words[3].atoi()) &&
@@ -67,7 +94,16 @@ index fd4911d..b348d93 100644
          "expect_held": begin
            core_cycles(20);
            reg_check(REG_HELD + 12'(4 * words[1].atoi()), words[2].atoi(), $sformatf("in %s", path));
-@@ -1540,6 +1563,115 @@ module laumontite_psb_tb;
+@@ -1475,7 +1520,7 @@ module laumontite_psb_tb;
+   task automatic run_model_cases();
+     string list;
+     string name;
+-    watchdog_cycles = 200000;
++    watchdog_cycles = 400000;
+     if (!$value$plusargs("cases=%s", list))
+       model.error("no +cases given");
+     name = "";
+@@ -1540,6 +1585,115 @@ module laumontite_psb_tb;
      check_statuses();
    endtask
  
@@ -183,7 +219,7 @@ index fd4911d..b348d93 100644
    // Watchdog
    always @(posedge core_clk) begin
      if (model != null && bench_running && model.cycle > watchdog_cycles) begin
-@@ -1618,6 +1750,7 @@ module laumontite_psb_tb;
+@@ -1618,6 +1772,7 @@ module laumontite_psb_tb;
        "dispatch": run_dispatch();
        "model_cases": run_model_cases();
        "stress": run_stress();
@@ -192,7 +228,7 @@ index fd4911d..b348d93 100644
      endcase
      finish_run();
 diff --git a/tb/psb_channel_model.sv b/tb/psb_channel_model.sv
-index 68c9083..7f27371 100644
+index 68c9083..9eff216 100644
 --- a/tb/psb_channel_model.sv
 +++ b/tb/psb_channel_model.sv
 @@ -36,6 +36,13 @@ module psb_channel_model #(
@@ -287,7 +323,16 @@ index 68c9083..7f27371 100644
        model.program_finished(prog, attempt, model.cycle);
        prog = null;
        attempt = 0;
-@@ -241,6 +284,10 @@ module psb_channel_model #(
+@@ -182,6 +225,8 @@ module psb_channel_model #(
+ 
+     if (!rst_n || model == null) begin
+       reset_state();
++      if (model != null)
++        model.channel_knobs[CHANNEL].status_due = 0;
+       cmd_ready_q <= 0;
+       data_ready_q <= 0;
+       status_valid_q <= 0;
+@@ -241,6 +286,10 @@ module psb_channel_model #(
          model.error($sformatf("%s: no data word offered with data_ready high for %0d cycles", where_am_i(),
                                ready_run));
  
@@ -298,8 +343,11 @@ index 68c9083..7f27371 100644
        // Status seen by the partition at this edge
        if (status_valid_q && status_pending_outcome) begin
          status_pending_outcome = 0;
-@@ -287,15 +334,27 @@ module psb_channel_model #(
+@@ -285,17 +334,30 @@ module psb_channel_model #(
+         double_pending = 0;
+         stray_now = 1;
        end
++      knobs.status_due = phase == BUSY && !status_valid_q && status_timer == 0 && !give_status;
        if (give_status) begin
          phase = BUSY;
 +        sent_byte = prog.status_byte(attempt, knobs.write_protected[prog.die]);
@@ -328,7 +376,7 @@ index 68c9083..7f27371 100644
          model.strays_sent[CHANNEL]++;
        end else begin
          status_valid_q <= 0;
-@@ -320,7 +379,7 @@ module psb_channel_model #(
+@@ -320,7 +382,7 @@ module psb_channel_model #(
          knobs.stray_with_confirm = 0;
          cmd_ready_q <= 1;
          status_valid_q <= 1;
@@ -338,7 +386,7 @@ index 68c9083..7f27371 100644
        end else if (knobs.stray_with_confirm && phase == CONFIRM && last_plane()) begin
          cmd_ready_q <= 0;
 diff --git a/tb/psb_ref_model.sv b/tb/psb_ref_model.sv
-index 174b33b..fc6d31a 100644
+index 174b33b..483face 100644
 --- a/tb/psb_ref_model.sv
 +++ b/tb/psb_ref_model.sv
 @@ -158,6 +158,9 @@ package psb_ref_model;
@@ -407,11 +455,14 @@ index 174b33b..fc6d31a 100644
          value[55:32] = attempt_row_of(last, 0);
        end
        return value;
-@@ -306,6 +323,13 @@ package psb_ref_model;
+@@ -306,6 +323,16 @@ package psb_ref_model;
      bit enforce_timing;
      int release_count;
      int forced_status;
 +    logic [7:0] stray_status;
++
++    // Set by the controller while a held status is due, so that a run can release two at once
++    bit status_due;
 +
 +    // Dies whose statuses carry WP# at 0, the mean cycles between random switches (0: none),
 +    // and the attempt before which the die in flight is protected (-1: none)
@@ -421,18 +472,19 @@ index 174b33b..fc6d31a 100644
  
      function new();
        cmd_ready_permille = 1000;
-@@ -324,6 +348,10 @@ package psb_ref_model;
+@@ -324,6 +351,11 @@ package psb_ref_model;
        enforce_timing = 0;
        release_count = 0;
        forced_status = -1;
 +      stray_status = 8'hc1;
++      status_due = 0;
 +      write_protected = '0;
 +      protect_switch_cycles = 0;
 +      protect_at_attempt = -1;
      endfunction
    endclass
  
-@@ -417,6 +445,14 @@ package psb_ref_model;
+@@ -417,6 +449,14 @@ package psb_ref_model;
      int strays_sent[CHANNELS];
      psb_program last_completion;
  
@@ -447,7 +499,7 @@ index 174b33b..fc6d31a 100644
      // Worst latencies of the checks bound into the design (make test only), events judged and not
      int check_worst[string];
      longint check_count[string];
-@@ -483,6 +519,12 @@ package psb_ref_model;
+@@ -483,6 +523,12 @@ package psb_ref_model;
          strays_sent[c] = 0;
        end
        last_completion = null;
@@ -460,7 +512,7 @@ index 174b33b..fc6d31a 100644
      endfunction
  
      // Core reset: every queue, slot and program in flight is dropped
-@@ -771,7 +813,11 @@ package psb_ref_model;
+@@ -771,7 +817,11 @@ package psb_ref_model;
            end
        end
        if (prog == null) begin
