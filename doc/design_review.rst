@@ -121,3 +121,54 @@ commit they were made on.
      - Mask 00 takes no beats and completes at once with fail set. A mismatched beat is still written and counted, and its program is never issued, frees its slots and completes with fail set.
      - ``errors`` (mask 00, tag mismatch, stray status)
      - passes (bench on the RTL)
+
+Write-protect ECO (release 1.2)
+-------------------------------
+
+The change for write-protected dies was reviewed the same way before it went
+in, against the block as released, hunting what it breaks in function,
+verification and sign-off. Rows CR-01 to CR-05 keep that review; the cases
+and runs they name are those of the ECO bench (``eco/write_protect_tb.patch``)
+on the ECO copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 28 19 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - CR-01
+     - New terms that read the ``status`` pins rather than the byte that was taken. With a stray C1h the cycle after a passing byte, a passed program is re-issued, and the record's fail bit is loaded cycles later from whatever is on the pins.
+     - high
+     - The retry decision uses the captured status (``status_value[7]``), and the record's fail bit is FAIL or not WP# of the last taken status (``last_status``).
+     - ``tests/cases/wp_after_pass.txt`` and ``wp_double_status.txt`` (a stray and a double status with WP# at 0 after a passing status, re-issues left: one completion, passed)
+     - passes on the ECO copy (run 030); three wrong versions of the patch that judge the pins were each caught by these cases and by ``write_protect``
+   * - CR-02
+     - Constant ONFI-like status bytes would make bits 6:1 of every status equal, so a stuck or swapped status bit, or the first attempt's byte reported for the last, would pass every run, and mutants on those registers would survive.
+     - high
+     - The channel model keeps its varied status bits (tag and attempt) and takes only bit 7 from a protection knob that protects and releases dies at random times, mid-program and between attempts. The reference model predicts from each attempt's byte as sent.
+     - ``+test=write_protect``; the sign-off command's ``coverage`` and ``mutants`` on the ECO configuration
+     - passes (run 030): coverage 100% of lines, mutants 96.7% in the partition and 93.3% at the top; a second draws survivors got tests where they had a failing case
+   * - CR-03
+     - The specification still promised the re-issue (Status, Retry and completion, P2, P6, the fail field), so the block would contradict its own specification.
+     - high
+     - The specification changed first (commit ``7f180da``): Status, Retry and completion, P2, P6, the completion's and the record's fail field and five meeting cases, then the models and the RTL patch.
+     - directed cases ``wp_first_attempt``, ``wp_reissue``, ``wp_fail_clear``, ``wp_limit_zero``; the bench's checks cite the specification's rules
+     - passes on the ECO copy; each case but ``wp_after_pass`` (which guards the patch) fails on release 1.1s RTL, and ``write_protect`` with 41 errors
+   * - CR-04
+     - The top's stages hash the partition's LEF and Liberty from the partition's build folder. New views there would make make lay the top out again from its floorplan, its pins would move (as in run 026) and the top's frozen checks would fail.
+     - high
+     - The partition ECO writes its database and views to ``build/psb_partition_eco``. The top's ECO starts from the top's released database and uses the new views for timing, the levels check and the GDS merge only.
+     - ``make signoff``: make's log shows no floorplan, placement, tree or route stage of either level, and the frozen checks (the top's through ``make check-top-unchanged``, see ``signoff/pending``)
+     - partition passes (run 030); the tops frozen check is a pending tool row and its stand-in passes; run 031s log shows only ECO stages
+   * - CR-05
+     - Spare cells in free sites of both levels would need the top's fill removed and rows placed again under a frozen placement, add clock sinks to a kept tree, sit outside the scan chains, and dilute the hold-cell share with cells that do nothing.
+     - medium
+     - No spare cells in this change. Spares belong in the next layout of both levels from their floorplans, placed after global placement with inputs tied, flops left free for the tree, and counted apart in the hold share.
+     - none in this change
+     - open
+
