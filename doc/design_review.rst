@@ -152,19 +152,19 @@ on the ECO copy of the RTL.
      - high
      - The channel model keeps its varied status bits (tag and attempt) and takes only bit 7 from a protection knob that protects and releases dies at random times, mid-program and between attempts. The reference model predicts from each attempt's byte as sent.
      - ``+test=write_protect``; the sign-off command's ``coverage`` and ``mutants`` on the ECO configuration
-     - passes (run 030): coverage 100% of lines, mutants 96.7% in the partition and 93.3% at the top; a second draws survivors got tests where they had a failing case
+     - passes (run 030): coverage 100% of lines, mutants 96.7% in the partition and 93.3% at the top; a second draw's survivors got tests where they had a failing case
    * - CR-03
      - The specification still promised the re-issue (Status, Retry and completion, P2, P6, the fail field), so the block would contradict its own specification.
      - high
      - The specification changed first (commit ``7f180da``): Status, Retry and completion, P2, P6, the completion's and the record's fail field and five meeting cases, then the models and the RTL patch.
      - directed cases ``wp_first_attempt``, ``wp_reissue``, ``wp_fail_clear``, ``wp_limit_zero``; the bench's checks cite the specification's rules
-     - passes on the ECO copy; each case but ``wp_after_pass`` (which guards the patch) fails on release 1.1s RTL, and ``write_protect`` with 41 errors
+     - passes on the ECO copy; each case but ``wp_after_pass`` (which guards the patch) fails on release 1.1's RTL, and ``write_protect`` with 41 errors
    * - CR-04
      - The top's stages hash the partition's LEF and Liberty from the partition's build folder. New views there would make make lay the top out again from its floorplan, its pins would move (as in run 026) and the top's frozen checks would fail.
      - high
      - The partition ECO writes its database and views to ``build/psb_partition_eco``. The top's ECO starts from the top's released database and uses the new views for timing, the levels check and the GDS merge only.
      - ``make signoff``: make's log shows no floorplan, placement, tree or route stage of either level, and the frozen checks (the top's through ``make check-top-unchanged``, see ``signoff/pending``)
-     - partition passes (run 030); the tops frozen check is a pending tool row and its stand-in passes; run 031s log shows only ECO stages
+     - partition passes (run 030); the top's frozen check is a pending tool row and its stand-in passes; run 031's log shows only ECO stages
    * - CR-05
      - Spare cells in free sites of both levels would need the top's fill removed and rows placed again under a frozen placement, add clock sinks to a kept tree, sit outside the scan chains, and dilute the hold-cell share with cells that do nothing.
      - medium
