@@ -53,6 +53,13 @@ release 1.1 (Laumontite-PSB design plan, Functional ECO), so for the chip:
   completion's status field to tell a write-protected die from a failed
   program.
 
+With the new views the top's figures are release 1.1's (setup +41.4 ps at
+SS, hold +7.0 ps at FF), the partition has +44.4 ps of setup and +5.9 ps
+(est.) of hold at FF, and flat timing +10.6 ps of setup at SS and +5.8 ps
+(est.) of hold at FF, against +11.7 and +6.5 ps in release 1.1 (run 030).
+Elsewhere in these notes the figures are release 1.1's unless release 1.2
+is named; the two differ by less than 0.5%, but for the values above.
+
 Release 1.1 stays buildable: ``git checkout v1.1`` and ``make signoff`` rebuild
 it from its own files, and ``make check-released`` in release 1.2 compares
 release 1.1's views, made again from the frozen design, with the digests of
