@@ -502,3 +502,19 @@ are in the run's record.
      - n/a
      - 0
      - 3666
+   * - 030_eco_signoff (partition ECO, sign-off, recorded, SIGNOFF PASS)
+     - ECO final
+     - +44.4
+     - 0
+     - +5.9
+     - n/a
+     - 0
+     - 2214
+   * - 030_eco_signoff (top ECO, sign-off, recorded, SIGNOFF OPEN on the pending frozen row)
+     - ECO final
+     - +41.4
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 3666
