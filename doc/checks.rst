@@ -53,7 +53,10 @@ and ``build/laumontite_psb_eco``) and the four-state runs the ECO copy of the
 RTL. ``make signoff`` runs ``check-released`` and ``check-top-unchanged``
 before the sign-off command and the first five after it, and fails if any of
 them fails. ``check-released`` compares every file of the two levels'
-folders, with GDS files compared with their write times set to zero; it
+folders, with GDS files compared with their write times set to zero and
+SPEF files without their ``*DATE`` line (that line was compared too up to
+commit ``202e14d``, so there a rebuild of release 1.1 from an empty build
+folder fails on the extraction time alone); it
 passed on run 028's digests in the working build of run 029 (34 files), and
 its GDS digest was seen to ignore a changed write time and to catch one
 changed byte. ``check-top-unchanged`` was seen to fail on a copy of the ECO

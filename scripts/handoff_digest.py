@@ -2,8 +2,9 @@
 """Digests of a hand-off folder, written as a record or compared with one.
 
 A GDS file carries its write time in the BGNLIB and BGNSTR records, so it is
-digested with those times set to zero ("gds-content"); every other file is
-digested whole ("sha256").
+digested with those times set to zero ("gds-content"), and a SPEF file its
+extraction time in the *DATE line, so it is digested without that line
+("spef-content"); every other file is digested whole ("sha256").
 """
 import argparse
 import hashlib
@@ -38,9 +39,25 @@ def gds_content_digest(path):
     return digest.hexdigest()
 
 
+def spef_content_digest(path):
+    digest = hashlib.sha256()
+    dated = 0
+    with open(path, "rb") as handle:
+        for line in handle:
+            if line.startswith(b"*DATE "):
+                dated += 1
+                continue
+            digest.update(line)
+    if dated != 1:
+        raise ValueError(f"{path}: {dated} *DATE lines, one expected")
+    return digest.hexdigest()
+
+
 def file_digest(path):
     if path.endswith(".gds"):
         return "gds-content", gds_content_digest(path)
+    if path.endswith(".spef"):
+        return "spef-content", spef_content_digest(path)
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
