@@ -518,3 +518,19 @@ are in the run's record.
      - n/a
      - 0
      - 3666
+   * - 031_release (partition ECO, sign-off with the release bars, clean checkout of release 1.2, SIGNOFF PASS)
+     - ECO final
+     - +44.4
+     - 0
+     - +5.9
+     - n/a
+     - 0
+     - 2214
+   * - 031_release (top ECO, sign-off with the release bars, clean checkout of release 1.2, SIGNOFF FAIL on the pending frozen row alone)
+     - ECO final
+     - +41.4
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 3666
