@@ -93,7 +93,7 @@ marked (est.).
 | cells (planned 24,000 a partition, 14,000 top) | 7,662 synthesized | 13,542 synthesized; 43,848 over both levels | | sign-off `size`, `levels` |
 | router violations, DRC, LVS | 0, clean (137 of 684 windows), clean | 0, clean (706 of 3,526 windows), clean | | sign-off runs |
 
-No entry misses its target; the thin margins are listed under Open.
+No design target is missed. The top's `frozen` check, which the command cannot judge on an unchanged layout, and the thin margins are listed under Open.
 
 ### Closed
 
