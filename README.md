@@ -145,7 +145,7 @@ No design target is missed. The top's `frozen` check, which the command cannot j
   command's lock, design, bench, coverage and mutants checks on release 1.1
   and on the ECO copy, the ECO copy's equivalence proof, the partition
   through placement with its layout check and proof, and the early checks of
-  both levels (commit `1145b44`, 20 minutes).
+  both levels (commits `1145b44` and `6871bd6`, 17 to 20 minutes).
 
 ### Open
 
