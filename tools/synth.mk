@@ -4,7 +4,12 @@ PARTITION_RTL = rtl/psb_pkg.sv rtl/psb_clock_gate.sv rtl/psb_sram_256x128.sv rtl
   rtl/psb_write_path.sv rtl/psb_read_path.sv rtl/psb_gearbox.sv rtl/psb_sequencer.sv rtl/psb_partition.sv
 TOP_RTL = rtl/psb_pkg.sv $(sort $(filter-out rtl/psb_pkg.sv,$(wildcard rtl/*.sv)))
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
-PARTITION_LIBERTY = $(wildcard $(BUILD)/psb_partition/psb_partition_slow.lib)
+# The top's synthesis reads the partition's slow timing view, which synth.tcl
+# takes from build/psb_partition/psb_partition_slow.lib, so the partition's layout
+# is its prerequisite. CI's early check of the top, which has no routed
+# partition, sets TOP_SYNTH_PARTITION_LIBERTY= on make's command line; the
+# recipe then stops if that file exists, since synthesis would still read it.
+TOP_SYNTH_PARTITION_LIBERTY ?= $(BUILD)/psb_partition/psb_partition_slow.lib
 
 .PHONY: synth synth-partition synth-top
 synth: synth-partition synth-top
@@ -17,9 +22,10 @@ $(BUILD)/psb_partition/synth.inputs $(BUILD)/laumontite_psb/synth.inputs: export
 $(BUILD)/psb_partition/synth.inputs: FORCE
 	$(call content_stamp,tools/synth.tcl constraints/psb_partition_func.sdc $(PARTITION_RTL))
 
-# The top reads the partition's timing view once layout has written it
-$(BUILD)/laumontite_psb/synth.inputs: FORCE
-	$(call content_stamp,tools/synth.tcl constraints/laumontite_psb_func.sdc $(TOP_RTL) $(PARTITION_LIBERTY))
+$(BUILD)/laumontite_psb/synth.inputs: $(TOP_SYNTH_PARTITION_LIBERTY) FORCE
+	@test -n "$(TOP_SYNTH_PARTITION_LIBERTY)" || test ! -f build/psb_partition/psb_partition_slow.lib || \
+	  { echo "build/psb_partition/psb_partition_slow.lib exists, and synthesis reads it: leave TOP_SYNTH_PARTITION_LIBERTY set"; exit 1; }
+	$(call content_stamp,tools/synth.tcl constraints/laumontite_psb_func.sdc $(TOP_RTL) $(TOP_SYNTH_PARTITION_LIBERTY))
 
 $(BUILD)/psb_partition/synth.v: $(BUILD)/psb_partition/synth.inputs
 	gatesyn tools/synth.tcl psb_partition $(@D) $(PARTITION_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
