@@ -2,7 +2,8 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUN ?= unnamed
-HANDOFF_RELEASE = Release 1.2: the write-protect ECO on the routed layouts of release 1.1.|\
+HANDOFF_RELEASE = Release 1.2.1: release 1.2's views, the write-protect ECO on the routed layouts of release 1.1,|\
+  with the top signed off again without a frozen table (the ECO changed only the partition).|\
   The patched logic of the partition went into its released routed database (eco/, mk/release_eco.mk).|\
   The top keeps the netlist, placement, pins and clock tree of release 1.1 and was timed with the new partition views.|\
   Pins, outlines and LEF files of both levels are those of release 1.1.
@@ -12,7 +13,8 @@ HANDOFF_THREADS = 2
 HANDOFF_CHECK_CORNER = slow
 TOP_RESULTS ?= $(BUILD)/laumontite_psb
 PARTITION_RESULTS ?= $(BUILD)/psb_partition
-TOP_VIEWS_INPUTS = $(TOP_RESULTS)/final.odb constraints/laumontite_psb_func.sdc flow/common/stages.tcl flow/common/extract.tcl flow/laumontite_psb/views.tcl
+TOP_VIEWS_INPUTS = $(TOP_RESULTS)/final.odb constraints/laumontite_psb_func.sdc flow/common/stages.tcl flow/common/extract.tcl flow/laumontite_psb/views.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_RESULTS)/psb_partition_$(corner).lib)
 
 # Views, each corner in a session of its own, from constraints without driving cells
 $(TOP_RESULTS)/views.inputs: $(TOP_VIEWS_INPUTS) FORCE
@@ -204,7 +206,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
 handoff: $(HANDOFF)/MANIFEST.txt
 	@echo "hand-off in $(HANDOFF)"
 
-# Release 1.2: release 1.1's layouts rebuilt from the frozen design, the ECO on
+# Release 1.2.1: release 1.1's layouts rebuilt from the frozen design, the ECO on
 # them, release 1.1's views compared with their recorded digests, then the
 # sign-off command on each ECO level (partition first, since the top's levels
 # check needs its run) and the project's own checks on the ECO's layouts. Every
@@ -218,7 +220,6 @@ SIGNOFF_FLAGS ?=
 signoff: handoff
 	@failed=0; \
 	make --no-print-directory check-released || failed=1; \
-	make --no-print-directory check-top-unchanged || failed=1; \
 	signoff run signoff/psb_partition_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/psb_partition_eco_feed.toml --only ir -j $(SIGNOFF_JOBS) || failed=1; \
 	signoff run signoff/laumontite_psb_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \

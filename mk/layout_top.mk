@@ -7,9 +7,12 @@ TOP_SDC ?= constraints/laumontite_psb_func.sdc
 TOP_CORES = 0-3
 PARTITION_RESULTS ?= $(BUILD)/psb_partition
 
-# Partition views: the partition's own once its layout writes them, until then
-# provisional ones made here from its placed database
-TOP_PARTITION_VIEWS ?= $(if $(wildcard $(PARTITION_RESULTS)/psb_partition.lef),$(PARTITION_RESULTS),$(TOP_RESULTS)/provisional)
+# Partition views: the partition's own, which its layout writes (mk/layout.mk), and
+# which every top stage that reads them has as prerequisites. Provisional views,
+# made from the placed partition, are used only when asked for on make's command
+# line, never chosen by what the build folder holds:
+#   make place-top TOP_PARTITION_VIEWS=build/laumontite_psb/provisional
+TOP_PARTITION_VIEWS ?= $(PARTITION_RESULTS)
 TOP_PARTITION_LEF = $(TOP_PARTITION_VIEWS)/psb_partition.lef
 TOP_PARTITION_LIBERTY = $(TOP_PARTITION_VIEWS)/psb_partition_slow.lib
 PROVISIONAL_CORNERS = slow typical fast
@@ -117,14 +120,11 @@ $(PROVISIONAL_VIEWS) &: $(PARTITION_RESULTS)/3_place.odb constraints/psb_partiti
 $(TOP_RESULTS)/floorplan.inputs $(TOP_RESULTS)/place.inputs: \
   export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS),$(name)=$($(name))) $(PNR_VERSION) $(PNR_HOOKS)
 
-# The partition's views are hashed but are no prerequisites here: the partition
-# has its own targets (layout-partition), and reaching them from the top would
-# rebuild the partition whenever one of its inputs changes.
-TOP_PARTITION_VIEW_FILES = $(TOP_PARTITION_LEF) $(foreach corner,slow typical fast,$(TOP_PARTITION_VIEWS)/psb_partition_$(corner).lib)
-
-$(TOP_RESULTS)/floorplan.inputs: $(filter-out $(TOP_PARTITION_VIEW_FILES),$(TOP_FLOORPLAN_INPUTS)) FORCE
-	@for view in $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBERTY); do \
-	  test -f $$view || { echo "$$view is missing: build the partition first (make layout-partition)"; exit 1; }; done
+# The partition's views and GDS are prerequisites of every top stage that reads
+# them, so make builds the partition's layout first from any build folder. Its
+# stages are content-stamped, so reaching them from here redoes none of them
+# unless one of their own inputs changed.
+$(TOP_RESULTS)/floorplan.inputs: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$(TOP_FLOORPLAN_INPUTS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/floorplan.inputs
@@ -146,14 +146,14 @@ $(TOP_RESULTS)/eco.inputs: \
 $(TOP_RESULTS)/finish.inputs: \
   export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS) FILL_CELLS,$(name)=$($(name))) $(PNR_VERSION) $(PNR_HOOKS)
 
-$(TOP_RESULTS)/cts.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_CTS_INPUTS)) FORCE
+$(TOP_RESULTS)/cts.inputs: $(TOP_CTS_INPUTS) FORCE
 	$(call content_stamp,$(TOP_CTS_INPUTS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/cts.inputs
 	@mkdir -p $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports
 	$(TOP_ENV) CORNERS='$(TOP_REPAIR_CORNERS)' $(TOP_PNR) -log $(TOP_RESULTS)/logs/4_cts.log flow/laumontite_psb/cts.tcl
 
-$(TOP_RESULTS)/route.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_ROUTE_INPUTS)) FORCE
+$(TOP_RESULTS)/route.inputs: $(TOP_ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ROUTE_INPUTS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/route.inputs
@@ -161,7 +161,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/route.inputs
 	$(TOP_ENV) CORNERS='$(TOP_REPAIR_CORNERS)' $(TOP_PNR) -log $(TOP_RESULTS)/logs/5_route.log flow/laumontite_psb/route.tcl
 
 # ECO on the routed database: the last timing, slew and hold fixes
-$(TOP_RESULTS)/eco.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_ECO_INPUTS)) FORCE
+$(TOP_RESULTS)/eco.inputs: $(TOP_ECO_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ECO_INPUTS))
 
 $(TOP_RESULTS)/5_1_eco.odb: $(TOP_RESULTS)/eco.inputs
@@ -169,7 +169,7 @@ $(TOP_RESULTS)/5_1_eco.odb: $(TOP_RESULTS)/eco.inputs
 	$(TOP_ENV) CORNERS='$(TOP_REPAIR_CORNERS)' $(TOP_PNR) -log $(TOP_RESULTS)/logs/5_1_eco.log flow/laumontite_psb/eco.tcl
 
 # Fill, final checks, final database, DEF, netlist and SPEF of each corner
-$(TOP_RESULTS)/finish.inputs: $(filter-out $(TOP_PARTITION_TIMING),$(TOP_FINISH_INPUTS)) FORCE
+$(TOP_RESULTS)/finish.inputs: $(TOP_FINISH_INPUTS) FORCE
 	$(call content_stamp,$(TOP_FINISH_INPUTS))
 
 $(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/finish.inputs
@@ -187,7 +187,7 @@ TOP_GDS_INPUTS = $(TOP_RESULTS)/final.def $(PARTITION_RESULTS)/final.gds scripts
 
 $(TOP_RESULTS)/gds.inputs: export STAMP_EXTRA = $(KIT_DIR) $(CELL_VTS)
 
-$(TOP_RESULTS)/gds.inputs: $(filter-out $(PARTITION_RESULTS)/final.gds,$(TOP_GDS_INPUTS)) FORCE
+$(TOP_RESULTS)/gds.inputs: $(TOP_GDS_INPUTS) FORCE
 	$(call content_stamp,$(TOP_GDS_INPUTS))
 
 $(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/gds.inputs

@@ -133,7 +133,8 @@ $(ECO_TOP_RESULTS)/final.gds: $(ECO_TOP_RESULTS)/gds.inputs
 # The ECO top's own views, each corner in a session of its own, and the parasitics
 # that come with the views and the final databases
 ECO_TOP_VIEWS_INPUTS = $(ECO_TOP_RESULTS)/final.odb constraints/laumontite_psb_func.sdc flow/common/stages.tcl \
-  flow/common/extract.tcl flow/laumontite_psb/views.tcl
+  flow/common/extract.tcl flow/laumontite_psb/views.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_PARTITION_RESULTS)/psb_partition_$(corner).lib)
 
 $(ECO_TOP_RESULTS)/views.inputs: $(ECO_TOP_VIEWS_INPUTS) FORCE
 	$(call content_stamp,$(ECO_TOP_VIEWS_INPUTS))
@@ -148,17 +149,6 @@ $(ECO_TOP_RESULTS)/laumontite_psb_%.lib: $(ECO_TOP_RESULTS)/laumontite_psb_views
 $(ECO_TOP_RESULTS)/laumontite_psb.lef: $(ECO_TOP_RESULTS)/laumontite_psb_slow.lib ;
 $(ECO_PARTITION_RESULTS)/psb_partition_%.spef: $(ECO_PARTITION_RESULTS)/psb_partition_%.lib ;
 $(ECO_TOP_RESULTS)/laumontite_psb_%.spef: $(ECO_TOP_RESULTS)/final.odb ;
-
-# Stand-in for the sign-off command's frozen check at the top, which stops when
-# the final layout equals its start (signoff/pending): the ECO top's DEF must
-# equal release 1.1's byte for byte, so that nothing of it changed
-.PHONY: check-top-unchanged
-check-top-unchanged: $(ECO_TOP_RESULTS)/final.def $(TOP_RESULTS)/final.def
-	@if cmp -s $(TOP_RESULTS)/final.def $(ECO_TOP_RESULTS)/final.def; then \
-	  echo "top unchanged: the ECO top's DEF equals release 1.1's ($$(sha256sum < $(TOP_RESULTS)/final.def | cut -c1-12)): PASS"; \
-	else \
-	  echo "top unchanged: the ECO top's DEF differs from release 1.1's: FAIL"; exit 1; \
-	fi
 
 # Picture of the ECO on the partition: the cells it added and removed
 .PHONY: image-eco
