@@ -1,6 +1,10 @@
 include = "signoff/laumontite_psb.limits.toml"
-# Release 1.2: release 1.1's routed top with the write-protect ECO's partition.
+# Release 1.2.1: release 1.1's routed top with the write-protect ECO's partition.
 # The top's RTL and netlist are unchanged, so its synthesis is release 1.1's.
+# No [frozen] table: the ECO changed only the partition, so the top's layout is
+# release 1.1's (its DEF equal byte for byte), and the top is signed off again
+# with the partition's new views and the merged GDS. A frozen table here would
+# compare the layout with itself (design review CR-06).
 design = "designs/laumontite_psb_eco.json"
 
 [files]
@@ -128,9 +132,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
-
-# The top keeps its netlist, placement, pins and clock tree from release 1.1
-[frozen]
-start = "build/laumontite_psb/final.def"
-keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO changes only the partition; the top reads its new views"
