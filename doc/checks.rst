@@ -41,26 +41,26 @@ reported as a miss, never as a pass.
    * - release 1.1's views, made again from the frozen design, equal to its hand-off
      - ``check-released``
      - ``scripts/handoff_digest.py``, ``runs/release_1.1_handoff.digests``
-   * - the top's layout unchanged by the ECO (stands in for the sign-off command's ``frozen`` at the top)
-     - ``check-top-unchanged``
-     - ``mk/release_eco.mk``
    * - the ECO copy's partition synthesis equal to the patched RTL
      - ``equivalence-partition-eco``
      - ``tools/eqcheck.mk``
 
 Since release 1.2 the checks read the ECO's layouts (``build/psb_partition_eco``
 and ``build/laumontite_psb_eco``) and the four-state runs the ECO copy of the
-RTL. ``make signoff`` runs ``check-released`` and ``check-top-unchanged``
-before the sign-off command and the first five after it, and fails if any of
-them fails. ``check-released`` compares every file of the two levels'
+RTL. ``make signoff`` runs ``check-released`` before the sign-off command
+and the first five after it, and fails if any of them fails. ``check-released`` compares every file of the two levels'
 folders, with GDS files compared with their write times set to zero and
 SPEF files without their ``*DATE`` line (that line was compared too up to
 commit ``202e14d``, so there a rebuild of release 1.1 from an empty build
 folder fails on the extraction time alone); it
 passed on run 028's digests in the working build of run 029 (34 files), and
 its GDS digest was seen to ignore a changed write time and to catch one
-changed byte. ``check-top-unchanged`` was seen to fail on a copy of the ECO
-top's DEF with one byte changed (run 029). The equivalence proof of the ECO
+changed byte. Release 1.2 had a ``check-top-unchanged`` target, which
+compared the ECO top's DEF with release 1.1's and stood in for a ``frozen``
+table at the top; release 1.2.1 dropped both, since the ECO changed only the
+partition (design review CR-06), and the top's DEF, netlist and LEF digests
+in ``runs/release_1.1_handoff.digests`` and ``runs/release_1.2_handoff.digests``
+keep the evidence that the top did not change. The equivalence proof of the ECO
 copy runs in CI. The latency checkers run in every bench run of
 ``make test``, which CI runs. ``make bench-check-mutants`` is run on its
 own, since neither CI nor ``make signoff`` calls it. The constraint check

@@ -129,7 +129,8 @@ The change for write-protected dies was reviewed the same way before it went
 in, against the block as released, hunting what it breaks in function,
 verification and sign-off. Rows CR-01 to CR-05 keep that review; the cases
 and runs they name are those of the ECO bench (``eco/write_protect_tb.patch``)
-on the ECO copy of the RTL.
+on the ECO copy of the RTL. Row CR-06 is a finding on release 1.2's
+sign-off configuration, fixed in release 1.2.1.
 
 .. list-table::
    :header-rows: 1
@@ -163,12 +164,18 @@ on the ECO copy of the RTL.
      - The top's stages hash the partition's LEF and Liberty from the partition's build folder. New views there would make make lay the top out again from its floorplan, its pins would move (as in run 026) and the top's frozen checks would fail.
      - high
      - The partition ECO writes its database and views to ``build/psb_partition_eco``. The top's ECO starts from the top's released database and uses the new views for timing, the levels check and the GDS merge only.
-     - ``make signoff``: make's log shows no floorplan, placement, tree or route stage of either level, and the frozen checks (the top's through ``make check-top-unchanged``, see ``signoff/pending``)
-     - partition passes (run 030); the top's frozen check is a pending tool row and its stand-in passes; run 031's log shows only ECO stages
+     - ``make signoff``: make's log shows no floorplan, placement, tree or route stage of either level, and the partition's frozen check
+     - partition passes (run 030); run 031's log shows only ECO stages; the top's frozen table was dropped in release 1.2.1 (CR-06)
    * - CR-05
      - Spare cells in free sites of both levels would need the top's fill removed and rows placed again under a frozen placement, add clock sinks to a kept tree, sit outside the scan chains, and dilute the hold-cell share with cells that do nothing.
      - medium
      - No spare cells in this change. Spares belong in the next layout of both levels from their floorplans, placed after global placement with inputs tied, flops left free for the tree, and counted apart in the hold share.
      - none in this change
      - open
+   * - CR-06
+     - Release 1.2's job asked for a ``[frozen]`` table at the top, on a level that the ECO did not change. The top's layout is release 1.1's (its DEF equal byte for byte), so the table compared a file with itself, which can never fail, and the sign-off command rejects such a configuration ("frozen.start is the final layout itself"). Release 1.2 listed that as a fault of the command (``signoff/pending``) with a stand-in, ``make check-top-unchanged``, and was not signed off at the top (run 031: SIGNOFF FAIL under the release bars, on ``frozen`` alone).
+     - high
+     - Release 1.2.1: ``signoff/laumontite_psb_eco.toml`` has no ``[frozen]`` table, with a comment giving the reason; the pending row and the stand-in are gone. The evidence that the top did not change is the digests of its DEF-derived hand-off files (netlist, LEF, SPEF) equal to release 1.1's in ``runs/release_1.1_handoff.digests`` and ``runs/release_1.2_handoff.digests``. The partition keeps its ``[frozen]`` table and goals. In the same release, make builds release 1.1's partition views before any top stage reads them, so that the release builds from an empty build folder.
+     - ``signoff run signoff/laumontite_psb_eco.toml --only lock``; release 1.2.1's clean-checkout run with ``--release`` from an empty build folder (run 032)
+     - see run 032
 

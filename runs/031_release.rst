@@ -16,6 +16,15 @@ The ECO came out as in run 030: all 34 files of the two levels' hand-off
 folders are equal to run 030's, the SPEF files apart from their extraction
 time (``runs/release_1.2_handoff.digests``).
 
+This run does not show that release 1.2 builds from an empty build folder,
+and it does not: in a fresh clone of ``3e4144f`` with ``build`` linked to
+an empty folder, ``make signoff`` stopped after 10 minutes with exit status
+2 (``build/laumontite_psb/provisional/psb_partition.lef is missing: build
+the partition first``), since the top's view choice was made when the
+Makefile was read, before the partition's views existed. Release 1.2.1
+(run 032) fixes the make rules and drops the top's ``[frozen]`` table
+(design review CR-06); release 1.2 is not signed off at the top.
+
 The run took 103 minutes. Make's exit status was 2, because the sign-off
 command's verdict on the top under the release bars is FAIL, on its
 ``frozen`` check alone::

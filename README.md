@@ -20,6 +20,17 @@ in [doc/model.rst](doc/model.rst).
 
 ## Status
 
+**Release 1.2.1** is release 1.2's design and hand-off views, signed off
+again at the top without the `[frozen]` table that had nothing to judge
+there, and buildable by `make signoff` from an empty build folder
+([doc/design_review.rst](doc/design_review.rst), row CR-06). No RTL, bench,
+layout script or layout changed: only the top's sign-off configuration
+(`signoff/laumontite_psb_eco.toml`, no `[frozen]` table, since the ECO
+changed only the partition) and make's rules (release 1.1's partition views
+are prerequisites of every top stage that reads them, with no view choice at
+parse time). Its release run is run 032, from a clean checkout with an empty
+build folder; its result is recorded after it ran (see Open until then).
+
 **Release 1.2 is commit `202e14d` (tag `v1.2`).** It adds one rule of the
 interface specification: a taken status with WP# (bit 7) at 0 ends the
 program, with no re-issue whatever FAIL says, and completes it with fail = 1,
@@ -52,9 +63,13 @@ HANDOFF_RUN=031` (run 031) gave SIGNOFF PASS for the partition
 (`psb_partition_eco`, with `frozen` judged and the ECO's goals met), the
 partition's DR-10 ir check on the ECO's layout, every project check, and
 release 1.1's views equal to their digests; for the top it gave SIGNOFF FAIL
-on its `frozen` check alone, a fault of the command that stands in
-signoff/pending and that `make check-top-unchanged` stands in for (see Open),
-so make's exit status was 2 and release 1.2 is not signed off at the top. The figures were recorded by run
+on its `frozen` check alone, so make's exit status was 2 and **release 1.2 is
+not signed off at the top**. That table was an error of release 1.2's
+configuration, not of the command: it compared the top's layout with itself
+(CR-06). Run 031's build folder also held release 1.1's layouts; from an
+empty build folder release 1.2's `make signoff` stops at the top's floorplan
+(`build/laumontite_psb/provisional/psb_partition.lef is missing`). Release
+1.2.1 fixes both. The figures were recorded by run
 030 (`make signoff SIGNOFF_FLAGS=--record` at `8abb249`, with the top's
 configuration line of `689b3c5`), whose record,
 [runs/030_eco_signoff.rst](runs/030_eco_signoff.rst), gives release 1.1's
@@ -81,8 +96,8 @@ marked (est.).
 | hold buffers under 10% of cell area | 9.67% | 5.28% | 8.39% | `make clock-report` |
 | static IR drop: 1.0% partition, 2.0% top, 3% a rail (est.) | 0.34% fed at every M6 pin; VDD 0.78%, VSS 0.75% fed under the top's M7 straps (DR-10) | VDD 1.34%, VSS 1.34% | VDD 2.12%, VSS 2.09% (sum of the levels) | sign-off `ir` checks |
 | die area goal: 68,000 um2 partition, 345,000 um2 top | 67,290 um2 | 341,817 um2 | | sign-off `goals` |
-| ECO goals: cells added at most 100, removed 61, resized and moved 0, nets routed again at most 1,600 | 83, 61, 0, 0, 1,420 | no change (stand-in, see Open) | | sign-off `frozen` and `goals`; `make check-top-unchanged` |
-| pins, pin order, outline and LEF of release 1.1 kept | kept, LEF equal | kept, LEF equal | | sign-off `frozen`; `lef.diff`; `make check-top-unchanged` |
+| ECO goals: cells added at most 100, removed 61, resized and moved 0, nets routed again at most 1,600 | 83, 61, 0, 0, 1,420 | no change: the top's netlist, LEF and SPEF have release 1.1's digests | | sign-off `frozen` and `goals` (partition); hand-off digests (top) |
+| pins, pin order, outline and LEF of release 1.1 kept | kept, LEF equal | kept, LEF equal | | sign-off `frozen` (partition); `lef.diff`; hand-off digests |
 | partition about twice as wide as tall, 53% at the floorplan | 354.5 x 189.8 um, 1.87 wide to 1 tall | | | `make checks`, layout check |
 | channels between partitions at most 12 um | | 11.98 um | | `make checks` |
 | scan chains at most 400 flops, none crossing a partition | 227 to 228 | 80 to 356 | | `make checks`, `make scan-sim` |
@@ -93,7 +108,7 @@ marked (est.).
 | cells (planned 24,000 a partition, 14,000 top) | 7,662 synthesized | 13,542 synthesized; 43,848 over both levels | | sign-off `size`, `levels` |
 | router violations, DRC, LVS | 0, clean (137 of 684 windows), clean | 0, clean (706 of 3,526 windows), clean | | sign-off runs |
 
-No design target is missed. The top's `frozen` check, which the command cannot judge on an unchanged layout, and the thin margins are listed under Open.
+No design target is missed. The thin margins are listed under Open.
 
 ### Closed
 
@@ -126,8 +141,10 @@ No design target is missed. The top's `frozen` check, which the command cannot j
 - Sign-off of release 1.2: SIGNOFF PASS for `psb_partition_eco` with
   `frozen` judged (ports, pins, pin order, outline, clock tree and placement
   kept, the 61 swept gates excepted) and the ECO's goals met, the partition's
-  DR-10 ir check on the ECO's layout, for `laumontite_psb_eco` SIGNOFF OPEN in run 030 and FAIL under the release bars in run 031, with every other check passing, its `frozen` check being the command's fault of signoff/pending, for which `make check-top-unchanged` stands in and passes, and the project's own
-  checks on the ECO's levels.
+  DR-10 ir check on the ECO's layout, and the project's own checks on the
+  ECO's levels. For `laumontite_psb_eco` SIGNOFF OPEN in run 030 and FAIL
+  under the release bars in run 031, on its `frozen` table alone, with every
+  other check passing; release 1.2.1 drops that table (CR-06).
 - Release 1.1's hand-off digests (run 028): a clean build of `a4fec74` gave
   the known LEF and netlist checksums; `make check-released` made release
   1.1's views again in runs 029 and 030 and found all 34 files of the two
@@ -149,16 +166,12 @@ No design target is missed. The top's `frozen` check, which the command cannot j
 
 ### Open
 
-[signoff/pending](signoff/pending) holds one row, a fault of the sign-off
-command:
+No row is pending (`signoff/pending` was removed with the top's `frozen`
+table in release 1.2.1).
 
-- The top's `frozen` check stops with "frozen.start is the final layout
-  itself": the top's ECO stage changed nothing, so its DEF equals release
-  1.1's byte for byte, and the command takes that for a configuration error.
-  `make check-top-unchanged` stands in and passes; it compares the two DEF
-  files and was seen to fail on a copy with one byte changed. The top's
-  goals on the frozen figures could not be measured for the same reason; the
-  stand-in shows 0 cells added, removed, resized or moved.
+- Release 1.2.1's release run (run 032) is recorded after it ran; until then
+  neither level of release 1.2.1 is signed off under the release bars.
+- Release 1.3, the next layout of both levels (issue 17), has not started.
 
 Weaknesses that pass their limits, and what was not done:
 
@@ -240,14 +253,13 @@ line `N passed, M failed`. Other targets:
 | `make eco-partition`, `make eco-top` | release 1.2's ECO: the patched logic in release 1.1's routed partition, its views and GDS (`build/psb_partition_eco`), then the top with the new views (`build/laumontite_psb_eco`); changes and slacks in their `reports/` |
 | `make equivalence-partition-eco` | the ECO copy's partition synthesis proved equal to the patched RTL |
 | `make check-released` | release 1.1's views made again and compared with their digests (`runs/release_1.1_handoff.digests`) |
-| `make check-top-unchanged` | the ECO top's DEF compared with release 1.1's (stands in for the top's frozen check) |
 | `make finish-partition gds-partition views-partition` | the partition to GDS and its LEF, Liberty, netlist and SPEF |
 | `make finish-top gds-top` | the top to GDS |
 | `make handoff` | release 1.2's hand-off views of both levels in `build/handoff/` (see [doc/integration.rst](doc/integration.rst)); `HANDOFF_RUN` names the run in the manifest, which names the ECO |
 | `make bench-check-mutants` | the latency checkers run on two patched copies of the RTL, each of which must fail |
 | `make flat-timing clock-report checks scan-sim xprop` | the project's own checks ([doc/checks.rst](doc/checks.rst)) |
 | `make partition-feed` | writes the partition's DR-10 configuration (`signoff/psb_partition_feed.toml`) from the top's floorplan; commit what it writes |
-| `make signoff` | release 1.1's layouts from a clean checkout, the ECO on them and release 1.2's hand-off, `check-released` and `check-top-unchanged`, then the sign-off command on the ECO levels (the partition, its DR-10 ir check, the top) and the own checks; `SIGNOFF_JOBS` (default 12) sets the command's cores, `SIGNOFF_FLAGS=--record` writes the run table, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | release 1.1's layouts from a clean checkout, the ECO on them and release 1.2's hand-off, `check-released`, then the sign-off command on the ECO levels (the partition, its DR-10 ir check, the top) and the own checks; `SIGNOFF_JOBS` (default 12) sets the command's cores, `SIGNOFF_FLAGS=--record` writes the run table, `SIGNOFF_FLAGS=--release` applies the release bars |
 
 Every stage writes its database under `build/` (make it a link to a folder
 with room, for example under `/var/cache`) and is redone only when the content
