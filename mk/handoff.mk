@@ -2,7 +2,7 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUN ?= unnamed
-HANDOFF_RELEASE = Release 1.2.1: release 1.2's views, the write-protect ECO on the routed layouts of release 1.1,|\
+HANDOFF_RELEASE = Release 1.2.1: the views of release 1.2, the write-protect ECO on the routed layouts of release 1.1,|\
   with the top signed off again without a frozen table (the ECO changed only the partition).|\
   The patched logic of the partition went into its released routed database (eco/, mk/release_eco.mk).|\
   The top keeps the netlist, placement, pins and clock tree of release 1.1 and was timed with the new partition views.|\
