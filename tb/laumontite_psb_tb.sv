@@ -1393,6 +1393,10 @@ module laumontite_psb_tb;
     bit expected;
     psb_program prog;
     logic [11:0] address;
+    int channel;
+    int other;
+    int others;
+    int strays;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -1448,14 +1452,55 @@ module laumontite_psb_tb;
           expect_true(model.statuses_sent[words[1].atoi()] > statuses, $sformatf("%s: no status wait for %s", path, line));
           core_cycles(20);
         end
+        "statuses": begin
+          channel = words[1].atoi();
+          other = words[3].atoi();
+          start = model.cycle;
+          while (!(model.channel_knobs[channel].status_due && model.channel_knobs[other].status_due) &&
+                 model.cycle - start < 20000)
+            core_cycles(1);
+          expect_true(model.channel_knobs[channel].status_due && model.channel_knobs[other].status_due,
+                      $sformatf("%s: no two statuses due for %s", path, line));
+          statuses = model.statuses_sent[channel];
+          others = model.statuses_sent[other];
+          model.channel_knobs[channel].forced_status = words[2] == "fail";
+          model.channel_knobs[other].forced_status = words[4] == "fail";
+          model.channel_knobs[channel].release_count = 1;
+          model.channel_knobs[other].release_count = 1;
+          core_cycles(1);
+          expect_true(model.statuses_sent[channel] > statuses && model.statuses_sent[other] > others,
+                      $sformatf("%s: statuses not sent in one cycle for %s", path, line));
+          core_cycles(20);
+        end
         "expect_cpl": begin
           prog = program_of(number(words[2]));
           if (prog != null) begin
             wait_program(prog, 20000);
             expect_true(prog.completion_word()[31] == 1'(words[3].atoi()) &&
-                        prog.completion_word()[27:24] == 4'(words[4].atoi()),
+                        prog.completion_word()[27:24] == 4'(words[4].atoi()) &&
+                        (words[5].len() == 0 || prog.completion_word()[23:16] == 8'(number(words[5]))),
                         $sformatf("%s: completion of %04h differs from %s", path, prog.tag, line));
           end
+        end
+        "protect": begin
+          model.channel_knobs[words[1].atoi()].write_protected[words[2].atoi()] = words[3] == "on";
+        end
+        "double": begin
+          channel = words[1].atoi();
+          model.channel_knobs[channel].double_status = words[2] != "off";
+          if (words[2] != "off")
+            model.channel_knobs[channel].stray_status = 8'(number(words[2]));
+        end
+        "stray": begin
+          channel = words[1].atoi();
+          model.channel_knobs[channel].stray_status = 8'(number(words[2]));
+          strays = model.strays_sent[channel];
+          model.channel_knobs[channel].stray_idle = 1;
+          start = model.cycle;
+          while (model.strays_sent[channel] == strays && model.cycle - start < 20000)
+            core_cycles(1);
+          expect_true(model.strays_sent[channel] > strays, $sformatf("%s: channel not idle for %s", path, line));
+          core_cycles(20);
         end
         "expect_held": begin
           core_cycles(20);
@@ -1475,7 +1520,7 @@ module laumontite_psb_tb;
   task automatic run_model_cases();
     string list;
     string name;
-    watchdog_cycles = 200000;
+    watchdog_cycles = 400000;
     if (!$value$plusargs("cases=%s", list))
       model.error("no +cases given");
     name = "";
@@ -1538,6 +1583,115 @@ module laumontite_psb_tb;
     wait_until_idle(110000, "stress");
     check_all_released();
     check_statuses();
+  endtask
+
+  // Write protection switched at random, after the stress run's traffic at the same seed
+  task automatic run_write_protect();
+    int programs;
+    int channel;
+    int pick;
+    psb_program prog;
+    psb_program holder;
+    psb_program second;
+    psb_program waiter;
+    psb_program chains [CHANNELS];
+    longint released;
+    longint reopened;
+    run_stress();
+    watchdog_cycles = model.cycle + 140000;
+    programs = 16;
+
+    reg_write(REG_RETRY_LIMIT, model.rng.range(2, 4));
+    reg_write(REG_RETRY_STRIDE, model.rng.next());
+    reg_write(REG_PLANE_BIT, model.rng.range(0, 23));
+    config_check();
+    for (int c = 0; c < CHANNELS; c++) begin
+      model.channel_knobs[c].cmd_ready_permille = model.rng.range(600, 1000);
+      model.channel_knobs[c].data_ready_permille = model.rng.range(700, 1000);
+      model.channel_knobs[c].status_delay_min = model.rng.range(0, 10);
+      model.channel_knobs[c].status_delay_max = model.rng.range(10, 200);
+      model.channel_knobs[c].write_protected = 16'(model.rng.next()) & 16'(model.rng.next());
+      model.channel_knobs[c].protect_switch_cycles = model.rng.range(1500, 4000);
+      model.channel_knobs[c].stray_status = {1'b0, 7'(model.rng.next())};
+      model.channel_knobs[c].stray_idle = model.rng.chance(500);
+      model.channel_knobs[c].double_status = c % 3 == 1;
+    end
+    model.host.completion_ready_permille = model.rng.range(600, 1000);
+    model.host.descriptor_ahead = model.rng.range(2, 8);
+    for (int i = 0; i < programs; i++) begin
+      channel = model.rng.range(0, CHANNELS - 1);
+      pick = model.rng.range(0, 99);
+      if (pick < 4) begin
+        void'(model.add(channel, 4'(model.rng.next()), 2'b00, 24'(model.rng.next())));
+      end else begin
+        prog = model.add_random(channel, random_fail_mask(600));
+        if (pick < 8)
+          model.spoil_tag(prog, model.rng.range(0, prog.beats() - 1));
+      end
+    end
+    wait_until_idle(110000, "write protection");
+    for (int c = 0; c < CHANNELS; c++) begin
+      model.channel_knobs[c].protect_switch_cycles = 0;
+      model.channel_knobs[c].double_status = 0;
+    end
+    check_all_released();
+    check_statuses();
+
+    // P2 when a FAIL with WP# at 0 and retries left ends the program that holds the slots
+    model.host = new();
+    for (int c = 0; c < CHANNELS; c++)
+      model.channel_knobs[c] = new();
+    reg_write(REG_RETRY_LIMIT, 3);
+    reg_write(REG_RESERVE + 8, 4);
+    reg_write(REG_RESERVE + 12, RESERVE_LIMIT);
+    model.channel_knobs[2].hold_status = 1;
+    model.channel_knobs[2].write_protected[1] = 1;
+    holder = model.add(2, 4'h1, 2'b01, 24'h00_0a00, 'b1);
+    second = model.add(2, 4'h1, 2'b10, 24'h00_0b00);
+    waiter = model.add(2, 4'h1, 2'b01, 24'h00_0c00);
+    wait_confirm(holder, 1, 8000);
+    core_cycles(100);
+    expect_true(model.head() == waiter && model.head_unit == 0 && model.head_beat < GRANT_EVIDENCE_BEATS &&
+                host_wr_ready === 1'b0, "the third program did not wait for slots");
+    model.channel_knobs[2].hold_status = 0;
+    wait_status(holder, 200);
+    released = holder.status_cycle;
+    reopened = -1;
+    while (reopened < 0 && model.cycle - released < 100) begin
+      @(posedge core_clk);
+      if (host_wr_ready === 1'b1)
+        reopened = model.cycle;
+    end
+    $display("P2: host_wr_ready high %0d cycles after a status with WP# at 0", reopened - released);
+    expect_true(reopened >= 0 && reopened - released <= 10,
+                $sformatf("host_wr_ready high %0d cycles after the status with WP# at 0 that ended the program (P2)",
+                          reopened - released));
+    wait_until_idle(20000, "P2 with WP# at 0");
+    check_all_released();
+
+    // Retry counts past 7, and WP# at 0 on a late re-issue of channel 1. Every
+    // stride bit is set, so that each bit of the stored stride shows in a row.
+    watchdog_cycles = model.cycle + 60000;
+    reg_write(REG_RETRY_LIMIT, 8);
+    reg_write(REG_RETRY_STRIDE, 'h7fffff);
+    model.channel_knobs[1].protect_at_attempt = 7;
+    for (int c = 0; c < CHANNELS; c++)
+      chains[c] = model.add(c, 4'(c + 4), 2'(1 + c % 2), 24'(c * 'h1_1111), 'hffff);
+    wait_until_idle(50000, "long retry chains");
+    expect_true(chains[0].completion_word()[27:24] == 8 && chains[1].completion_word()[27:24] == 7 &&
+                chains[1].completion_word()[31], "reference model retry counts of the long chains");
+    check_all_released();
+    check_statuses();
+
+    $display("write protection: %0d switches within a program and %0d between attempts; WP# at 0 on %0d first attempts and %0d re-issues, %0d of them with FAIL at 0; %0d statuses with WP# at 1 after a lift",
+             model.protect_switches_in_program, model.protect_switches_between_attempts, model.protected_first_attempts,
+             model.protected_reissues, model.protected_passes, model.statuses_after_lift);
+    expect_true(model.protect_switches_in_program > 0, "no protection switch within a program");
+    expect_true(model.protect_switches_between_attempts > 0, "no protection switch between attempts");
+    expect_true(model.protected_first_attempts > 0, "no status with WP# at 0 on a first attempt");
+    expect_true(model.protected_reissues > 0, "no status with WP# at 0 on a re-issue");
+    expect_true(model.protected_passes > 0, "no status with WP# at 0 and FAIL at 0");
+    expect_true(model.statuses_after_lift > 0, "no status with WP# at 1 after protection was lifted within a program");
   endtask
 
   // Watchdog
@@ -1618,6 +1772,7 @@ module laumontite_psb_tb;
       "dispatch": run_dispatch();
       "model_cases": run_model_cases();
       "stress": run_stress();
+      "write_protect": run_write_protect();
       default: model.error($sformatf("no run named %s", test_name));
     endcase
     finish_run();

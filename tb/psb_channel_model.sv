@@ -36,6 +36,13 @@ module psb_channel_model #(
   longint retry_status_cycle;
   bit first_data_seen;
   int ready_run;
+  logic [7:0] sent_byte;
+
+  // Write protection: the last program ended by WP# at 0, and what its die saw
+  psb_program protected_end;
+  int protected_end_attempt;
+  bit between_attempts;
+  bit protection_seen;
 
   logic cmd_ready_q;
   logic data_ready_q;
@@ -77,6 +84,10 @@ module psb_channel_model #(
     retry_status_cycle = -1;
     first_data_seen = 0;
     ready_run = 0;
+    protected_end = null;
+    protected_end_attempt = 0;
+    between_attempts = 0;
+    protection_seen = 0;
     prev_cmd_stall = 0;
     prev_data_stall = 0;
   endfunction
@@ -92,12 +103,35 @@ module psb_channel_model #(
     return plane_index == prog.plane_count() - 1;
   endfunction
 
+  function automatic void switch_protection(logic [3:0] die);
+    psb_channel_knobs knobs;
+    knobs = model.channel_knobs[CHANNEL];
+    knobs.write_protected[die] = !knobs.write_protected[die];
+    if (prog != null && die == prog.die) begin
+      if (between_attempts)
+        model.protect_switches_between_attempts++;
+      else
+        model.protect_switches_in_program++;
+      if (knobs.write_protected[die])
+        protection_seen = 1;
+    end
+  endfunction
+
   function automatic void take_command(logic [47:0] word);
     logic [47:0] expected;
     logic [7:0] opcode;
     if (phase == SETUP) begin
-      if (prog == null)
+      if (prog == null && protected_end != null &&
+          word === protected_end.command(OPCODE_PROGRAM, protected_end_attempt + 1, 0))
+        model.error($sformatf("channel %0d: %s re-issued after status %02h with WP# at 0 (P6, Retry and completion)",
+                              CHANNEL, protected_end.describe(), protected_end.sent_status[protected_end_attempt]));
+      protected_end = null;
+      between_attempts = 0;
+      if (prog == null) begin
         prog = model.next_issue(CHANNEL);
+        if (prog != null)
+          protection_seen = model.channel_knobs[CHANNEL].write_protected[prog.die];
+      end
       if (prog == null) begin
         model.error($sformatf("channel %0d took command %012h with no program dispatched to it",
                               CHANNEL, word));
@@ -153,16 +187,25 @@ module psb_channel_model #(
       phase = CONFIRM;
   endfunction
 
-  // Outcome of the status that the partition took at this edge
+  // Outcome of the status that the partition took at this edge, from the byte as sent
   function automatic void status_taken();
-    bit fail;
-    fail = prog.fails(attempt);
-    if (fail && attempt < int'(prog.retry_limit)) begin
+    if (prog.reissues_after(attempt)) begin
       attempt++;
       plane_index = 0;
       phase = SETUP;
       retry_status_cycle = model.cycle;
+      between_attempts = 1;
+      if (attempt == model.channel_knobs[CHANNEL].protect_at_attempt)
+        model.channel_knobs[CHANNEL].write_protected[prog.die] = 0;
+      if (attempt == model.channel_knobs[CHANNEL].protect_at_attempt ||
+          (model.channel_knobs[CHANNEL].protect_switch_cycles > 0 && rng.chance(500)))
+        switch_protection(prog.die);
     end else begin
+      if (!prog.sent_status[attempt][7]) begin
+        protected_end = prog;
+        protected_end_attempt = attempt;
+      end
+      protection_seen = 0;
       model.program_finished(prog, attempt, model.cycle);
       prog = null;
       attempt = 0;
@@ -182,6 +225,8 @@ module psb_channel_model #(
 
     if (!rst_n || model == null) begin
       reset_state();
+      if (model != null)
+        model.channel_knobs[CHANNEL].status_due = 0;
       cmd_ready_q <= 0;
       data_ready_q <= 0;
       status_valid_q <= 0;
@@ -241,6 +286,10 @@ module psb_channel_model #(
         model.error($sformatf("%s: no data word offered with data_ready high for %0d cycles", where_am_i(),
                               ready_run));
 
+      // Write protection switched at random, mostly on the die in flight
+      if (knobs.protect_switch_cycles > 0 && rng.range(1, knobs.protect_switch_cycles) == 1)
+        switch_protection((prog != null && rng.chance(750)) ? prog.die : 4'(rng.next()));
+
       // Status seen by the partition at this edge
       if (status_valid_q && status_pending_outcome) begin
         status_pending_outcome = 0;
@@ -285,17 +334,30 @@ module psb_channel_model #(
         double_pending = 0;
         stray_now = 1;
       end
+      knobs.status_due = phase == BUSY && !status_valid_q && status_timer == 0 && !give_status;
       if (give_status) begin
         phase = BUSY;
+        sent_byte = prog.status_byte(attempt, knobs.write_protected[prog.die]);
+        prog.sent_status[attempt] = sent_byte;
+        if (!sent_byte[7]) begin
+          if (attempt == 0)
+            model.protected_first_attempts++;
+          else
+            model.protected_reissues++;
+          if (!sent_byte[0])
+            model.protected_passes++;
+        end else if (protection_seen) begin
+          model.statuses_after_lift++;
+        end
         status_valid_q <= 1;
-        status_q <= prog.status_byte(attempt);
+        status_q <= sent_byte;
         status_pending_outcome = 1;
         model.statuses_sent[CHANNEL]++;
         if (knobs.double_status)
           double_pending = 1;
       end else if (stray_now) begin
         status_valid_q <= 1;
-        status_q <= 8'hc1;
+        status_q <= knobs.stray_status;
         model.strays_sent[CHANNEL]++;
       end else begin
         status_valid_q <= 0;
@@ -320,7 +382,7 @@ module psb_channel_model #(
         knobs.stray_with_confirm = 0;
         cmd_ready_q <= 1;
         status_valid_q <= 1;
-        status_q <= 8'hc1;
+        status_q <= knobs.stray_status;
         model.strays_sent[CHANNEL]++;
       end else if (knobs.stray_with_confirm && phase == CONFIRM && last_plane()) begin
         cmd_ready_q <= 0;

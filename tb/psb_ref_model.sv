@@ -158,6 +158,9 @@ package psb_ref_model;
     bit issued_done;
     bit completed;
 
+    // Status bytes as the channel sent them, one an attempt
+    logic [7:0] sent_status [16];
+
     function new(int unsigned serial_number);
       serial = serial_number;
       tag = 16'(serial_number * 16'h3b1d + 16'h0a5c);
@@ -175,6 +178,8 @@ package psb_ref_model;
       attempts_seen = 0;
       issued_done = 0;
       completed = 0;
+      foreach (sent_status[n])
+        sent_status[n] = '0;
     endfunction
 
     function int plane_count();
@@ -248,16 +253,28 @@ package psb_ref_model;
       return fail_mask[attempt];
     endfunction
 
-    // The upper bits follow the tag, so that every status bit reaches some completion
-    function logic [7:0] status_byte(int attempt);
-      return {tag[3:0] ^ 4'hc, 3'(attempt), fails(attempt)};
+    // Bits 6:4 follow the tag and bits 3:1 the attempt, so that every status bit reaches some
+    // completion. Bit 7 is WP#, low while the die is write-protected.
+    function logic [7:0] status_byte(int attempt, bit write_protected);
+      return {!write_protected, tag[2:0] ^ 3'h4, 3'(attempt), fails(attempt)};
+    endfunction
+
+    // A FAIL with WP# at 1 and retries left is re-issued, every other status is final
+    function bit reissues_after(int attempt);
+      return sent_status[attempt][0] && sent_status[attempt][7] && attempt < int'(retry_limit);
     endfunction
 
     function int final_attempt();
       for (int n = 0; n < int'(retry_limit); n++)
-        if (!fails(n))
+        if (!reissues_after(n))
           return n;
       return int'(retry_limit);
+    endfunction
+
+    function bit final_fail();
+      logic [7:0] last_status;
+      last_status = sent_status[final_attempt()];
+      return last_status[0] || !last_status[7];
     endfunction
 
     function logic [63:0] completion_word();
@@ -274,9 +291,9 @@ package psb_ref_model;
         value[61] = mask_reject();
       end else begin
         last = final_attempt();
-        value[23:16] = status_byte(last);
+        value[23:16] = sent_status[last];
         value[27:24] = 4'(last);
-        value[31] = fails(last);
+        value[31] = final_fail();
         value[55:32] = attempt_row_of(last, 0);
       end
       return value;
@@ -306,6 +323,16 @@ package psb_ref_model;
     bit enforce_timing;
     int release_count;
     int forced_status;
+    logic [7:0] stray_status;
+
+    // Set by the controller while a held status is due, so that a run can release two at once
+    bit status_due;
+
+    // Dies whose statuses carry WP# at 0, the mean cycles between random switches (0: none),
+    // and the attempt before which the die in flight is protected (-1: none)
+    logic [15:0] write_protected;
+    int protect_switch_cycles;
+    int protect_at_attempt;
 
     function new();
       cmd_ready_permille = 1000;
@@ -324,6 +351,11 @@ package psb_ref_model;
       enforce_timing = 0;
       release_count = 0;
       forced_status = -1;
+      stray_status = 8'hc1;
+      status_due = 0;
+      write_protected = '0;
+      protect_switch_cycles = 0;
+      protect_at_attempt = -1;
     endfunction
   endclass
 
@@ -417,6 +449,14 @@ package psb_ref_model;
     int strays_sent[CHANNELS];
     psb_program last_completion;
 
+    // Write protection as the channels applied it
+    int protect_switches_in_program;
+    int protect_switches_between_attempts;
+    int protected_first_attempts;
+    int protected_reissues;
+    int protected_passes;
+    int statuses_after_lift;
+
     // Worst latencies of the checks bound into the design (make test only), events judged and not
     int check_worst[string];
     longint check_count[string];
@@ -483,6 +523,12 @@ package psb_ref_model;
         strays_sent[c] = 0;
       end
       last_completion = null;
+      protect_switches_in_program = 0;
+      protect_switches_between_attempts = 0;
+      protected_first_attempts = 0;
+      protected_reissues = 0;
+      protected_passes = 0;
+      statuses_after_lift = 0;
     endfunction
 
     // Core reset: every queue, slot and program in flight is dropped
@@ -771,7 +817,11 @@ package psb_ref_model;
           end
       end
       if (prog == null) begin
-        if (issued_completions[channel].size() > 0)
+        if (issued_completions[channel].size() > 0 &&
+            (issued_completions[channel][0].completion_word()[31:0] ^ data) == 32'h8000_0000)
+          error($sformatf("completion %08h of %s has fail %0b for its status %02h (completion fail field: FAIL, or WP# at 0)",
+                          data, issued_completions[channel][0].describe(), data[31], data[23:16]));
+        else if (issued_completions[channel].size() > 0)
           error($sformatf("completion %08h does not match; next on channel %0d is %08h from %s",
                           data, channel, issued_completions[channel][0].completion_word()[31:0],
                           issued_completions[channel][0].describe()));

@@ -14,7 +14,9 @@ module psb_sequencer_checks
   input logic        read_grant,
   input logic        cmd_valid,
   input logic [47:0] cmd,
-  input logic        retry
+  input logic        retry,
+  input logic        status_take,
+  input logic [7:0]  status_value
 );
 
   pending_free : assert property (@(posedge clk) disable iff (reset !== 1'b0) prog_load |-> !pending_valid);
@@ -23,6 +25,7 @@ module psb_sequencer_checks
   reads_in_plane : assert property (@(posedge clk) disable iff (reset !== 1'b0) read_grant |-> read_active);
   opcode_known : assert property (@(posedge clk) disable iff (reset !== 1'b0) cmd_valid |-> (cmd[47:40] == OPCODE_PROGRAM || cmd[47:40] == OPCODE_CONFIRM_MORE || cmd[47:40] == OPCODE_CONFIRM_LAST));
   retry_reissue : assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(retry, 2) |-> cmd_valid);
+  protected_final : assert property (@(posedge clk) disable iff (reset !== 1'b0) (status_take && !status_value[7]) |-> !retry);
 
 endmodule
 
