@@ -42,7 +42,3 @@ endef
 
 # The RTL lists are set in synth.mk, read after this file, so they are passed unexpanded
 $(eval $(call equivalence_job,equivalence-partition,$(EQ_PARTITION_NETLIST),$(EQ_PARTITION_DIR),$$(PARTITION_RTL),$(BUILD)/psb_partition/stages))
-
-# The ECO copy: the patched RTL against its own synthesis
-EQ_ECO_PARTITION_RTL = $(patsubst rtl/%,$(BUILD)/eco/rtl/%,$(PARTITION_RTL))
-$(eval $(call equivalence_job,equivalence-partition-eco,$(BUILD)/psb_partition_eco/synth.v,$(BUILD)/eqcheck/psb_partition_eco,$$(EQ_ECO_PARTITION_RTL),$(BUILD)/psb_partition_eco/stages))

@@ -40,61 +40,11 @@ define sim_runs
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-# ECO copy: rtl/ and tb/ with the patches in eco/ applied. The stamp is older than the
-# copied files, so rules on single files of the copy see them as up to date.
-ECO_BUILD = $(BUILD)/eco
-ECO_DESIGN := designs/laumontite_psb_eco.json
-ECO_RTL_PATCHES = $(sort $(wildcard eco/*_rtl.patch))
-ECO_BENCH_PATCHES = $(sort $(wildcard eco/*_tb.patch))
-ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*) $(shell find tb -type f)) $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)
-ECO_SOURCES = $(ECO_BUILD)/sources.stamp
-
-ECO_RTL = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(SIM_RTL))
-ECO_BENCH = $(patsubst tb/%,$(ECO_BUILD)/tb/%,$(SIM_BENCH))
-ECO_CHECKS = $(patsubst tb/%,$(ECO_BUILD)/tb/%,$(SIM_CHECKS))
-ECO_SIM_BUILD = $(ECO_BUILD)/sim
-
-# A patch must apply exactly, without fuzz or offset, and touch only its own folder
-$(ECO_SOURCES): $(ECO_SOURCE_INPUTS)
-	@test -n "$(ECO_RTL_PATCHES)" || { echo "ERROR: no RTL patch in eco/"; exit 1; }
-	@rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $@ $@.new
-	@mkdir -p $(ECO_BUILD)
-	@touch $@.new
-	cp -r rtl tb $(ECO_BUILD)/
-	@for patch in $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES); do \
-	  case $$patch in *_rtl.patch) folder=rtl;; *) folder=tb;; esac; \
-	  if grep '^+++ ' $$patch | grep -v -q "^+++ b/$$folder/"; then \
-	    echo "ERROR: $$patch changes files outside $$folder/"; rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $@.new; exit 1; fi; \
-	  echo "patch -p1 < $$patch"; \
-	  if ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $$patch > $(ECO_BUILD)/patch.log 2>&1 || \
-	     grep -q -i -e offset -e fuzz -e reject $(ECO_BUILD)/patch.log; then \
-	    cat $(ECO_BUILD)/patch.log; echo "ERROR: $$patch does not apply to the released sources"; \
-	    rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $@.new; exit 1; fi; \
-	done
-	@mv $@.new $@
-
-$(ECO_BUILD)/rtl/%: $(ECO_SOURCES) ;
-$(ECO_BUILD)/tb/%: $(ECO_SOURCES) ;
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)
-
-$(ECO_SIM_BUILD)/verilator/Vlaumontite_psb_tb: $(ECO_SOURCES)
-	@mkdir -p $(ECO_SIM_BUILD)/verilator
-	$(SIM_VERILATOR) -Mdir $(ECO_SIM_BUILD)/verilator $(ECO_RTL) $(ECO_BENCH) $(ECO_CHECKS) \
-	  > $(ECO_SIM_BUILD)/verilator/build.log 2>&1 || (tail -40 $(ECO_SIM_BUILD)/verilator/build.log; exit 1)
-
-# The released runs on the released sources, then the ECO's runs on the ECO copy
-.PHONY: test test-eco test-four-state
+# The runs that the design description lists
+.PHONY: test test-four-state
 test: SHELL := /bin/bash
-test: $(SIM_BUILD)/verilator/Vlaumontite_psb_tb $(ECO_SIM_BUILD)/verilator/Vlaumontite_psb_tb
+test: $(SIM_BUILD)/verilator/Vlaumontite_psb_tb
 	$(call sim_runs,$(SIM_BUILD)/verilator,$(SIM_BUILD)/verilator/Vlaumontite_psb_tb,$(SIM_DESIGN))
-	@echo "ECO copy, runs of $(ECO_DESIGN)"
-	$(call sim_runs,$(ECO_SIM_BUILD)/verilator,$(ECO_SIM_BUILD)/verilator/Vlaumontite_psb_tb,$(ECO_DESIGN))
-
-test-eco: SHELL := /bin/bash
-test-eco: $(ECO_SIM_BUILD)/verilator/Vlaumontite_psb_tb
-	$(call sim_runs,$(ECO_SIM_BUILD)/verilator,$(ECO_SIM_BUILD)/verilator/Vlaumontite_psb_tb,$(ECO_DESIGN))
 
 test-four-state: SHELL := /bin/bash
 test-four-state:

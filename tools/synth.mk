@@ -36,15 +36,3 @@ $(BUILD)/laumontite_psb/synth.v: $(BUILD)/laumontite_psb/synth.inputs
 	gatesyn tools/synth.tcl laumontite_psb $(@D) $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/thresholds.txt
-
-# The partition of the ECO copy: the patched RTL, which the ECO patches into the
-# released routed partition (mk/release_eco.mk)
-ECO_SYNTH_RTL = $(patsubst rtl/%,$(BUILD)/eco/rtl/%,$(PARTITION_RTL))
-
-$(BUILD)/psb_partition_eco/synth.inputs: export STAMP_EXTRA = $(SYNTH_VERSION)
-$(BUILD)/psb_partition_eco/synth.inputs: $(ECO_SYNTH_RTL) FORCE
-	$(call content_stamp,tools/synth.tcl constraints/psb_partition_func.sdc $(ECO_SYNTH_RTL))
-
-$(BUILD)/psb_partition_eco/synth.v: $(BUILD)/psb_partition_eco/synth.inputs
-	gatesyn tools/synth.tcl psb_partition $(@D) $(ECO_SYNTH_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(@D)/synth.log

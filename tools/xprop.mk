@@ -1,10 +1,9 @@
-# Four-state reset runs (poppy): the RTL of both levels and the partition's final netlist,
-# of release 1.2: the ECO copy of the RTL and the ECO's partition
+# Four-state reset runs (poppy): the RTL of both levels and the partition's final netlist
 
 XPROP_DIR = $(BUILD)/checks/xprop
 XPROP_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-XPROP_PARTITION_NETLIST = $(BUILD)/psb_partition_eco/final.v
-XPROP_RTL_DIR = $(BUILD)/eco/rtl
+XPROP_PARTITION_NETLIST = $(BUILD)/psb_partition/final.v
+XPROP_RTL_DIR = rtl
 XPROP_TOP_RTL = $(patsubst rtl/%,$(XPROP_RTL_DIR)/%,$(SIM_RTL))
 XPROP_PARTITION_RTL = $(patsubst rtl/%,$(XPROP_RTL_DIR)/%,$(PARTITION_RTL))
 XPROP_TIMEOUT = 600
