@@ -2,9 +2,8 @@
 include flow/settings.mk
 
 CHECKS_DIR = $(BUILD)/checks
-# Release 1.2: the ECO's layouts (mk/release_eco.mk)
-CHECK_PARTITION = $(BUILD)/psb_partition_eco
-CHECK_TOP = $(BUILD)/laumontite_psb_eco
+CHECK_PARTITION = $(BUILD)/psb_partition
+CHECK_TOP = $(BUILD)/laumontite_psb
 CHECK_THREADS = 3
 CHECK_TIMEOUT = 1800
 CHECK_MODES = func shift
@@ -15,9 +14,9 @@ CHECK_KIT = KIT_DIR=$(KIT_DIR) CELL_VTS='$(CELL_VTS)'
 # The kit has one set of extraction rules, so the top's single file serves both corners.
 signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 partition_spef = $(firstword $(wildcard $(CHECK_PARTITION)/psb_partition_$(1).spef \
-  $(BUILD)/signoff/psb_partition_eco/parasitics/$(call signoff_corner,$(1)).spef) $(CHECK_PARTITION)/psb_partition_$(1).spef)
+  $(BUILD)/signoff/psb_partition/parasitics/$(call signoff_corner,$(1)).spef) $(CHECK_PARTITION)/psb_partition_$(1).spef)
 top_spef = $(firstword $(wildcard $(CHECK_TOP)/laumontite_psb_$(1).spef $(CHECK_TOP)/final.spef \
-  $(BUILD)/signoff/laumontite_psb_eco/parasitics/$(call signoff_corner,$(1)).spef) $(CHECK_TOP)/final.spef)
+  $(BUILD)/signoff/laumontite_psb/parasitics/$(call signoff_corner,$(1)).spef) $(CHECK_TOP)/final.spef)
 flat_parasitics = . $(call top_spef,$(1)) $(foreach k,0 1 2 3,u_partition$(k) $(call partition_spef,$(1)))
 
 .PHONY: flat-timing clock-report checks scan-sim scan-sim-partition scan-sim-top
@@ -66,7 +65,7 @@ checks:
 	python3 scripts/check_targets.py channels --top-def $(CHECK_TOP)/final.def --partition-lef $(CHECK_PARTITION)/psb_partition.lef || status=1; \
 	python3 scripts/check_targets.py chains --partition $(CHECK_PARTITION)/final.v || status=1; \
 	python3 scripts/check_targets.py chains --partition $(CHECK_PARTITION)/final.v --top $(CHECK_TOP)/final.v || status=1; \
-	python3 scripts/check_targets.py sources --config signoff/laumontite_psb_eco.toml --floorplan $(BUILD)/laumontite_psb/power_sources.toml || status=1; \
+	python3 scripts/check_targets.py sources --config signoff/laumontite_psb.toml --floorplan $(BUILD)/laumontite_psb/power_sources.toml || status=1; \
 	test $$status -eq 0 && echo "checks: PASS" || { echo "checks: FAIL"; exit 1; }
 
 # Scan shift through every chain: the partition alone, then the whole design

@@ -2,11 +2,7 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUN ?= unnamed
-HANDOFF_RELEASE = Release 1.2.1: the views of release 1.2, the write-protect ECO on the routed layouts of release 1.1,|\
-  with the top signed off again without a frozen table (the ECO changed only the partition).|\
-  The patched logic of the partition went into its released routed database (eco/, mk/release_eco.mk).|\
-  The top keeps the netlist, placement, pins and clock tree of release 1.1 and was timed with the new partition views.|\
-  Pins, outlines and LEF files of both levels are those of release 1.1.
+HANDOFF_RELEASE = Release 1.3: a new layout of both levels from the RTL, which holds the write-protect rule.
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_THREADS = 2
@@ -115,11 +111,7 @@ $(7)/$(1)/sdc_check.txt: $$(foreach name,$$(HANDOFF_SDC_$(1)),$(2)/sdc_check_$$(
 	cat $$^ > $$@
 endef
 
-# Release 1.2 is the ECO's layouts (mk/release_eco.mk). The partition first: the
-# top's check reads its Liberty from the hand-off.
-HANDOFF_PARTITION = $(BUILD)/psb_partition_eco
-HANDOFF_TOP = $(BUILD)/laumontite_psb_eco
-
+# The partition first: the top's check reads its Liberty from the hand-off
 define handoff_release
 $(eval $(call handoff_level,psb_partition,$(1),\
   $(1)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(1)/psb_partition_$(corner).spef) \
@@ -134,23 +126,7 @@ $(eval $(call handoff_level,laumontite_psb,$(2),\
   $(3)/psb_partition/psb_partition_$(HANDOFF_CHECK_CORNER).lib,$(3)))
 endef
 
-$(eval $(call handoff_release,$(HANDOFF_PARTITION),$(HANDOFF_TOP),$(HANDOFF)))
-
-# Release 1.1's views, made again from the frozen design, only to be compared
-# with the digests recorded for release 1.1
-HANDOFF_RELEASED = $(BUILD)/handoff_1.1
-RELEASE_HANDOFF_FILES := $(HANDOFF_FILES)
-HANDOFF_FILES :=
-$(eval $(call handoff_release,$(PARTITION_RESULTS),$(TOP_RESULTS),$(HANDOFF_RELEASED)))
-RELEASED_HANDOFF_FILES := $(HANDOFF_FILES)
-HANDOFF_FILES := $(RELEASE_HANDOFF_FILES)
-
-.PHONY: handoff-released check-released
-handoff-released: $(RELEASED_HANDOFF_FILES)
-
-check-released: handoff-released
-	python3 scripts/handoff_digest.py --handoff $(HANDOFF_RELEASED) --compare runs/release_1.1_handoff.digests \
-	  --only psb_partition laumontite_psb
+$(eval $(call handoff_release,$(PARTITION_RESULTS),$(TOP_RESULTS),$(HANDOFF)))
 
 # The run's flat timing and clock report, from the project's own check sessions.
 # They are run again whenever a netlist, parasitics, view, constraint or script
@@ -206,23 +182,20 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
 handoff: $(HANDOFF)/MANIFEST.txt
 	@echo "hand-off in $(HANDOFF)"
 
-# Release 1.2.1: release 1.1's layouts rebuilt from the frozen design, the ECO on
-# them, release 1.1's views compared with their recorded digests, then the
-# sign-off command on each ECO level (partition first, since the top's levels
-# check needs its run) and the project's own checks on the ECO's layouts. Every
-# step runs, and the target fails if any of them failed.
-# The checks are called as plain make, not $(MAKE), so that make -n shows this
-# recipe without running it. SIGNOFF_JOBS sets the command's cores;
-# SIGNOFF_FLAGS may add --record. The
-# partition's IR fed only under the top's M7 straps (DR-10) runs on its own.
+# Both levels from a clean checkout, the hand-off, then the sign-off command on
+# each level (partition first, since the top's levels check needs its run) and
+# the project's own checks. Every step runs, and the target fails if any of them
+# failed. The checks are called as plain make, not $(MAKE), so that make -n shows
+# this recipe without running it. SIGNOFF_JOBS sets the command's cores;
+# SIGNOFF_FLAGS may add --record or --release. The partition's IR fed only under
+# the top's M7 straps (DR-10) runs on its own.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 signoff: handoff
 	@failed=0; \
-	make --no-print-directory check-released || failed=1; \
-	signoff run signoff/psb_partition_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	signoff run signoff/psb_partition_eco_feed.toml --only ir -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/laumontite_psb_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/psb_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/psb_partition_feed.toml --only ir -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/laumontite_psb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in flat-timing clock-report checks scan-sim xprop; do \
 	  make --no-print-directory $$check || failed=1; \
 	done; \
