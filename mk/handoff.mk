@@ -128,6 +128,13 @@ endef
 
 $(eval $(call handoff_release,$(PARTITION_RESULTS),$(TOP_RESULTS),$(HANDOFF)))
 
+# Both LEF files must stay release 1.2.1's, whose pins the pin files hold
+RELEASED_LEF_DIGESTS = runs/release_1.2_handoff.digests
+.PHONY: check-lef
+check-lef: $(HANDOFF)/psb_partition/psb_partition.lef $(HANDOFF)/laumontite_psb/laumontite_psb.lef
+	python3 scripts/handoff_digest.py --handoff $(HANDOFF) --compare $(RELEASED_LEF_DIGESTS) \
+	  --files psb_partition/psb_partition.lef laumontite_psb/laumontite_psb.lef
+
 # The run's flat timing and clock report, from the project's own check sessions.
 # They are run again whenever a netlist, parasitics, view, constraint or script
 # that they read has changed; a failing verdict is recorded, not fatal here.
@@ -193,6 +200,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 signoff: handoff
 	@failed=0; \
+	make --no-print-directory check-lef || failed=1; \
 	signoff run signoff/psb_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/psb_partition_feed.toml --only ir -j $(SIGNOFF_JOBS) || failed=1; \
 	signoff run signoff/laumontite_psb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \

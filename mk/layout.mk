@@ -4,12 +4,13 @@ include flow/settings.mk
 PARTITION_RESULTS ?= $(BUILD)/psb_partition
 PARTITION_NETLIST ?= $(PARTITION_RESULTS)/synth.v
 PARTITION_SDC ?= constraints/psb_partition_func.sdc
+PARTITION_PIN_FILE = pins/psb_partition.csv
 PARTITION_CORES = 4-11
 PARTITION_PNR = taskset -c $(PARTITION_CORES) $(PNR)
 
 LAYOUT_SETTINGS = KIT_DIR CELL_VTS DONT_USE_CELLS CORNERS THREADS \
   CORE_UTILIZATION CORE_ASPECT DIE_MARGIN EAST_COLUMN SOUTH_BAND MIDDLE_BAND OUTER_BAND LOGIC_BLOCK PIN_GAP MACRO_HALO \
-  PIN_LAYERS PIN_SPACING_TRACKS TAP_DISTANCE \
+  PIN_LAYERS TAP_DISTANCE \
   RAIL_WIDTH STRAP_M5 STRAP_M6 MACRO_STRAP_M5 SUPPLY_PIN_LAYER \
   SCAN_CHAINS SCAN_CHAIN_MAX SCAN_ENABLE_FANOUT \
   PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -18,13 +19,13 @@ CLOCK_SETTINGS = CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW
 ECO_SETTINGS = ECO_SETUP_TARGET
 FINISH_SETTINGS = FILL_CELLS VIEW_CORNERS
 LAYOUT_ENV = $(foreach name,$(LAYOUT_SETTINGS) $(CLOCK_SETTINGS) $(ECO_SETTINGS) $(FINISH_SETTINGS),$(name)='$($(name))') \
-  RESULTS_DIR=$(PARTITION_RESULTS) NETLIST=$(PARTITION_NETLIST) SDC_FILE=$(PARTITION_SDC) $(PNR_HOOKS)
+  RESULTS_DIR=$(PARTITION_RESULTS) NETLIST=$(PARTITION_NETLIST) SDC_FILE=$(PARTITION_SDC) PIN_FILE=$(PARTITION_PIN_FILE) $(PNR_HOOKS)
 
 COMMON_SCRIPTS = flow/common/read_kit.tcl flow/common/set_parasitics.tcl $(PNR_HOOK_FILES)
 STAGE_SCRIPTS = $(COMMON_SCRIPTS) flow/common/stages.tcl flow/common/extract.tcl
 # The extractor's version counts into every stage's stamp
 PNR_VERSION += $(shell openroad -version 2>/dev/null)
-FLOORPLAN_INPUTS = $(PARTITION_NETLIST) rtl/psb_pkg.sv $(COMMON_SCRIPTS) \
+FLOORPLAN_INPUTS = $(PARTITION_NETLIST) rtl/psb_pkg.sv $(COMMON_SCRIPTS) $(PARTITION_PIN_FILE) flow/common/pins.tcl \
   flow/psb_partition/floorplan.tcl flow/psb_partition/pdn.tcl flow/psb_partition/scan_swap.tcl
 PLACE_INPUTS = $(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_SDC) $(COMMON_SCRIPTS) \
   flow/psb_partition/place.tcl flow/psb_partition/scan_stitch.tcl
@@ -136,6 +137,16 @@ $(PARTITION_RESULTS)/psb_partition_%.lib: $(PARTITION_RESULTS)/psb_partition_vie
 	$(LAYOUT_ENV) CORNERS='$*' VIEWS_SDC=$< $(PARTITION_PNR) -log $(PARTITION_RESULTS)/logs/7_views_$*.log flow/psb_partition/views.tcl
 
 $(PARTITION_RESULTS)/psb_partition.lef: $(PARTITION_RESULTS)/psb_partition_slow.lib ;
+
+# Pin files of both levels, written once from the released LEF files (release
+# 1.2.1's hand-off) and committed; the floorplans read them
+PIN_SOURCE ?= $(BUILD)/handoff
+.PHONY: pin-files
+pin-files:
+	python3 scripts/pin_file.py --lef $(PIN_SOURCE)/psb_partition/psb_partition.lef --release "release 1.2.1" \
+	  --output pins/psb_partition.csv
+	python3 scripts/pin_file.py --lef $(PIN_SOURCE)/laumontite_psb/laumontite_psb.lef --release "release 1.2.1" \
+	  --output pins/laumontite_psb.csv
 
 # Floorplan and scan targets on the placed partition
 check-floorplan-partition: $(PARTITION_RESULTS)/3_place.odb

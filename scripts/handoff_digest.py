@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--header", default="", help="comment lines for a written record")
     parser.add_argument("--compare", help="record to compare with")
     parser.add_argument("--only", nargs="*", help="compare only these folders of the record")
+    parser.add_argument("--files", nargs="*", help="compare only these files of the record")
     args = parser.parse_args()
 
     if args.write:
@@ -104,6 +105,8 @@ def main():
         kind, value, name = line.split(" ", 2)
         if args.only and name.split("/")[0] not in args.only:
             continue
+        if args.files and name not in args.files:
+            continue
         path = os.path.join(args.handoff, name)
         if not os.path.exists(path):
             print(f"MISSING {name}")
@@ -118,6 +121,9 @@ def main():
             print(f"same    {name} {value[:12]}")
     if compared == 0:
         print("FAIL: nothing compared")
+        return 1
+    if args.files and compared + failed < len(args.files):
+        print(f"FAIL: {len(args.files)} files asked for, {compared + failed} in the record")
         return 1
     print(f"{compared} files compared, {failed} differ or are missing")
     print("hand-off digests: PASS" if failed == 0 else "hand-off digests: FAIL")

@@ -117,9 +117,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo_x -halo_width_y $::env(TOP_EDGE)
 
-# Pins
-set pin_layer $::env(TOP_PIN_LAYER)
-
+# Ports by name
 proc ports_named {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -132,17 +130,6 @@ proc ports_named {patterns} {
     }
   }
   return $names
-}
-
-# The partition pin on a port's net, or nothing
-proc partition_pin {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "psb_partition"} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # Whether a partition pin drives the net; the command bits that the top ties low
@@ -161,79 +148,12 @@ proc pin_centre_y {iterm} {
   return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Channel ports leave on the east edge level with their partition's pin, and the
-# partitions' scan chains enter and leave on the west edge level with theirs, so
-# both run straight across on M6.
-set straight 0
-foreach port [ports_named {ch* scan_in* scan_out*}] {
-  set iterm [partition_pin $port]
-  if {$iterm eq ""} {
-    continue
-  }
-  set x [expr {[string match ch* $port] ? $die_width : 0}]
-  place_pin -pin_name $port -layer $pin_layer -location [list $x [pin_centre_y $iterm]] -force_to_die_boundary
-  incr straight
-}
-puts "Pins level with their partition pin: $straight"
-
-# The command bits that the top ties low have no partition pin; they leave on
-# the east edge too, within 10 um of their channel's other pins, so that every
-# channel port is on the east edge as the interface places it.
-set channel_low {}
-set channel_high {}
-foreach port [ports_named {ch*}] {
-  set iterm [partition_pin $port]
-  if {$iterm eq ""} {
-    continue
-  }
-  regexp {^ch([0-9]+)_} $port -> channel
-  set y [pin_centre_y $iterm]
-  if {![dict exists $channel_low $channel] || $y < [dict get $channel_low $channel]} {
-    dict set channel_low $channel $y
-  }
-  if {![dict exists $channel_high $channel] || $y > [dict get $channel_high $channel]} {
-    dict set channel_high $channel $y
-  }
-}
-dict for {channel low} $channel_low {
-  set tied {}
-  foreach port [ports_named "ch${channel}_*"] {
-    if {[partition_pin $port] eq ""} {
-      lappend tied $port
-    }
-  }
-  if {[llength $tied]} {
-    set_io_pin_constraint -pin_names $tied \
-      -region [format "right:%.2f-%.2f" [expr {$low - 10}] [expr {[dict get $channel_high $channel] + 10}]]
-  }
-}
-
-# The top's own chains enter and leave at even steps along the strip, chain 0 in
-# the south, as the chains are cut from the placed flops in strips of equal count.
-set chains $::env(TOP_SCAN_CHAINS)
-set step [expr {($die_height - 2 * $::env(TOP_EDGE)) / $chains}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set y [expr {$::env(TOP_EDGE) + ($chain + 0.5) * $step}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer -location [list 0 [expr {$y - 0.5}]] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer -location [list 0 [expr {$y + 0.5}]] -force_to_die_boundary
-}
-
-# Clock at mid-height; the host write port around it, then each queue's port
-# beside its SRAM, and APB north of the descriptor port
-place_pin -pin_name core_clk -layer $pin_layer -location [list 0 $middle] -force_to_die_boundary
-set descriptor_top [expr {$descriptor_y + $sram_height}]
-proc edge_range {low high} {
-  return [format "left:%.2f-%.2f" $low $high]
-}
-set_io_pin_constraint -pin_names [ports_named {host_wr_* core_rst_n scan_en test_mode}] \
-  -region [edge_range [expr {$middle - 30}] [expr {$middle + 30}]]
-set_io_pin_constraint -pin_names [ports_named {host_desc_*}] \
-  -region [edge_range [expr {$middle + 30}] $descriptor_top]
-set_io_pin_constraint -pin_names [ports_named {host_cpl_*}] \
-  -region [edge_range $completion_y [expr {$middle - 30}]]
-set_io_pin_constraint -pin_names [ports_named {apb_*}] \
-  -region [edge_range $descriptor_top [expr {$descriptor_top + 40}]]
-place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Pins from the committed pin file, which holds the released positions. Channel
+# ports and the partitions' chains run straight across to their partition's pin
+# on M6, and the host, APB and clock ports stand on the west edge beside the
+# queue SRAMs that they feed.
+source flow/common/pins.tcl
+place_pin_file $::env(PIN_FILE)
 
 # Scan flops, before the port buffers so that scan_en's buffer drives their enables
 source flow/laumontite_psb/scan_swap.tcl

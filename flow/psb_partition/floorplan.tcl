@@ -172,35 +172,11 @@ proc add_keepouts_and_taps {pair_boxes} {
 add_keepouts_and_taps $pair_boxes
 
 # Pins
-# Host-side interfaces enter on the west edge with the clock at mid-height, the
-# write bus south of it and the program, release, completion, configuration and
-# test ports north of it. Channel 0 leaves on the east edge north of mid-height,
-# channel 1 south of it.
-proc ports_named {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return $names
-}
-lassign $::env(PIN_LAYERS) pin_layer_horizontal pin_layer_vertical
-set middle [expr {$die_height / 2}]
-place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$middle + 1.0}]] -force_to_die_boundary
-set south [format "0-%.2f" [expr {$middle - 2}]]
-set north [format "%.2f-%.2f" [expr {$middle + 3}] $die_height]
-set_io_pin_constraint -pin_names [ports_named {wr_*}] -region left:$south
-set_io_pin_constraint -pin_names [ports_named {prog_* free_* done_* cfg_* scan_* test_mode}] -region left:$north
-set_io_pin_constraint -pin_names [ports_named {ch0_*}] -region right:$north
-set_io_pin_constraint -pin_names [ports_named {ch1_*}] -region right:$south
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks
+# From the committed pin file, which holds the released positions: host-side
+# ports and the clock on the west edge, channel 0 on the east edge north of
+# mid-height and channel 1 south of it.
+source flow/common/pins.tcl
+place_pin_file $::env(PIN_FILE)
 
 # Bank-pair arrangement
 # LOGIC_BLOCK names where the block of standard cells stands beside the rows.
