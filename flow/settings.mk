@@ -43,6 +43,17 @@ SCAN_ENABLE_FANOUT = 12
 PLACE_DENSITY = 0.62
 PLACE_SEED = 1
 
+# Spare cells, about 2% of the synthesized cells of each level (7,662 in the
+# partition, 13,542 at the top): clusters of 17 beside the logic that a change
+# is likely to touch, each module with its number of clusters
+SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
+  ICGx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+SPARE_TIES = 2
+SPARE_CLUSTERS = u_sequencer0 2 u_sequencer1 2 u_gearbox0 2 u_gearbox1 2 u_read_path 1
+
 # Clock tree and repair
 CLOCK_WIRE_LAYER = M5
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

@@ -13,7 +13,7 @@ LAYOUT_SETTINGS = KIT_DIR CELL_VTS DONT_USE_CELLS CORNERS THREADS \
   PIN_LAYERS TAP_DISTANCE \
   RAIL_WIDTH STRAP_M5 STRAP_M6 MACRO_STRAP_M5 SUPPLY_PIN_LAYER \
   SCAN_CHAINS SCAN_CHAIN_MAX SCAN_ENABLE_FANOUT \
-  PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_CELLS SPARE_TIE_CELL SPARE_TIES SPARE_CLUSTERS
 CLOCK_SETTINGS = CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW REPAIR_CORNERS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
   PORT_BUFFER
 ECO_SETTINGS = ECO_SETUP_TARGET
@@ -28,7 +28,7 @@ PNR_VERSION += $(shell openroad -version 2>/dev/null)
 FLOORPLAN_INPUTS = $(PARTITION_NETLIST) rtl/psb_pkg.sv $(COMMON_SCRIPTS) $(PARTITION_PIN_FILE) flow/common/pins.tcl \
   flow/psb_partition/floorplan.tcl flow/psb_partition/pdn.tcl flow/psb_partition/scan_swap.tcl
 PLACE_INPUTS = $(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_SDC) $(COMMON_SCRIPTS) \
-  flow/psb_partition/place.tcl flow/psb_partition/scan_stitch.tcl
+  flow/psb_partition/place.tcl flow/psb_partition/scan_stitch.tcl flow/common/spares.tcl
 CTS_INPUTS = $(PARTITION_RESULTS)/3_place.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/cts.tcl
 ROUTE_INPUTS = $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_SDC) $(STAGE_SCRIPTS) flow/psb_partition/route.tcl \
   flow/psb_partition/port_buffers.tcl flow/common/test_ports.tcl

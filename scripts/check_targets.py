@@ -164,12 +164,22 @@ def check_chains(checker, arguments):
                        "end": end_port, "problems": trouble})
     scan_flops = {name for name, (master, _) in flat.cells.items() if netlist.SCAN_FLOP.match(master)}
     outside = sorted(scan_flops - seen)
+
+    # Spare flops stay off the chains until a change uses them, with clock, data,
+    # scan enable and scan input tied low
+    tie_nets = {pins.get("L") for master, pins in flat.cells.values() if master.startswith("TIELO")}
+    spares = [name for name in outside if name.split("/")[-1].startswith("spare_")]
+    untied = [name for name in spares
+              if any(flat.cells[name][1].get(pin) not in tie_nets for pin in ("CLK", "D", "SE", "SI"))]
+    if untied:
+        problems.append("%d spare flops not tied off, such as %s" % (len(untied), untied[0]))
+    outside = [name for name in outside if name not in spares]
     if outside:
         problems.append("%d scan flops on no chain, such as %s" % (len(outside), outside[0]))
     lengths = [chain["length"] for chain in chains]
     checker.report(bool(chains) and not problems, "scan chains, %s" % top_name,
-                   "%d chains of %d to %d flops, %d flops, none crossing a partition boundary"
-                   % (len(chains), min(lengths), max(lengths), len(seen)) if chains and not problems
+                   "%d chains of %d to %d flops, %d flops, none crossing a partition boundary; %d spare flops tied off"
+                   % (len(chains), min(lengths), max(lengths), len(seen), len(spares)) if chains and not problems
                    else "%d problems: %s" % (len(problems), "; ".join(problems[:6])))
     if arguments.json:
         with open(arguments.json, "w") as handle:

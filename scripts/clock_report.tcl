@@ -102,10 +102,14 @@ arrivals judged [concat [dict values $port_registers] [dict values $sram_pins]]
 arrivals all_registers [dict values $register_pins]
 
 # Hold buffers: the repair names every buffer it adds for hold hold<N>, a
-# name that no cell of the pre-tree netlist has
+# name that no cell of the pre-tree netlist has. Spare cells (spare_*) are
+# counted apart and left out of the cell area, so that they do not dilute the
+# hold share.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set spare_area 0.0
+set spare_count 0
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical]} {
     continue
@@ -115,6 +119,11 @@ foreach cell [get_cells -hierarchical *] {
     continue
   }
   set area [get_property [get_lib_cells -of_objects $cell] area]
+  if {[string match spare_* [lindex [split [get_full_name $cell] /] end]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^hold\d+$} [lindex [split [get_full_name $cell] /] end]]} {
     set hold_area [expr {$hold_area + $area}]
@@ -125,6 +134,8 @@ figure hold_cells $hold_count
 figure hold_area_um2 [format %.1f $hold_area]
 figure cell_area_um2 [format %.1f $cell_area]
 figure hold_share_pct [format %.2f [expr {100.0 * $hold_area / $cell_area}]]
+figure spare_cells $spare_count
+figure spare_area_um2 [format %.1f $spare_area]
 
 close $detail
 close $summary

@@ -98,6 +98,8 @@ def clock_report(directory, sessions):
             figures.get("port_registers_pins"), figures.get("port_registers_insertion_ps"),
             figures.get("port_registers_skew_ps"), figures.get("sram_pins_pins"),
             figures.get("sram_pins_insertion_ps"), figures.get("sram_pins_skew_ps")))
+        print("    spare cells %s (%s um2), outside the cell area of the hold share" % (
+            figures.get("spare_cells", "none counted"), figures.get("spare_area_um2", "0")))
         for miss in misses:
             print("    %s" % miss)
         failed += bool(misses)

@@ -23,7 +23,13 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design {*}[test_port_repair_options]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Spare cells beside the logic that a change is likely to touch, legalized with
+# the rest and then fixed
+source flow/common/spares.tcl
+add_spare_clusters $::env(TOP_SPARE_CLUSTERS) $::env(SPARE_CELLS) $::env(SPARE_TIE_CELL) $::env(SPARE_TIES)
 detailed_placement
+fix_spare_cells
 improve_placement
 check_placement
 

@@ -22,7 +22,13 @@ buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 estimate_parasitics -placement
 repair_design
+
+# Spare cells beside the logic that a change is likely to touch, legalized with
+# the rest and then fixed
+source flow/common/spares.tcl
+add_spare_clusters $::env(SPARE_CLUSTERS) $::env(SPARE_CELLS) $::env(SPARE_TIE_CELL) $::env(SPARE_TIES)
 detailed_placement
+fix_spare_cells
 improve_placement
 check_placement
 
