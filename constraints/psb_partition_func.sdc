@@ -30,14 +30,16 @@ set outside [at_mean_arrival core_clk]
 
 # West edge: flop to flop through the top's wire. Outside takes 500 ps, enough
 # for 350 um of buffered wire to partition 0 or 3 and 50 ps of clock offset
-# between the levels. A top flop clocked 50 ps early can change a pin before
-# the mean edge, so the minimum is -30 ps and boundary hold is fixed in here.
+# between the levels. The minimum comes from the designed clock band at FF:
+# the top's registers within 5 ps of the partitions' mean and 10 ps either side
+# of their own, so a top flop can change a pin 15 ps before the mean edge, or
+# capture one 15 ps after it.
 set west_inputs [get_ports {core_rst_n wr_* prog_valid* prog_tag* prog_die* prog_planes* prog_row* prog_slots* done_credit cfg_* scan_in*}]
 set west_outputs [get_ports {prog_credit* free_* done_valid done_record* scan_out*}]
 set_input_delay {*}$outside -max 500 $west_inputs
-set_input_delay {*}$outside -min -30 $west_inputs
+set_input_delay {*}$outside -min -15 $west_inputs
 set_output_delay {*}$outside -max 500 $west_outputs
-set_output_delay {*}$outside -min -30 $west_outputs
+set_output_delay {*}$outside -min -15 $west_outputs
 
 # East edge: the channel controllers' 380 ps, plus 40 ps for the buffer that
 # the top puts at each channel port beside the partition
