@@ -35,6 +35,27 @@ flat-timing:
 	    scripts/flat_timing.tcl > /dev/null 2>&1 || tail -3 $(CHECKS_DIR)/flat_timing/$(mode)_$(corner).log;))
 	python3 scripts/summarize_checks.py flat-timing $(CHECKS_DIR)/flat_timing $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
 
+# The worst host path at SS, reported for the top alone and flat, side by side
+# (review row RL-04)
+SPLIT_FROM = host_wr_valid
+SPLIT_TO = u_ingress.budget[9]$$_DFF_P_
+SPLIT_SESSION_top = DESIGN_TOP=laumontite_psb NETLISTS='$(CHECK_TOP)/final.v' \
+  BLOCK_LIBERTY=$(CHECK_PARTITION)/psb_partition_slow.lib PARASITICS='. $(call top_spef,slow)'
+SPLIT_SESSION_flat = DESIGN_TOP=laumontite_psb NETLISTS='$(CHECK_PARTITION)/final.v $(CHECK_TOP)/final.v' \
+  PARASITICS='$(call flat_parasitics,slow)'
+
+.PHONY: path-split
+path-split: THREADS = $(CHECK_THREADS)
+path-split:
+	@mkdir -p $(CHECKS_DIR)/path_split
+	@$(foreach session,top flat,\
+	  $(CHECK_KIT) CORNER=slow MODE=func $(SPLIT_SESSION_$(session)) SDC_FILE=constraints/laumontite_psb_func.sdc \
+	    PATH_FROM='$(SPLIT_FROM)' PATH_TO='$(SPLIT_TO)' REPORT_DIR=$(CHECKS_DIR)/path_split/$(session) \
+	    timeout $(CHECK_TIMEOUT) $(PNR) -log $(CHECKS_DIR)/path_split/$(session).log scripts/path_split.tcl > /dev/null 2>&1 \
+	    || { tail -3 $(CHECKS_DIR)/path_split/$(session).log; exit 1; };)
+	python3 scripts/path_split.py "top alone" $(CHECKS_DIR)/path_split/top/path.rpt flat $(CHECKS_DIR)/path_split/flat/path.rpt \
+	  | tee $(CHECKS_DIR)/path_split/split.txt
+
 # Clock report: each level alone, then flat, in the functional mode
 CLOCK_LEVEL_psb_partition = DESIGN_TOP=psb_partition NETLISTS='$(CHECK_PARTITION)/final.v' \
   SDC_FILE=constraints/psb_partition_func.sdc PARASITICS='. $(call partition_spef,$(1))'

@@ -34,11 +34,6 @@ if {[llength $boxes]} {
   error "[llength $boxes] cells have no timing model, such as [lindex $boxes 0]"
 }
 
-# Constraints of the committed SDC, clocks through the built trees
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # Parasitics: pairs of instance and SPEF file, "." for the level read
 set parasitics_read 0
 foreach {instance spef} $::env(PARASITICS) {
@@ -52,6 +47,13 @@ foreach {instance spef} $::env(PARASITICS) {
   }
   incr parasitics_read
 }
+
+# Constraints of the committed SDC, clocks through the built trees. They come
+# after the parasitics, since the port budgets count from the register nearest
+# the mean clock arrival, which is chosen when the SDC is read.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Drivers left without parasitics; one that drives no load needs none
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
