@@ -101,6 +101,38 @@ arrivals sram_pins [dict values $sram_pins]
 arrivals judged [concat [dict values $port_registers] [dict values $sram_pins]]
 arrivals all_registers [dict values $register_pins]
 
+# The clock band: each partition's core_clk registers and the top's own, their
+# earliest early and latest late arrival and the mean of their midpoints, and
+# each partition's mean less the top's
+set band {}
+dict for {name pin} $register_pins {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "core_clk"} {
+    continue
+  }
+  set group [expr {[regexp {^(u_partition\d+)/} $name -> instance] ? $instance : "top"}]
+  dict lappend band $group [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+set band_means {}
+foreach group [lsort [dict keys $band]] {
+  set pairs [dict get $band $group]
+  set early [tcl::mathfunc::min {*}[lmap pair $pairs {lindex $pair 0}]]
+  set late [tcl::mathfunc::max {*}[lmap pair $pairs {lindex $pair 1}]]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pair $pairs {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]] / [llength $pairs]}]
+  dict set band_means $group $mean
+  figure band_ps:$group [format "early %.1f late %.1f mean %.1f (%d registers)" $early $late $mean [llength $pairs]]
+}
+if {[dict exists $band_means top] && [dict size $band_means] > 1} {
+  set worst 0.0
+  dict for {group mean} $band_means {
+    if {$group ne "top"} {
+      set offset [expr {$mean - [dict get $band_means top]}]
+      figure band_offset_ps:$group [format %+.1f $offset]
+      set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
+    }
+  }
+  figure band_offset_ps [format %+.1f $worst]
+}
+
 # Hold buffers: the repair names every buffer it adds for hold hold<N>, a
 # name that no cell of the pre-tree netlist has. Spare cells (spare_*) are
 # counted apart and left out of the cell area, so that they do not dilute the

@@ -100,6 +100,10 @@ def clock_report(directory, sessions):
             figures.get("sram_pins_insertion_ps"), figures.get("sram_pins_skew_ps")))
         print("    spare cells %s (%s um2), outside the cell area of the hold share" % (
             figures.get("spare_cells", "none counted"), figures.get("spare_area_um2", "0")))
+        for name in sorted(key for key in figures if key.startswith("band_ps:")):
+            group = name.split(":", 1)[1]
+            offset = figures.get("band_offset_ps:" + group)
+            print("    band %-13s %s%s" % (group, figures[name], "" if offset is None else ", %s ps from the top's" % offset))
         for miss in misses:
             print("    %s" % miss)
         failed += bool(misses)

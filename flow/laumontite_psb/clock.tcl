@@ -172,3 +172,174 @@ proc set_port_hold_margin {input_margin output_margin} {
   set_input_delay {*}$reference -min -$input_margin $inputs
   set_output_delay {*}$reference -min -$output_margin $outputs
 }
+
+# Mean midpoint arrival of the top's registers and of the partitions' registers
+# (pin arrival plus the tree inside from the partition's Liberty) at one scene
+proc clock_band_means {scene liberty} {
+  set middles {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock core_clk] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "fakeram_256x64" || $master eq "psb_partition" || [string match ICG* $master]} {
+      continue
+    }
+    set times [rise_arrival $scene $pin]
+    if {[llength $times]} {
+      lappend middles [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+    }
+  }
+  set top [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  set partitions {}
+  foreach cell [get_cells -filter "ref_name == psb_partition"] {
+    set pin [get_pins [get_full_name $cell]/core_clk]
+    lassign [rise_arrival $scene $pin] early late
+    set slew [get_property $pin slew_max]
+    lappend partitions [expr {($early + [partition_internal_latency $liberty min $slew] +
+                               $late + [partition_internal_latency $liberty max $slew]) / 2}]
+  }
+  set partition [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
+  return [list $top $partition]
+}
+
+# Whether a tree net reaches a partition clock pin
+proc reaches_partition {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "psb_partition"} {
+      return 1
+    }
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_partition [$output getNet]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# A buffer between a net's driver and all its loads; the new net is a clock net
+proc buffer_clock_net {net master name} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Offsets of the partitions' registers' mean after the top's at each scene, and
+# the larger of them in size
+proc clock_band_offsets {liberty_of} {
+  set offsets {}
+  dict for {scene liberty} $liberty_of {
+    lassign [clock_band_means $scene $liberty] top partition
+    dict set offsets $scene [list $top $partition [expr {$partition - $top}]]
+  }
+  set worst 0.0
+  dict for {scene means} $offsets {
+    set offset [lindex $means 2]
+    set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
+  }
+  return [list $worst $offsets]
+}
+
+# Balance the top's registers to the partitions' at SS and FF. The tree builder
+# places each partition pin by the insertion delay of its Liberty within its
+# skew bound, which left the partitions' registers 14 to 18 ps after the top's
+# own at SS and 2 to 8 ps at FF in release 1.2, so flat timing counted the host
+# ports' budgets from a later mean than the top alone. Each subtree that
+# reaches only top sinks gets a delay buffer at its root, whose size leaves
+# the smallest offset over both corners, in up to three rounds. Where the top's
+# registers come later, the four partition pins are delayed instead.
+proc balance_top_to_partitions {liberty_of buffers tolerance report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set out [open $report w]
+  set serial 0
+  for {set round 0} {1} {incr round} {
+    estimate_parasitics -placement
+    lassign [clock_band_offsets $liberty_of] worst offsets
+    dict for {scene means} $offsets {
+      puts $out [format "round %d %-5s top registers %.1f ps, partition registers %.1f ps, offset %+.1f ps" \
+        $round $scene {*}$means]
+    }
+    if {abs($worst) <= $tolerance || $round == 3} {
+      break
+    }
+
+    # Buffers at the roots of the subtrees on the early side
+    set inserted {}
+    if {$worst > 0} {
+      set roots {}
+      foreach net [buffered_clock_nets core_clk] {
+        if {![reaches_partition $net]} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+          }
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![reaches_partition [$output getNet]]} {
+              lappend roots [$output getNet]
+            }
+          }
+        }
+      }
+      foreach net [lsort -unique $roots] {
+        lappend inserted [buffer_clock_net $net [$db findMaster [lindex $buffers 0]] clock_balance[incr serial]]
+      }
+    } else {
+      foreach cell [get_cells -filter "ref_name == psb_partition"] {
+        set iterm [$block findITerm [get_full_name $cell]/core_clk]
+        set pin_net [odb::dbNet_create $block clock_balance[incr serial]_pin]
+        $pin_net setSigType CLOCK
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $pin_net
+        set buffer [odb::dbInst_create $block [$db findMaster [lindex $buffers 0]] clock_balance$serial]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $pin_net
+        set box [$iterm getBBox]
+        $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        lappend inserted $buffer
+      }
+    }
+
+    # The size that leaves the smallest offset over both corners
+    set best ""
+    foreach master_name $buffers {
+      foreach buffer $inserted {
+        $buffer swapMaster [$db findMaster $master_name]
+      }
+      estimate_parasitics -placement
+      lassign [clock_band_offsets $liberty_of] left offsets
+      puts $out [format "  %d buffers of %s: offsets %s ps" [llength $inserted] $master_name \
+        [join [lmap {scene means} $offsets {format "%s %+.1f" $scene [lindex $means 2]}] ", "]]
+      if {$best eq "" || abs($left) < abs([lindex $best 1])} {
+        set best [list $master_name $left]
+      }
+    }
+    foreach buffer $inserted {
+      $buffer swapMaster [$db findMaster [lindex $best 0]]
+    }
+    puts $out "  kept [lindex $best 0]"
+  }
+  close $out
+}

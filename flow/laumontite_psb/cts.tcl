@@ -88,6 +88,13 @@ foreach iterm $sram_clock_pins {
   $buffer setPlacementStatus PLACED
   puts "SRAM [$sram getName]: clock buffer beside its pin, fed beside leaf [$leaf_buffer getName]"
 }
+
+# The top's registers balanced to the partitions' registers at SS and FF
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+report_top_clock_arrivals $reports/4_cts_tree_built.rpt $liberty_of
+balance_top_to_partitions $liberty_of $::env(TOP_BALANCE_BUFFERS) $::env(TOP_BALANCE_TOLERANCE) $reports/4_cts_balance.rpt
 global_connect
 detailed_placement
 
@@ -97,7 +104,6 @@ set_net_routing -layers M6-M7 [get_nets $trunks]
 puts "Clock trunk nets on M6-M7: [llength $trunks]"
 
 # Port budgets follow the tree
-set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 report_top_clock_arrivals $reports/4_cts_tree.rpt $liberty_of
