@@ -100,7 +100,7 @@ TOP_FINISH_INPUTS = $(TOP_RESULTS)/5_1_eco.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $
 
 # Four threads on four pinned cores, for this level's targets alone
 $(PROVISIONAL_VIEWS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/4_cts.odb \
-  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_1_eco.odb $(TOP_RESULTS)/final.odb: THREADS = 4
+  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_1_eco.odb $(TOP_RESULTS)/final.odb: private THREADS = 4
 
 .PHONY: partition-views-provisional floorplan-top place-top cts-top route-top eco-top finish-top gds-top layout-top \
   image-top image-top-routed
