@@ -58,7 +58,7 @@ TOP_CLOCK_MAX_SKEW = 40
 # Delay buffers that balance the top's registers to the partitions' at SS and
 # FF, and the offset of the two means that is left alone at both
 TOP_BALANCE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-TOP_BALANCE_TOLERANCE = 3
+TOP_BALANCE_TOLERANCE = 4
 TOP_REPAIR_CORNERS = slow fast
 TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 5

@@ -22,6 +22,10 @@ set sram_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
+  if {[string match spare_* [lindex [split [get_full_name $cell] /] end]]} {
+    # A spare flop's clock is tied off until a change uses it
+    continue
+  }
   if {[string match fakeram* $master]} {
     dict set sram_pins [get_full_name $pin] $pin
   } elseif {![string match ICG* $master] && $master ne "psb_partition"} {

@@ -73,9 +73,10 @@ foreach line [split $annotation \n] {
   if {$driver eq ""} {
     set driver [get_ports -quiet $name]
   }
+  # An open output, such as a spare cell's, drives no net at all
   set net [get_nets -quiet -of_objects $driver]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
-      && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+  if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+      && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0)} {
     continue
   }
   incr $section

@@ -322,8 +322,9 @@ proc balance_top_to_partitions {liberty_of buffers tolerance report} {
       }
     }
 
-    # The size that leaves the smallest offset over both corners
-    set best ""
+    # The size that leaves the smallest offset over both corners, or none where
+    # no size leaves a smaller one than before the round
+    set best [list "" $worst]
     foreach master_name $buffers {
       foreach buffer $inserted {
         $buffer swapMaster [$db findMaster $master_name]
@@ -332,9 +333,17 @@ proc balance_top_to_partitions {liberty_of buffers tolerance report} {
       lassign [clock_band_offsets $liberty_of] left offsets
       puts $out [format "  %d buffers of %s: offsets %s ps" [llength $inserted] $master_name \
         [join [lmap {scene means} $offsets {format "%s %+.1f" $scene [lindex $means 2]}] ", "]]
-      if {$best eq "" || abs($left) < abs([lindex $best 1])} {
+      if {abs($left) < abs([lindex $best 1])} {
         set best [list $master_name $left]
       }
+    }
+    if {[lindex $best 0] eq ""} {
+      foreach buffer $inserted {
+        unbuffer_clock_net $buffer
+      }
+      estimate_parasitics -placement
+      puts $out "  kept none: no size leaves a smaller offset"
+      break
     }
     foreach buffer $inserted {
       $buffer swapMaster [$db findMaster [lindex $best 0]]
@@ -342,4 +351,18 @@ proc balance_top_to_partitions {liberty_of buffers tolerance report} {
     puts $out "  kept [lindex $best 0]"
   }
   close $out
+}
+
+# Takes a buffer out again: its loads back on its input net
+proc unbuffer_clock_net {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
