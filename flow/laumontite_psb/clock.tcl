@@ -200,14 +200,17 @@ proc clock_band_means {scene liberty} {
   return [list $top $partition]
 }
 
-# Whether a tree net reaches a partition clock pin
+# Whether a tree net reaches a partition clock pin or an SRAM clock pin. The
+# balance leaves both where they are: the SRAMs' arrival sets the insertion
+# delay, and their paths are timed against the top's registers either way.
 proc reaches_partition {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "psb_partition"} {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "psb_partition" || [string match fakeram* $master_name]} {
       return 1
     }
     if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
