@@ -27,6 +27,7 @@ define sim_runs
 	@mkdir -p $(1); passed=0; failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  if [ $${#name} -gt 120 ]; then name="$${name:0:100}...$$(echo "$$args" | md5sum | cut -c1-8)"; fi; \
 	  start=$$(date +%s.%N); \
 	  $(2) $$args +period_ns=$(SIM_PERIOD) > $(1)/$$name.log 2>&1; \
 	  status=$$?; \
