@@ -64,7 +64,7 @@
       "+test=latency",
       "+test=errors",
       "+test=dispatch",
-      "+test=model_cases +cases=model_release_same_cycle,model_reserve_bound,model_reserve_sum,wp_first_attempt,wp_reissue,wp_fail_clear,wp_limit_zero,wp_after_pass,wp_double_status,model_done_pair,model_plane_bit_odd,model_reject_high_slots",
+      "+test=model_cases +cases=model_release_same_cycle,model_reserve_bound,model_reserve_sum,wp_first_attempt,wp_reissue,wp_fail_clear,wp_limit_zero,wp_after_pass,wp_double_status,model_done_pair,model_plane_bit_odd,model_reject_high_slots,model_confirm_stray_even",
       "+test=write_protect +seed=7"
     ]
   },

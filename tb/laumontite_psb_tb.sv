@@ -1491,6 +1491,11 @@ module laumontite_psb_tb;
           if (words[2] != "off")
             model.channel_knobs[channel].stray_status = 8'(number(words[2]));
         end
+        "stray_confirm": begin
+          channel = words[1].atoi();
+          model.channel_knobs[channel].stray_status = 8'(number(words[2]));
+          model.channel_knobs[channel].stray_with_confirm = 1;
+        end
         "stray": begin
           channel = words[1].atoi();
           model.channel_knobs[channel].stray_status = 8'(number(words[2]));
