@@ -38,30 +38,41 @@ reported as a miss, never as a pass.
    * - hand-off constraints readable by another timer
      - ``handoff``
      - ``scripts/resolve_sdc.tcl``, ``scripts/check_handoff_sdc.tcl``
-   * - release 1.1's views, made again from the frozen design, equal to its hand-off
-     - ``check-released``
-     - ``scripts/handoff_digest.py``, ``runs/release_1.1_handoff.digests``
-   * - the ECO copy's partition synthesis equal to the patched RTL
-     - ``equivalence-partition-eco``
-     - ``tools/eqcheck.mk``
+   * - both hand-off LEF files equal to release 1.2.1's, whose pins the pin files hold
+     - ``check-lef``
+     - ``scripts/handoff_digest.py``, ``runs/release_1.2_handoff.digests``
+   * - every port placed from the level's pin file, and every row a port
+     - the floorplan stage of each level
+     - ``flow/common/pins.tcl``, ``scripts/pin_file.py``
+   * - the worst host path for the top alone and flat, side by side (review row RL-04)
+     - ``path-split``
+     - ``scripts/path_split.tcl``, ``scripts/path_split.py``
 
-Since release 1.2 the checks read the ECO's layouts (``build/psb_partition_eco``
-and ``build/laumontite_psb_eco``) and the four-state runs the ECO copy of the
-RTL. ``make signoff`` runs ``check-released`` before the sign-off command
-and the first five after it, and fails if any of them fails. ``check-released`` compares every file of the two levels'
-folders, with GDS files compared with their write times set to zero and
-SPEF files without their ``*DATE`` line (that line was compared too up to
-commit ``202e14d``, so there a rebuild of release 1.1 from an empty build
-folder fails on the extraction time alone); it
-passed on run 028's digests in the working build of run 029 (34 files), and
-its GDS digest was seen to ignore a changed write time and to catch one
-changed byte. Release 1.2 had a ``check-top-unchanged`` target, which
-compared the ECO top's DEF with release 1.1's and stood in for a ``frozen``
-table at the top; release 1.2.1 dropped both, since the ECO changed only the
-partition (design review CR-06), and the top's DEF, netlist and LEF digests
-in ``runs/release_1.1_handoff.digests`` and ``runs/release_1.2_handoff.digests``
-keep the evidence that the top did not change. The equivalence proof of the ECO
-copy runs in CI. The latency checkers run in every bench run of
+``make signoff`` runs ``check-lef`` before the sign-off command and the
+first five checks after it, and fails if any of them fails. ``check-lef``
+was seen to fail on a copy of the partition's LEF with one coordinate
+changed, and the pin-file reader stopped on a file with one row missing and
+one row for an unknown port. The chain check passes a spare flop
+(``spare_*``) only while its clock, data, scan enable and scan input are tied
+to a tie cell, and was seen to fail on a netlist whose spare flop had its
+scan enable on ``scan_en``; the clock report leaves spare flops out of the
+sinks and spare cells out of the hold share's area, and reports the clock
+band of each partition instance and of the top's registers at each corner.
+
+Up to release 1.2 the timing sessions of these checks read the SDC before
+the parasitics. The port budgets count from the register nearest the mean
+clock arrival, which the SDC chooses when it is read, so flat timing took
+its reference from an unextracted clock: on release 1.2's layouts the host
+path into ``u_ingress.budget[9]`` had +10.6 ps flat with the old order and
++32.4 ps with the new, and the top alone +40.9 and +41.4 ps, the second
+equal to the sign-off command's. From commit ``7242f2e`` the SDC is read
+after the parasitics (``scripts/read_design.tcl``).
+
+Release 1.2.1's checks, at tag ``v1.2.1``, read the ECO's layouts and the
+ECO copy of the RTL, and its ``make signoff`` ran ``check-released``, which
+compared release 1.1's views made again with their digests (GDS with their
+write times set to zero, SPEF without their ``*DATE`` line). Both left main
+with the ECO copy. The latency checkers run in every bench run of
 ``make test``, which CI runs. ``make bench-check-mutants`` is run on its
 own, since neither CI nor ``make signoff`` calls it. The constraint check
 runs inside ``make handoff``, which ``make signoff`` builds first.

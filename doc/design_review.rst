@@ -179,3 +179,51 @@ sign-off configuration, fixed in release 1.2.1.
      - ``signoff run signoff/laumontite_psb_eco.toml --only lock``; release 1.2.1's clean-checkout run with ``--release`` from an empty build folder (run 032)
      - see run 032
 
+
+Next layout (release 1.3)
+-------------------------
+
+The change that lays both levels out again, with committed pins, the top's
+tree balanced to the partitions and spare cells, was reviewed the same way
+against the requirements and the plan. Rows RL-01 to RL-05 keep that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 28 19 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - RL-01
+     - A later change takes a cluster's flops for a two-bit flag. Non-scan spares with no clock gate leave the new register out of every chain, against full scan with clock gating throughout, and need an exception to the chain check while unused.
+     - high
+     - Each cluster's two spare flops are the design's scan flop (SDFHx1) with clock, data, scan enable and scan input tied low through the cluster's own tie cells, and each cluster has a spare ICGx1. A used spare is renamed for its function (``doc/integration.rst``, Spare cells).
+     - ``make checks`` passes a spare flop only if it is tied off (seen to fail on one whose scan enable was not); ``make scan-sim`` on the routed databases with the spares in; the next metal-only change's scan shift run
+     - chain check and scan shift pass with 18 spare flops in the partition and 32 at the top (run 033); the metal-only change is still to come
+   * - RL-02
+     - A band matched at SS opens at FF when the top's buffer chain and the partitions' trunk and tree scale differently: a 0.05 difference in FF/SS ratio over about 550 ps is about 27 ps, against a flat FF hold of +5.8 ps.
+     - high
+     - The balance step of the top's tree measures both corners and sizes its delay buffers for the smallest offset over both (``flow/laumontite_psb/clock.tcl``). ``make clock-report`` gives each instance's band at SS and FF, early and late.
+     - flat clock report at both corners for each instance; flat FF hold on every boundary path in all four placements
+     - see run 033
+   * - RL-03
+     - A west-edge hold budget taken from the new top gives the partition new hold cells and views, and so a new top; a clean run makes one pass with the committed budget, so the top signed off is not the one measured.
+     - medium
+     - The budget (-15 ps, both directions) is derived in the plan from the designed band at FF and committed before the layout (``43c0736``). Flat timing at FF confirms it and is not fed back.
+     - flat FF boundary hold inside the committed budgets, in every run of record
+     - see run 033
+   * - RL-04
+     - The top alone has +41.4 ps and flat +10.6 ps on the same host path. Partition registers 10 to 30 ps late move the mean arrival by their lag times their share of registers, about 17 ps at a 20 ps lag, so part of the 30.8 ps may remain after balancing.
+     - medium
+     - The loss was split first (``make path-split``). Of the 30.8 ps, 21.8 ps came from the project's own flat timing, which read the SDC before the parasitics and so took its input-delay reference from an unextracted clock; read in the other order, flat timing gives +32.4 ps, and the remaining 9.0 ps is all launch reference (the mean midpoint moves 10.5 ps once the partitions' registers count). Data path and capture clock agree to 0.1 ps.
+     - ``make path-split`` before (release 1.2's layouts) and after (run 033)
+     - see run 033
+   * - RL-05
+     - The earlier 40 ps swing followed a view change worth about 1 ps of hold margin, so two samples can land on the same side of the jump and pass; release 1.2's views come only from the ECO flow, which leaves main.
+     - medium
+     - Three view sets from the main flow: the partition with ``HOLD_MARGIN`` 3, 4 (the flow's) and 5 ps, each with the top laid out against it.
+     - run 034: setup at SS, hold at FF and the band for each
+     - see run 034

@@ -31,6 +31,27 @@ are abstract models with one typical timing view and no real power data, so
 every figure that rests on them is marked as an estimate: timing into and
 out of the SRAMs, power and IR drop.
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 lays both levels out again from the RTL, which now holds the
+write-protect rule of release 1.2. It is not released yet: the layouts of
+run 033 are the working ones, and release 1.2.1 (tag ``v1.2.1``) is the one
+to integrate. For the chip:
+
+* Both LEF files stay those of release 1.2.1, byte for byte: every pin comes
+  from a committed pin file written from that LEF (``pins/``), and
+  ``make check-lef`` compares both hand-off LEF files with release 1.2's
+  digests in every ``make signoff``.
+* Every other view is new: netlists, GDS, databases, parasitics and Liberty
+  of both levels.
+* Both levels carry spare cells for later metal-only changes (Spare cells
+  below).
+* Flat timing in the project's own check had read the constraints before the
+  parasitics, which took the host ports' budget reference from an
+  unextracted clock: release 1.2's flat setup at SS is +32.4 ps read in the
+  right order, not the +10.6 ps that its record gives (run 033).
+
 Release 1.2
 -----------
 
@@ -239,15 +260,17 @@ after its clock pin at SS, 227.6 ps at TT and
      - reason
    * - west edge: ``wr_*``, ``prog_*``, ``done_*``, ``free_*``, ``cfg_*``, ``core_rst_n``, ``scan_in``, ``scan_out``
      - 500 ps
-     - -30 ps
+     - -15 ps (release 1.3; -30 ps before)
      - flop to flop through the top's wire, which must fit the write bus from the middle of the west strip to ``u_partition0`` or ``u_partition3`` and 50 ps of clock offset between the levels
    * - east edge: ``ch0_*``, ``ch1_*``
      - 420 ps
      - 0
      - the channel budget of 380 ps plus 40 ps for the top's port buffer
 
-The minimum of -30 ps allows a top flop to change a west pin 30 ps before
-the partition's mean edge. The partition holds its inputs past that and
+The minimum of -15 ps allows a top flop to change a west pin 15 ps before
+the partition's mean edge, which the top's tree keeps to by design since
+release 1.3 (Laumontite-PSB design plan, Partition boundary); up to release
+1.2 it was -30 ps. The partition holds its inputs past that and
 fixes boundary hold inside itself, so the top needs few hold buffers on these
 paths. Hold cells are 9.68% of the partition's
 cell area, 5.28% of the top's and
@@ -578,3 +601,38 @@ mode is for example:
 After a change to one level, that level is timed alone under its budget SDC
 and then flat again, because only the flat session sees both sides of a
 boundary path.
+
+Spare cells
+-----------
+
+From release 1.3 each level carries spare cells for a metal-only change, in
+clusters of 17 named ``spare_<module>_<n>_<cell>``: 9 clusters in each
+partition (``sequencer0`` and ``sequencer1``, ``gearbox0`` and ``gearbox1``
+two each, ``read_path`` one) and 16 at the top (``ingress`` and
+``allocator`` five each, ``descriptor_queue`` and ``completion_queue`` three
+each). A cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - inputs
+   * - INVx2, BUFx2, NAND2x1, NOR2x1
+     - 2 each
+     - tied low through ``tielo0``
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - tied low through ``tielo0``
+   * - ICGx1 (as ``psb_clock_gate``)
+     - 1
+     - CLK, ENA and SE tied low through ``tielo1``
+   * - SDFHx1 (the design's scan flop)
+     - 2
+     - CLK, D, SE and SI tied low through ``tielo1``
+
+Outputs are open. A change that uses a spare flop connects its clock to the
+nearest leaf of the tree, its scan enable to ``scan_en`` and its scan input
+into a chain (and the chain's length into the scan tables), and renames it
+for its function. The cells are placed and fixed, so a change needs only
+metal and vias; their places are in the hand-off DEF and database.

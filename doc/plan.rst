@@ -323,7 +323,12 @@ and 8.32% (run 020), and 260.4 ps of insertion with the 36 um band
 Partition pins
 ~~~~~~~~~~~~~~
 
-Pins are on M6, on the west and east edges only. At 12 pairs ``SLOT_BITS``
+Pins are on M6, on the west and east edges only. Since release 1.3 the
+floorplan places every pin from ``pins/psb_partition.csv``, one row a port
+with its edge, layer, corner and size, which ``scripts/pin_file.py`` wrote
+from release 1.2.1's LEF. A port without a row, or a row without a port,
+stops the floorplan, so chip integration's pins cannot move with a new
+layout. At 12 pairs ``SLOT_BITS``
 is 5 and ``SLOTS`` is 24, and the west edge has 504 pins (the partition's
 LEF, run 020). The split rows of run 022 keep every pin where it was.
 
@@ -389,7 +394,10 @@ northern one: 4 x 189.81 + 3 x 11.982 + 2 x 8 = 811.19 um, 811.35 um with
 the core in whole rows. The die is therefore 421.3 x 811.4 um (run 020; it
 was 378.4 x 902.9 um with the 36 um middle band, run 009).
 
-The west edge has 589 pins: ``host_wr_`` 274, ``host_desc_`` 66,
+The top's pins also come from a committed file since release 1.3
+(``pins/laumontite_psb.csv``, 1,333 ports), written from release 1.2.1's LEF,
+and the rules below are how release 1.1 first placed them. The west edge has
+589 pins: ``host_wr_`` 274, ``host_desc_`` 66,
 ``host_cpl_`` 34, APB 81, clocks and resets 4, scan 130. The host pins are
 placed around mid-height next to the ingress. The east edge has all 744
 channel pins, 93 a channel. The 608 that a partition drives or reads stand
@@ -472,13 +480,29 @@ matched to the top's. Boundary hold is fixed inside the partitions under
 their budgets, so the top needs few hold buffers.
 
 The top's tree builder balances the four partition clock pins within a
-40 ps skew bound (``TOP_CLOCK_MAX_SKEW``). Within that bound it can leave
-the top's own registers some 10 to 35 ps off the partitions' registers. At
-FF they came about 20 ps after them on run 016's layout and 30 ps before
-them in run 021 (mean 274.7 against 304.6 ps). A bound of 20 ps was tried in run 021: it
-put the top's registers 15 to 23 ps after the partitions' instead and the
-SRAM clock pins at 607 ps, over the limit, so the bound stays at 40 ps and
-the port hold margins below cover the offset.
+40 ps skew bound (``TOP_CLOCK_MAX_SKEW``), taking each partition's internal
+delay from its Liberty. Within that bound it can leave the top's own
+registers some 10 to 35 ps off the partitions' registers: in release 1.2
+they came 14 to 18 ps before them at SS and 2 to 8 ps at FF, and in run 021
+30 ps at FF. A bound of 20 ps was tried in run 021: it put the top's
+registers 15 to 23 ps after the partitions' instead and the SRAM clock pins
+at 607 ps, over the limit, so the bound stays at 40 ps.
+
+From release 1.3 the top's tree is balanced to the partitions on purpose.
+After the tree is built, the stage measures the mean midpoint arrival of the
+top's registers and of the partitions' registers (the pin's arrival plus the
+tree inside, from each corner's Liberty) at SS and FF. Every subtree that
+reaches only the top's registers, and not a partition pin or an SRAM clock
+pin, gets one delay buffer at its root, and all of them take the size that
+leaves the smallest offset over both corners; a round that makes no size
+better is undone. With a tolerance of 4 ps (``TOP_BALANCE_TOLERANCE``) one
+round served: 20 BUFx4 took the offset from +29.1 to +0.4 ps at SS and from
++13.1 to -3.1 ps at FF on the placement estimate (run 033). Once routed and
+extracted the partitions' means came 2 to 15 ps before the top's at SS and
+4 to 8 ps at FF, since the trunks to the partition pins run on M6 and M7 and
+the estimate prices them all on M6, and the partitions' mean internal
+latency is 3 ps under the midpoint of their Liberty's range. The SRAMs stay
+where the tree put them, so that they do not set a later insertion delay.
 
 ``apb_clk`` (100 MHz) is asynchronous to ``core_clk``. The only paths between
 them are the four-phase request and acknowledge of the APB bridge, through
@@ -590,15 +614,21 @@ sides, finds the worst boundary setup slack at SS into the end partitions,
 +268.3 and +168.9 ps into
 the inner two (run 026; +80.7, +83.6, +243.9 and +207.2 ps in run 020).
 
-For hold, the minimum input and output delay at the west edge is -30 ps.
-It stands for a top flop whose clock arrives early enough to change a pin
-30 ps before the partition's mean clock edge. The partition adds its own
-hold buffers so that an input is stable until 30 ps plus its hold time
-after the mean clock, and an output does not change until 30 ps after it.
-The top then needs few hold buffers on these paths, and the real paths add
-a flop's clock to output delay and the wire on top of that margin. The plan
-first took -60 ps, for a top flop clocked 60 ps early with no delay after
-it, and the constraints have used -30 ps since run 002.
+For hold, the minimum input and output delay at the west edge is -15 ps
+in both directions (release 1.3; -30 ps from run 002 to release 1.2). It
+comes from the band that the top's tree is designed to (Clocks): at FF the
+mean arrival of the top's registers is within 5 ps of the partitions', and
+the top's registers' midpoints lie within 10 ps of their own mean. A top
+flop can then change a west pin at most 15 ps before the partition's mean
+clock edge, or capture an output at most 15 ps after it. The early and late
+halves of OCV cancel, since both sides reach their registers after about the
+same insertion delay, and the real paths add a flop's clock to output delay
+and the top's wire on top of that margin. The partition adds its own hold
+buffers to the budget, so the top needs few on these paths. With -30 ps the
+partition's flat boundary hold ran 50 to 150 ps past zero, and its hold cells
+were 9.67% of its cell area; with -15 ps they are 5.78% (run 033). The
+budget was set before the layout and flat timing only confirms it (review
+row RL-03).
 Flat, the mean arrivals at the port registers of both levels spread over
 44.0 ps at SS and 41.1 ps
 at FF, and the worst of the 1,948 boundary paths holds by
@@ -787,65 +817,57 @@ partition it made one (run 021). Once the tied command bits had left the
 west edge the top's setup was +55.6 ps in the flow, and the stage found
 nothing below its target.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only changes, about 2% of
+their synthesized cells: 153 in the partition (7,662 synthesized) and 272 at
+the top (13,542). They stand in clusters of 17 beside the logic that a
+change is most likely to touch, found by instance name after global
+placement: two clusters at each sequencer and each gearbox and one at the
+read path in the partition, and five at the ingress, five at the allocator
+and three at each queue at the top (``SPARE_CLUSTERS``,
+``TOP_SPARE_CLUSTERS``). A module's placed cells are split along its longer
+side into as many groups as it has clusters, and each cluster stands at its
+group's centre.
+
+A cluster holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one each of
+AOI21x1, OAI21x1, AOI22x1 and OAI22x1, one ICGx1 (the clock gate of
+``psb_clock_gate``), two SDFHx1 (the design's scan flop) and two TIELOx1.
+Every input is tied low through the cluster's own tie cells, the clock gate
+and the flops on the second one, and every output is open. A spare flop's
+clock, scan enable and scan input are tied too, so it is no sink of the
+tree and in no chain until a change wires it in (review row RL-01). The
+spares are legalized with the rest and then fixed; the gates and ties are
+``dont_touch``, the flops are not, since the tree builder stops on a
+``dont_touch`` flop. They are named ``spare_<module>_<n>_<cell>``, the clock
+report counts them apart from the hold cells and leaves them out of the
+area of the hold share, and the chain check passes a spare flop only while
+it is tied off. The sign-off command's structure and equivalence checks
+need no entry for them. A spare that a change uses is renamed for its
+function.
+
 Functional ECO (release 1.2)
 ----------------------------
 
-Release 1.2 adds the write-protect rule of the interface specification
+Release 1.2 added the write-protect rule of the interface specification
 (Status, Retry and completion) as an ECO on the routed layouts of release
-1.1. The released RTL, bench and scripts stay as they are, so make still
-rebuilds release 1.1 exactly. The RTL and bench changes are patches in
-``eco/`` that make applies to a copy in ``build/eco``
-(``eco/write_protect_rtl.patch`` changes two lines of the sequencer), and
-``mk/release_eco.mk`` runs the ECO on release 1.1's final databases. Each
-level writes to a folder of its own (``build/psb_partition_eco``,
-``build/laumontite_psb_eco``), so no released stage is reached from the ECO
-and the top's floorplan, placement, tree and route are never run again.
-
-The patch is computed from two syntheses, of the released and of the
-patched RTL (``scripts/eco_patch.py``). Synthesis of a changed RTL restructures
-logic far from the change, so the two netlists are compared by function:
-every net gets a word of 8,192 random patterns over the registers, ports and
-SRAM outputs, which both netlists share by name. An endpoint (register
-input, clock gate enable, SRAM input or output port) whose word differs has
-changed, 35 of 9,135 here: in each sequencer ``state[2:1]``, ``plane_index``,
-the attempt clock gate's enable and the record's fail bit, and the
-partition's ``free_pulse`` and 24 ``free_slots_q`` bits. Their patched cones
-are built in the routed database down to the first net whose word some
-routed net already has. The routed netlist is simulated for this, not the
-released synthesis, because repair has renamed and restructured gates (one
-inverter of the released synthesis computes the complement in the routed
-database). Of the routed copies of a function, the one nearest the endpoint
-is taken, so that the new gates do not load far nets such as the reset.
-
-The partition's first round (``flow/psb_partition/function_eco.tcl``)
-removes the fill, applies the patch, removes the gates that lost their last
-load, places each new cell at the mean of its pins and legalises it with
-every released cell locked, and routes the touched nets again. The second
-round (``function_eco_finish.tcl``) repairs slew, setup and hold with every
-released cell held, so that only new cells are sized and only buffers are
-added, then fills and writes the final database. The views are written one
-corner a session, as for the release, and the LEF must equal release 1.1's.
-The top's stage (``flow/laumontite_psb/function_eco.tcl``) times the
-released top with the partition's new views and changes nothing unless a
-limit is missed.
-
-Each level has its own sign-off configuration
-(``signoff/psb_partition_eco.toml``, ``signoff/laumontite_psb_eco.toml`` and
-the partition's feed, ``psb_partition_eco_feed.toml``) with the same locked
-limits and a ``[frozen]`` table whose start is the released DEF. The
-partition keeps its ports, pins, pin order, outline, clock tree and
-placement, with the swept gates listed as exceptions
-(``scripts/frozen_except.py`` copies them from the change reports), and the
-top also keeps its logic. Goals bound the cells added (100), removed (61),
-resized and moved (0) and the nets routed again (1,600, a tenth of the
-partition's, since the router also rewires the neighbours of a changed net).
-No spare cells were added (review row CR-05).
+1.1: the RTL and bench changes were patches in ``eco/`` that make applied to
+a copy, and the patched logic went into release 1.1's routed partition by
+script, with the top timed again on the new views. That flow, its sign-off
+configurations with their ``[frozen]`` tables, and its record stay at tag
+``v1.2.1`` (release 1.2.1, run 032), where ``make signoff`` builds it from an
+empty build folder. From release 1.3 the two patches are part of ``rtl/`` and
+``tb/``, and both levels are laid out again from the RTL.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``87b6ea9``. The last changes before it were asked
-for by runs: the write pair decoded ahead of the partition's capture flops
+The RTL was frozen at commit ``87b6ea9``, and release 1.3 changed it once, by
+the write-protect change request: the two lines of
+``eco/write_protect_rtl.patch`` went into ``rtl/psb_sequencer.sv`` exactly
+(commit ``a7a7143``). The last changes before the freeze were asked for by
+runs: the write pair decoded ahead of the partition's capture flops
 (run 008's worst path), the fixed command bits tied at the top (the early
 check's unconstrained ports), 16 top scan chains (run 009's chain lengths),
 and the internal assertions moved into bound checkers (the partition's
