@@ -334,8 +334,24 @@ def check_scan(checker, placed, settings, package):
         return shift, ports
 
     scan_flops = {name for name, component in placed.components.items() if component[0].startswith("SDF")}
+
+    # Spare flops stay off the chains and the enable tree until a change uses
+    # them, with clock, data, scan enable and scan input tied low
+    tie_nets = {net_name for net_name, net in placed.nets.items()
+                if any(master(instance).startswith("TIELO") for instance, pin in net["connections"] if pin == "L")}
+    spare_pins = {}
+    for net_name, net in placed.nets.items():
+        for instance, pin in net["connections"]:
+            if instance.startswith("spare_") and instance in scan_flops:
+                spare_pins.setdefault(instance, {})[pin] = net_name
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    untied = sorted(name for name in spares
+                    if any(spare_pins.get(name, {}).get(pin) not in tie_nets for pin in ("CLK", "D", "SE", "SI")))
+    scan_flops -= spares
     seen = set()
     problems = []
+    if untied:
+        problems.append("%d spare flops not tied off, such as %s" % (len(untied), untied[0]))
     lengths = []
     for chain in range(chain_count):
         start = port_nets.get("scan_in[%d]" % chain, [None])[0]
@@ -372,7 +388,8 @@ def check_scan(checker, placed, settings, package):
     if plain:
         problems.append("%d flops without scan, such as %s" % (len(plain), plain[0]))
     checker.report(not problems, "scan chains",
-                   "%d chains from scan_in to scan_out, %d to %d flops" % (chain_count, min(lengths), max(lengths))
+                   "%d chains from scan_in to scan_out, %d to %d flops; %d spare flops tied off"
+                   % (chain_count, min(lengths), max(lengths), len(spares))
                    if not problems and lengths else "; ".join(problems[:5]))
 
     # Scan enable reaches every SE through buffers, or an even number of inverters
