@@ -534,3 +534,91 @@ are in the run's record.
      - n/a
      - 0
      - 3666
+   * - 032_release (partition ECO, sign-off with the release bars, clean checkout of release 1.2.1 from an empty build folder, SIGNOFF PASS)
+     - ECO final
+     - +44.4
+     - 0
+     - +5.9
+     - n/a
+     - 0
+     - 2214
+   * - 032_release (top ECO, sign-off with the release bars, clean checkout of release 1.2.1 from an empty build folder, SIGNOFF PASS)
+     - ECO final
+     - +41.4
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 3666
+   * - 033_relayout_trials (partition, release 1.3: merged RTL, pin file, spares, west hold budget -15 ps)
+     - final
+     - +75.9
+     - 0
+     - +6.6
+     - n/a
+     - 0
+     - 2143
+   * - 033_relayout_trials (top, trial A: balance in three rounds, SRAMs at 603.9 ps, not kept)
+     - final
+     - +45.5
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - not kept
+   * - 033_relayout_trials (top, trial B: one round, SRAMs delayed, flat skew 66.9 ps, not kept)
+     - final
+     - +44.6
+     - 0
+     - +6.9
+     - n/a
+     - 0
+     - not kept
+   * - 033_relayout_trials (top, trial C: SRAMs left alone, kept; flat +48.3 ps)
+     - final
+     - +39.9
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 3956
+   * - 034_stability_trials (partition, hold margin 3 ps)
+     - final
+     - +77.2
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 2136
+   * - 034_stability_trials (top on the 3 ps views; flat +37.6 ps)
+     - final
+     - +36.3
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - 3631
+   * - 034_stability_trials (partition, hold margin 5 ps)
+     - final
+     - +76.9
+     - 0
+     - +6.6
+     - n/a
+     - 0
+     - 2151
+   * - 034_stability_trials (top on the 5 ps views; skew 95.4 ps over 80, flat 104.5 ps over 100)
+     - final
+     - +15.4
+     - 0
+     - +7.7
+     - n/a
+     - 0
+     - 3599
+   * - 034_stability_trials (top, trial D: partition pins off the tree, stopped at the tree)
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
