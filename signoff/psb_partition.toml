@@ -23,46 +23,47 @@ sdc = ["constraints/psb_partition_shift.sdc"]
 name = "core_clk"
 driver = "BUFx4_ASAP7_75t_R"
 
-# West edge: flop to flop through the top's wire, in every placement
+# West edge: flop to flop through the top's wire, in every placement. The
+# minimum of -15 ps comes from the designed clock band at FF (release 1.3)
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [-0.03, 0.5]
+input_ns = [-0.015, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "prog_*"
 modes = ["func"]
-input_ns = [-0.03, 0.5]
-output_ns = [-0.03, 0.5]
+input_ns = [-0.015, 0.5]
+output_ns = [-0.015, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "free_*"
 modes = ["func"]
-output_ns = [-0.03, 0.5]
+output_ns = [-0.015, 0.5]
 load_ff = 10
 
 [[timing.port]]
 name = "done_*"
 modes = ["func"]
-input_ns = [-0.03, 0.5]
-output_ns = [-0.03, 0.5]
+input_ns = [-0.015, 0.5]
+output_ns = [-0.015, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [-0.03, 0.5]
+input_ns = [-0.015, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [-0.03, 0.5]
+input_ns = [-0.015, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 
 # East edge: the top's channel budget and its port buffer
@@ -78,13 +79,13 @@ load_ff = 10
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.03, 0.5]
+input_ns = [-0.015, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.03, 0.5]
+output_ns = [-0.015, 0.5]
 load_ff = 10
 
 # Scan shift: the tester's clock, every port at 40% of it
