@@ -208,22 +208,22 @@ against the requirements and the plan. Rows RL-01 to RL-05 keep that review.
      - high
      - The balance step of the top's tree measures both corners and sizes its delay buffers for the smallest offset over both (``flow/laumontite_psb/clock.tcl``). ``make clock-report`` gives each instance's band at SS and FF, early and late.
      - flat clock report at both corners for each instance; flat FF hold on every boundary path in all four placements
-     - see run 033
+     - partly: flat FF boundary hold +51.8 ps or more in all four placements (run 033); the extracted band is 2 to 15 ps off at SS and 4 to 8 ps at FF, not the 4 ps of the estimate
    * - RL-03
      - A west-edge hold budget taken from the new top gives the partition new hold cells and views, and so a new top; a clean run makes one pass with the committed budget, so the top signed off is not the one measured.
      - medium
      - The budget (-15 ps, both directions) is derived in the plan from the designed band at FF and committed before the layout (``43c0736``). Flat timing at FF confirms it and is not fed back.
      - flat FF boundary hold inside the committed budgets, in every run of record
-     - see run 033
+     - flat FF boundary hold +51.8 ps or more (run 033); three partitions sit 5.7 to 8.4 ps before the top at FF, outside the 5 ps of the derivation; open until a clean-checkout run of record
    * - RL-04
      - The top alone has +41.4 ps and flat +10.6 ps on the same host path. Partition registers 10 to 30 ps late move the mean arrival by their lag times their share of registers, about 17 ps at a 20 ps lag, so part of the 30.8 ps may remain after balancing.
      - medium
      - The loss was split first (``make path-split``). Of the 30.8 ps, 21.8 ps came from the project's own flat timing, which read the SDC before the parasitics and so took its input-delay reference from an unextracted clock; read in the other order, flat timing gives +32.4 ps, and the remaining 9.0 ps is all launch reference (the mean midpoint moves 10.5 ps once the partitions' registers count). Data path and capture clock agree to 0.1 ps.
      - ``make path-split`` before (release 1.2's layouts) and after (run 033)
-     - see run 033
+     - passes: 9.0 ps lost before, 8.0 ps gained after; flat setup at SS +48.3 ps against the top's own +39.9 ps
    * - RL-05
      - The earlier 40 ps swing followed a view change worth about 1 ps of hold margin, so two samples can land on the same side of the jump and pass; release 1.2's views come only from the ECO flow, which leaves main.
      - medium
      - Three view sets from the main flow: the partition with ``HOLD_MARGIN`` 3, 4 (the flow's) and 5 ps, each with the top laid out against it.
      - run 034: setup at SS, hold at FF and the band for each
-     - see run 034
+     - open: flat setup at SS +37.6, +48.3 and +26.0 ps, and at 5 ps the skew limits broken; the cause is the tree builder's treatment of the partition pins, and a trunk apart from the tree failed at both corners

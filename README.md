@@ -128,6 +128,15 @@ the own checks; not signed off):
   - The own timing checks read the constraints after the parasitics (the old
     order cost release 1.2's flat figure 21.8 ps), and count spare cells
     correctly.
+- CI (`.ci/run`) with one copy of the bench, from a clean clone with an
+  empty HOME and no environment but PATH, FLOW_HOME, PDK_ROOT and
+  PYTHON_EXE: the bench, the sign-off command's lock, design, bench, coverage
+  and mutants checks, the partition through placement with the spares, its
+  layout check and equivalence proof, and the early checks of both levels
+  passed at `677041c` in 20.5 minutes. Its first run at `023874f` failed the
+  floorplan check on the spare flops (fixed in `bdab42c`) and its second the
+  partition's early sdc check on the west budget of -30 ps still in the
+  configuration (fixed in `677041c`).
 - Release 1.2 (tag `v1.2`, run 031) and releases 1.1 (`v1.1`, runs 026 and
   027) and 1.0 (`v1.0`, run 024), with their sign-off, hand-off and CI, as
   their READMEs at the tags list them.
