@@ -177,7 +177,7 @@ sign-off configuration, fixed in release 1.2.1.
      - high
      - Release 1.2.1: ``signoff/laumontite_psb_eco.toml`` has no ``[frozen]`` table, with a comment giving the reason; the pending row and the stand-in are gone. The evidence that the top did not change is the digests of its DEF-derived hand-off files (netlist, LEF, SPEF) equal to release 1.1's in ``runs/release_1.1_handoff.digests`` and ``runs/release_1.2_handoff.digests``. The partition keeps its ``[frozen]`` table and goals. In the same release, make builds release 1.1's partition views before any top stage reads them, so that the release builds from an empty build folder.
      - ``signoff run signoff/laumontite_psb_eco.toml --only lock``; release 1.2.1's clean-checkout run with ``--release`` from an empty build folder (run 032)
-     - see run 032
+     - passes: run 032 gave SIGNOFF PASS at both levels under the release bars, from a clean checkout with an empty build folder
 
 
 Next layout (release 1.3)
