@@ -78,6 +78,8 @@ With the new views the top's figures are release 1.1's (setup +41.4 ps at
 SS, hold +7.0 ps at FF), the partition has +44.4 ps of setup and +5.9 ps
 (est.) of hold at FF, and flat timing +10.6 ps of setup at SS and +5.8 ps
 (est.) of hold at FF, against +11.7 and +6.5 ps in release 1.1 (run 030).
+That flat setup came from a session that read the constraints before the
+parasitics; read after them, it is +32.4 ps (run 033).
 Elsewhere in these notes the figures are release 1.1's unless release 1.2
 is named; the two differ by less than 0.5%, but for the values above.
 
