@@ -69,7 +69,9 @@ bound, and the tree that it builds depends on the views: the offset that it
 leaves between the partitions' registers and the top's own was +16.5, +29.1
 and +49.6 ps at SS for the three margins. The balance step then had one,
 twenty and forty-eight buffers to make up, and three levels of them spread
-the top's own registers.
+the top's own registers. The tree's input moves too: timing-driven placement
+reads the partitions' arcs, and 19,216 and 19,622 of the top's 34,257 placed
+cells stand elsewhere in the 3 and 5 ps layouts than in the 4 ps one.
 
 A fix tried: the partition pins off the tree (trial D, not kept)
 ---------------------------------------------------------------
