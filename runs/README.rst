@@ -622,3 +622,19 @@ are in the run's record.
      - n/a
      - n/a
      - n/a
+   * - 035_record (partition, release 1.3 working layout, sign-off recorded, SIGNOFF PASS)
+     - final
+     - +77.5
+     - 0
+     - +6.6
+     - n/a
+     - 0
+     - 2143
+   * - 035_record (top, release 1.3 working layout, sign-off recorded, SIGNOFF PASS)
+     - final
+     - +41.5
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 3956

@@ -2,19 +2,19 @@ name,figure,value
 laumontite_psb,bench_cycles,30378
 laumontite_psb,bench_ingress_permille,1000
 laumontite_psb,bench_reserved_slot_losses,0
-laumontite_psb,cell_area_um2,3665.65
+laumontite_psb,cell_area_um2,3955.99
 laumontite_psb,core_area_um2,339127
 laumontite_psb,die_area_um2,341817
 laumontite_psb,excepted_endpoints,592
 laumontite_psb,exceptions,16
-laumontite_psb,hold_slack_ns,0.006975
+laumontite_psb,hold_slack_ns,0.006996
 laumontite_psb,max_delays_ns,0.941
 laumontite_psb,period_ns,0.941
-laumontite_psb,power_mw,513.678
-laumontite_psb,setup_slack_ns,0.041407
-laumontite_psb,synth_cells,13542
+laumontite_psb,power_mw,514.986
+laumontite_psb,setup_slack_ns,0.041497
+laumontite_psb,synth_cells,13537
 laumontite_psb,timed_endpoints,26768
-laumontite_psb,wire_length_um,437518
+laumontite_psb,wire_length_um,446801
 laumontite_psb_eco,bench_cycles,30378
 laumontite_psb_eco,bench_ingress_permille,1000
 laumontite_psb_eco,bench_reserved_slot_losses,0
@@ -34,18 +34,18 @@ laumontite_psb_eco,wire_length_um,437518
 psb_partition,bench_cycles,30378
 psb_partition,bench_ingress_permille,1000
 psb_partition,bench_reserved_slot_losses,0
-psb_partition,cell_area_um2,2212
+psb_partition,cell_area_um2,2143.36
 psb_partition,core_area_um2,66118.5
 psb_partition,die_area_um2,67289.5
 psb_partition,excepted_endpoints,0
 psb_partition,exceptions,4
-psb_partition,hold_slack_ns,0.00654
+psb_partition,hold_slack_ns,0.006625
 psb_partition,period_ns,0.941
-psb_partition,power_mw,124.33
-psb_partition,setup_slack_ns,0.043297
-psb_partition,synth_cells,7660
+psb_partition,power_mw,124.462
+psb_partition,setup_slack_ns,0.077518
+psb_partition,synth_cells,7662
 psb_partition,timed_endpoints,18038
-psb_partition,wire_length_um,713025
+psb_partition,wire_length_um,711402
 psb_partition_eco,bench_cycles,30378
 psb_partition_eco,bench_ingress_permille,1000
 psb_partition_eco,bench_reserved_slot_losses,0

@@ -10,7 +10,7 @@ hardened partition, `psb_partition`, each serving two channels with 12 bank
 pairs (24 SRAM macros, 96 KiB). The top holds two more SRAMs for the
 descriptor and completion queues, 98 macros in all.
 
-![Routed top level: the west strip and four partitions, north to south](doc/images/laumontite_psb.png)
+![Routed top level of release 1.3's working layout (run 033): the west strip and four partitions, north to south](doc/images/laumontite_psb.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); integration notes are in
@@ -46,9 +46,9 @@ levels out again from the RTL (issue 17): the write-protect patches are in
 `rtl/` and `tb/`, the pins come from committed pin files, the top's tree is
 balanced to the partitions, both levels carry spare cells, and the
 partition's west-edge hold budget is -15 ps. Its working layouts are those
-of run 033 (trial C); no sign-off run has judged them yet. The table below
-gives release 1.2.1's signed-off figures; release 1.3's working figures are
-in the second table.
+of run 033 (trial C), signed off and recorded by run 035 but not released.
+The table below gives release 1.2.1's signed-off figures; release 1.3's
+working figures are in the second table.
 
 | target (specification) | partition | top | flat, both levels | source |
 |---|---|---|---|---|
@@ -79,17 +79,23 @@ The figures are those of run 030 (`make signoff SIGNOFF_FLAGS=--record` at
 and the flat setup of run 033's corrected check on the same layouts. No
 design target is missed.
 
-Release 1.3's working layouts (run 033, trial C, from the flow's reports and
-the own checks; not signed off):
+Release 1.3's working layouts (run 033, trial C), signed off with the base
+configurations and recorded in run 035 (`make signoff
+SIGNOFF_FLAGS=--record` at `677041c`, SIGNOFF PASS at both levels, every own
+check passing); not released:
 
 | figure (SS unless named) | partition | top | flat |
 |---|---|---|---|
-| setup at SS; hold at FF | +75.9 ps; +6.6 ps (est.) | +39.9 ps; +7.0 ps | +48.3 ps; +6.6 ps (est.) |
+| setup at SS; hold at FF | +77.5 ps; +6.6 ps (est.) | +41.5 ps; +7.0 ps | +48.3 ps; +6.6 ps (est.) |
 | insertion; skew | 351.3 ps; 33.8 ps | 558.2 ps; 25.5 ps | 572.2 ps; 56.2 ps |
 | hold cells, share of cell area | 5.78% | 6.65% | 6.05% |
 | spare cells | 153 in 9 clusters | 272 in 16 clusters | 884 |
+| static IR drop (est.); power (est.) | 0.33%, 0.78% under M7 (DR-10); 124.46 mW | 1.34%; 514.99 mW | |
 | LEF | equal to release 1.2.1's | equal to release 1.2.1's | |
 | band: each partition's mean after the top's, SS; FF | | | -2.4 to -15.0 ps; -4.5 to -8.4 ps |
+
+The comparison with release 1.2.1 for every figure is in
+[runs/035_record.rst](runs/035_record.rst).
 
 ### Closed
 
@@ -121,10 +127,13 @@ the own checks; not signed off):
     proof pass with them on the placed partition.
   - The west-edge hold budget of -15 ps, derived from the designed band; the
     partition's hold cells fell from 9.67% to 5.78% of its cell area and its
-    setup at SS rose from +44.4 to +75.9 ps (flow figures, run 033).
+    setup at SS rose from +44.4 to +77.5 ps (run 035).
   - The top's balance step (trial C): flat setup at SS +48.3 ps against the
-    top's own +39.9 ps; the RL-04 split, before and after (`make
+    top's own +41.5 ps; the RL-04 split, before and after (`make
     path-split`, run 033).
+  - Sign-off of the working layouts with the base configurations, recorded
+    (run 035): SIGNOFF PASS at both levels, the DR-10 feed, `check-lef` and
+    every own check.
   - The own timing checks read the constraints after the parasitics (the old
     order cost release 1.2's flat figure 21.8 ps), and count spare cells
     correctly.
@@ -143,11 +152,14 @@ the own checks; not signed off):
 
 ### Open
 
-Release 1.3 is not signed off and not tagged: no `--record` or `--release`
-run has judged its layouts. What stands against its aims:
+Release 1.3 is not released and not tagged: run 035 signed its working
+layouts off with `--record`, but no `--release` run from an empty build
+folder has been made, because of the items below. What stands against its
+aims:
 
 - Stability (review row RL-05, run 034): with the partition's hold margin at
-  3, 4 and 5 ps the top's own setup at SS was +36.3, +39.9 and +15.4 ps and
+  3, 4 and 5 ps the top's own setup at SS in the flow was +36.3, +39.9 and
+  +15.4 ps and
   flat +37.6, +48.3 and +26.0 ps, and at 5 ps the top's skew (95.4 ps) and
   the flat skew (104.5 ps) broke their limits. The cause is the tree
   builder, which balances the partition pins' Liberty insertion delay and
@@ -162,8 +174,6 @@ run has judged its layouts. What stands against its aims:
 - At FF three partitions sit 5.7 to 8.4 ps before the top, outside the 5 ps
   from which the -15 ps hold budget was derived (flat boundary hold still
   held by +51.8 ps or more in all four placements).
-- DRC and LVS of the new layouts, the sign-off command's levels and goals,
-  power and IR have not run on them.
 
 Weaknesses that pass their limits, and what was not done:
 
@@ -196,8 +206,8 @@ Weaknesses that pass their limits, and what was not done:
 - The read-latency checker (P9) judges only beats with nothing of their
   channel ahead of them, a few per run. The latency checkers bind into the
   RTL, so the sign-off command's bench and netlist runs do not carry them.
-- `runs/signoff.csv` holds run 030's figures for the ECO configurations and
-  run 026's for the base ones; release 1.3 needs a `--record` run of its own.
+- `runs/signoff.csv` holds run 035's figures for the base configurations
+  and run 030's for the ECO configurations of release 1.2.1.
 - The cell estimate of the plan (24,000 a partition) was corrected to the
   measured count rather than padded, and `BANK_PAIRS` is 12, so the design
   holds 98 macros rather than the 66 of the planned 8 pairs.
