@@ -638,3 +638,27 @@ are in the run's record.
      - n/a
      - 0
      - 3956
+   * - 036_subtree_balance_trial (top on the 3 ps views, trial E, not kept)
+     - final
+     - +4.9
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - n/r
+   * - 036_subtree_balance_trial (top on the 4 ps views, trial E, not kept; flat +44.3 ps, flat skew 48.8 ps)
+     - final
+     - +42.8
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - n/r
+   * - 036_subtree_balance_trial (top on the 5 ps views, trial E, not kept)
+     - final
+     - +21.6
+     - 0
+     - +7.7
+     - n/a
+     - 0
+     - n/r

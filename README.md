@@ -165,7 +165,9 @@ aims:
   builder, which balances the partition pins' Liberty insertion delay and
   leaves an offset of +16.5 to +49.6 ps that the balance step must make up.
   A trunk for the partition pins apart from the tree failed at both corners
-  (trial D). Not fixed.
+  (trial D), and a balance of each subtree on its own (trial E, run 036)
+  left the spread as wide (the top's own setup +4.9 to +42.8 ps), since the
+  top's placement and worst paths move with the views. Not fixed.
 - Flat skew at SS is 56.2 ps against the aim of 47.2 ps (limit 100 ps):
   after extraction the partitions come 2 to 15 ps before the top's registers
   at SS, where the placement estimate had them level, since the estimate
