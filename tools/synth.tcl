@@ -19,10 +19,8 @@ foreach vt {R L SL} {
 read_liberty $lib_dir/fakeram_256x128.lib
 if {$level eq "laumontite_psb"} {
   read_liberty $lib_dir/fakeram_256x64.lib
-  set partition_lib build/psb_partition/psb_partition_slow.lib
-  if {[file exists $partition_lib]} {
-    read_liberty $partition_lib
-  }
+  # The partition's budget view, which make writes from committed files
+  read_liberty $::env(PARTITION_LIBERTY)
 }
 
 # Cells kept out: the kit's weak cells, flops without a scan twin (DFFHQx4),
