@@ -16,6 +16,11 @@ PARTITION_RESULTS ?= $(BUILD)/psb_partition
 TOP_PARTITION_VIEWS ?= $(PARTITION_RESULTS)
 TOP_PARTITION_LEF = $(TOP_PARTITION_VIEWS)/psb_partition.lef
 TOP_PARTITION_LIBERTY = $(TOP_PARTITION_VIEWS)/psb_partition_slow.lib
+# The partition's budget view: written from its pin file and constraints alone,
+# it is read by the stages up to the tree builder (synthesis, floorplan,
+# placement, tree), so that these do not move with the partition's layout
+# (RL-05). The stages from the balance on read the partition's own views.
+TOP_BUDGET_VIEW = $(TOP_RESULTS)/budget/psb_partition_slow.lib
 PROVISIONAL_CORNERS = slow typical fast
 PROVISIONAL_VIEWS = $(TOP_RESULTS)/provisional/psb_partition.lef \
   $(foreach corner,$(PROVISIONAL_CORNERS),$(TOP_RESULTS)/provisional/psb_partition_$(corner).lib)
@@ -48,6 +53,18 @@ TOP_SCAN_IN_BUFFER = HB4xp67_ASAP7_75t_R
 TOP_PLACE_DENSITY = 0.55
 TOP_SPARE_CLUSTERS = u_ingress 5 u_allocator 5 u_descriptor_queue 3 u_completion_queue 3
 TOP_MAX_ROUTING_LAYER = M7
+
+# The partition's budget view. Its clock latency is the partition tree's designed
+# midpoint at SS: in release 1.3's trial C the views gave 281 to 340 ps inside at
+# the pin's slew, 310 ps between. Its outputs drive as a BUFx4_ASAP7_75t_R at SS
+# (1.6 ps/fF, slew 11 ps + 3.6 ps/fF), the driving cell that the partition's
+# constraints give each of its inputs; its inputs load 20 fF, about the larger
+# of the partition's own input loads (5 to 34 fF in those views).
+TOP_BUDGET_LATENCY = 310
+TOP_BUDGET_INPUT_CAP = 20
+TOP_BUDGET_CLOCK_CAP = 3
+TOP_BUDGET_DRIVE = 1.6 11 3.6
+TOP_BUDGET_MAX_TRANSITION = 320
 
 # Top clock tree and repair
 TOP_CLOCK_WIRE_LAYER = M6
@@ -85,28 +102,32 @@ TOP_PNR = taskset -c $(TOP_CORES) $(PNR)
 
 TOP_SCRIPTS = flow/common/read_kit.tcl flow/common/set_parasitics.tcl flow/laumontite_psb/read_partition.tcl flow/common/test_ports.tcl $(PNR_HOOK_FILES)
 TOP_STAGE_SCRIPTS = $(TOP_SCRIPTS) flow/common/stages.tcl flow/common/extract.tcl flow/laumontite_psb/clock.tcl
-TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBERTY) $(TOP_SCRIPTS) \
+TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_BUDGET_VIEW) $(TOP_SCRIPTS) \
   $(TOP_PIN_FILE) flow/common/pins.tcl \
   flow/laumontite_psb/floorplan.tcl flow/laumontite_psb/pdn.tcl flow/laumontite_psb/bumps.tcl \
   flow/laumontite_psb/scan_swap.tcl
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) \
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_BUDGET_VIEW) \
   flow/laumontite_psb/place.tcl flow/laumontite_psb/scan_stitch.tcl flow/common/spares.tcl
 TOP_PARTITION_TIMING = $(foreach corner,$(TOP_REPAIR_CORNERS),$(TOP_PARTITION_VIEWS)/psb_partition_$(corner).lib)
-TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/cts.tcl
+TOP_TREE_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_BUDGET_VIEW) flow/laumontite_psb/clock.tcl \
+  flow/laumontite_psb/tree.tcl
+TOP_CTS_INPUTS = $(TOP_RESULTS)/4_0_tree.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/route.tcl
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/common/eco.tcl \
   flow/laumontite_psb/eco.tcl
 TOP_FINISH_INPUTS = $(TOP_RESULTS)/5_1_eco.odb $(TOP_SDC) $(TOP_STAGE_SCRIPTS) $(TOP_PARTITION_TIMING) flow/laumontite_psb/finish.tcl
 
 # Four threads on four pinned cores, for this level's targets alone
-$(PROVISIONAL_VIEWS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/4_cts.odb \
+$(PROVISIONAL_VIEWS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/4_0_tree.odb $(TOP_RESULTS)/4_cts.odb \
   $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_1_eco.odb $(TOP_RESULTS)/final.odb: private THREADS = 4
 
-.PHONY: partition-views-provisional floorplan-top place-top cts-top route-top eco-top finish-top gds-top layout-top \
+.PHONY: budget-view partition-views-provisional floorplan-top place-top tree-top cts-top route-top eco-top finish-top gds-top layout-top \
   image-top image-top-routed
 partition-views-provisional: $(PROVISIONAL_VIEWS)
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
+tree-top: $(TOP_RESULTS)/4_0_tree.odb
+budget-view: $(TOP_BUDGET_VIEW)
 cts-top: $(TOP_RESULTS)/4_cts.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 eco-top: $(TOP_RESULTS)/5_1_eco.odb
@@ -124,6 +145,21 @@ $(PROVISIONAL_VIEWS) &: $(PARTITION_RESULTS)/3_place.odb constraints/psb_partiti
 	  PARTITION_DB=$< PARTITION_SDC=$(@D)/psb_partition_views.sdc VIEWS_DIR=$(@D) \
 	  $(TOP_PNR) -log $(@D)/views_$(corner).log flow/laumontite_psb/partition_views.tcl &&) true || { rm -f $(PROVISIONAL_VIEWS); exit 1; }
 
+# The partition's budget view, from committed files only
+TOP_BUDGET_SETTINGS = TOP_BUDGET_LATENCY TOP_BUDGET_INPUT_CAP TOP_BUDGET_CLOCK_CAP TOP_BUDGET_DRIVE TOP_BUDGET_MAX_TRANSITION
+TOP_BUDGET_INPUTS = scripts/budget_view.py pins/psb_partition.csv constraints/psb_partition_func.sdc
+
+$(TOP_RESULTS)/budget/budget.inputs: export STAMP_EXTRA = $(foreach name,$(TOP_BUDGET_SETTINGS),$(name)=$($(name)))
+
+$(TOP_RESULTS)/budget/budget.inputs: $(TOP_BUDGET_INPUTS) FORCE
+	@mkdir -p $(@D)
+	$(call content_stamp,$(TOP_BUDGET_INPUTS))
+
+$(TOP_BUDGET_VIEW): $(TOP_RESULTS)/budget/budget.inputs
+	python3 scripts/budget_view.py --pins pins/psb_partition.csv --sdc constraints/psb_partition_func.sdc \
+	  --corner slow --latency $(TOP_BUDGET_LATENCY) --input-cap $(TOP_BUDGET_INPUT_CAP) --clock-cap $(TOP_BUDGET_CLOCK_CAP) \
+	  --drive $(TOP_BUDGET_DRIVE) --max-transition $(TOP_BUDGET_MAX_TRANSITION) --output $@
+
 # Stages redo only when the content of their inputs or settings changes
 $(TOP_RESULTS)/floorplan.inputs $(TOP_RESULTS)/place.inputs: \
   export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS),$(name)=$($(name))) $(PNR_VERSION) $(PNR_HOOKS)
@@ -137,14 +173,25 @@ $(TOP_RESULTS)/floorplan.inputs: $(TOP_FLOORPLAN_INPUTS) FORCE
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/floorplan.inputs
 	@mkdir -p $(TOP_RESULTS)/logs
-	$(TOP_ENV) $(TOP_PNR) -log $(TOP_RESULTS)/logs/2_floorplan.log flow/laumontite_psb/floorplan.tcl
+	$(TOP_ENV) PARTITION_LIBERTY=$(TOP_BUDGET_VIEW) $(TOP_PNR) -log $(TOP_RESULTS)/logs/2_floorplan.log flow/laumontite_psb/floorplan.tcl
 
 $(TOP_RESULTS)/place.inputs: $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp,$(TOP_PLACE_INPUTS))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/place.inputs
 	@mkdir -p $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports
-	$(TOP_ENV) $(TOP_PNR) -log $(TOP_RESULTS)/logs/3_place.log flow/laumontite_psb/place.tcl
+	$(TOP_ENV) PARTITION_LIBERTY=$(TOP_BUDGET_VIEW) $(TOP_PNR) -log $(TOP_RESULTS)/logs/3_place.log flow/laumontite_psb/place.tcl
+
+# Tree builder, with the partition's budget view; then the balance and repair
+# with the partition's own views of both corners
+$(TOP_RESULTS)/tree.inputs: export STAMP_EXTRA = $(foreach name,$(TOP_SETTINGS) $(TOP_CLOCK_SETTINGS),$(name)=$($(name))) $(PNR_VERSION) $(PNR_HOOKS)
+
+$(TOP_RESULTS)/tree.inputs: $(TOP_TREE_INPUTS) FORCE
+	$(call content_stamp,$(TOP_TREE_INPUTS))
+
+$(TOP_RESULTS)/4_0_tree.odb: $(TOP_RESULTS)/tree.inputs
+	@mkdir -p $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports
+	$(TOP_ENV) PARTITION_LIBERTY=$(TOP_BUDGET_VIEW) $(TOP_PNR) -log $(TOP_RESULTS)/logs/4_0_tree.log flow/laumontite_psb/tree.tcl
 
 # Clock tree and repair time both corners, with the partition's view of each
 $(TOP_RESULTS)/cts.inputs $(TOP_RESULTS)/route.inputs: \
