@@ -10,18 +10,20 @@ the top's netlist, placement and tree do not move when the partition's own
 layout changes (design review row RL-05). The stages after the tree time the
 top with the partition's own views.
 
-The arcs give the top exactly its side of each port budget with ideal clocks,
-as the stages that read this view time the top:
-  input pin:  setup = period - setup uncertainty - max input delay, so data
-              from the top may arrive up to the max input delay after the edge;
-              hold = min input delay - hold uncertainty
+The arcs count from the partition's clock pin, as the partition's own views
+do. With ideal clocks the timer puts that pin the clock tree path (L) before
+the ideal edge, so that the registers inside meet the edge; the arcs add L
+back, and give the top exactly its side of each port budget:
+  input pin:  setup = period - setup uncertainty - max input delay - L, so
+              data from the top may arrive up to the max input delay after
+              the edge; hold = min input delay - hold uncertainty + L
   output pin: clock to output = period - setup uncertainty - max output delay
-              at the partition's budget load (set_load), growing with load by
-              the given drive; one arc serves early and late, so the view
+              + L at the partition's budget load (set_load), growing with load
+              by the given drive; one arc serves early and late, so the view
               gives no hold figure for outputs (no stage that reads it
               repairs hold)
-  clock pin:  min and max clock tree path = the designed internal latency, for
-              the tree builder
+  clock pin:  min and max clock tree path = L, the designed internal latency,
+              which the tree builder also reads
 """
 import argparse
 import re
@@ -217,7 +219,7 @@ def main():
         lines = []
         if kind == "output":
             budget = budgets[port]["output"]
-            at_load = period - setup_u - budget["max"]
+            at_load = period - setup_u - budget["max"] + args.latency
             delays = [at_load + delay_per_ff * (c - load) for c in loads]
             slews = [slew0 + slew_per_ff * c for c in loads]
             lines += [f"{p}direction : output;", f"{p}capacitance : 0;",
@@ -240,8 +242,8 @@ def main():
                               f"{p}  cell_fall(scalar) {{ values(\"{args.latency:.2f}\"); }}", f"{p}}}"]
             elif kind == "input":
                 budget = budgets[port]["input"]
-                for check, value in (("setup_rising", period - setup_u - budget["max"]),
-                                     ("hold_rising", budget["min"] - hold_u)):
+                for check, value in (("setup_rising", period - setup_u - budget["max"] - args.latency),
+                                     ("hold_rising", budget["min"] - hold_u + args.latency)):
                     lines += [f"{p}timing() {{", f"{p}  related_pin : \"{clock}\";", f"{p}  timing_type : {check};",
                               f"{p}  rise_constraint(scalar) {{ values(\"{value:.2f}\"); }}",
                               f"{p}  fall_constraint(scalar) {{ values(\"{value:.2f}\"); }}", f"{p}}}"]
