@@ -15,7 +15,9 @@ proc trim_hold_cells {setup_target hold_margin hold_cells log} {
   set ends [find_timing_paths -path_delay max -slack_max $setup_target \
     -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
   foreach end $ends {
-    set endpoint [get_full_name [get_property $end endpoint]]
+    # The endpoint is a pin or an output port; both give their slack
+    set end_object [get_property $end endpoint]
+    set endpoint [get_full_name $end_object]
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if {[$pin is_top_level_port]} {
@@ -29,7 +31,7 @@ proc trim_hold_cells {setup_target hold_margin hold_cells log} {
         continue
       }
       while {$step > 0} {
-        set setup_before [get_property [get_pins $endpoint] slack_max]
+        set setup_before [get_property $end_object slack_max]
         if {$setup_before >= $setup_target} {
           break
         }
@@ -42,7 +44,7 @@ proc trim_hold_cells {setup_target hold_margin hold_cells log} {
           break
         }
         puts $out [format "%-14s %-40s %-20s %-20s %9.1f %9.1f %9.1f %9.1f" $name $endpoint $master $smaller \
-          $setup_before [get_property [get_pins $endpoint] slack_max] $hold_before $hold_after]
+          $setup_before [get_property $end_object slack_max] $hold_before $hold_after]
         set master $smaller
         incr step -1
         incr changes
