@@ -55,12 +55,16 @@ TOP_SPARE_CLUSTERS = u_ingress 5 u_allocator 5 u_descriptor_queue 3 u_completion
 TOP_MAX_ROUTING_LAYER = M7
 
 # The partition's budget view. Its clock latency is the partition tree's designed
-# midpoint at SS: in release 1.3's trial C the views gave 281 to 340 ps inside at
-# the pin's slew, 310 ps between. Its outputs drive as a BUFx4_ASAP7_75t_R at SS
+# late latency at SS, which the tree builder balances against the top's
+# registers: in release 1.3's trial C the partition's views gave 281 to 340 ps
+# inside at the pin's slew. With the midpoint, 310 ps, the built tree left the
+# top's registers 50 ps early and the balance stacked two rounds of buffers
+# (flat skew 87 to 88 ps); with 340 ps it left +4.2 ps at SS and -0.3 ps at FF
+# (run 037). Its outputs drive as a BUFx4_ASAP7_75t_R at SS
 # (1.6 ps/fF, slew 11 ps + 3.6 ps/fF), the driving cell that the partition's
 # constraints give each of its inputs; its inputs load 20 fF, about the larger
 # of the partition's own input loads (5 to 34 fF in those views).
-TOP_BUDGET_LATENCY = 310
+TOP_BUDGET_LATENCY = 340
 TOP_BUDGET_INPUT_CAP = 20
 TOP_BUDGET_CLOCK_CAP = 3
 TOP_BUDGET_DRIVE = 1.6 11 3.6
