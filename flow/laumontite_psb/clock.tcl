@@ -369,3 +369,73 @@ proc unbuffer_clock_net {buffer} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
 }
+
+# The top's two SRAM clock pins, each behind a buffer of its own beside the pin
+# (tree stage), came some 40 ps after the top's registers once the tree no
+# longer needed delay buffers on the registers' side (run 037), and set both
+# the insertion delay and the flat skew. Each SRAM's buffer is fed from the net
+# of its leaf's parent or from one or two nets above it, at the size and feed
+# that leave the SRAM's midpoint nearest the top's registers' mean over SS and
+# FF; the registers' mean is taken once, as the SRAMs do not move it.
+proc balance_sram_clocks {liberty_of buffers report} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set out [open $report w]
+  estimate_parasitics -placement
+  set means {}
+  dict for {scene liberty} $liberty_of {
+    dict set means $scene [lindex [clock_band_means $scene $liberty] 0]
+    puts $out [format "%-5s top registers' mean %.1f ps" $scene [dict get $means $scene]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+      continue
+    }
+    set sram [$inst getName]
+    set pin [get_pins $sram/clk]
+    set buffer [[[$inst findITerm clk] getNet] getFirstOutput]
+    set buffer [$buffer getInst]
+    if {![string match *_clock_buffer [$buffer getName]]} {
+      error "$sram: its clock pin is driven by [$buffer getName], not its own clock buffer"
+    }
+    # Feeds: the present net and up to two nets above it through tree buffers
+    set feeds [list [[$buffer findITerm A] getNet]]
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [[lindex $feeds end] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend feeds [[[$driver getInst] findITerm A] getNet]
+    }
+    set original [list [lindex $feeds 0] [[$buffer getMaster] getName]]
+    set best ""
+    foreach feed $feeds {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      foreach master_name $buffers {
+        $buffer swapMaster [$db findMaster $master_name]
+        estimate_parasitics -placement
+        set worst 0.0
+        set text {}
+        dict for {scene mean} $means {
+          lassign [rise_arrival $scene $pin] early late
+          set offset [expr {($early + $late) / 2 - $mean}]
+          lappend text [format "%s %+.1f" $scene $offset]
+          set worst [expr {abs($offset) > $worst ? abs($offset) : $worst}]
+        }
+        puts $out [format "  %s: fed from %s, %s: offsets %s ps" $sram [$feed getName] $master_name [join $text ", "]]
+        if {$best eq "" || $worst < [lindex $best 2]} {
+          set best [list $feed $master_name $worst]
+        }
+      }
+    }
+    lassign $best feed master_name worst
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    $buffer swapMaster [$db findMaster $master_name]
+    puts $out [format "%s: kept %s fed from %s (worst offset %.1f ps; the tree stage gave %s from %s)" \
+      $sram $master_name [$feed getName] $worst [lindex $original 1] [[lindex $original 0] getName]]
+  }
+  estimate_parasitics -placement
+  close $out
+}
