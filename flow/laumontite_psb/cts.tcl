@@ -30,7 +30,6 @@ read_sdc $sdc
 estimate_parasitics -placement
 report_top_clock_arrivals $reports/4_cts_tree_built.rpt $liberty_of
 balance_top_to_partitions $liberty_of $::env(TOP_BALANCE_BUFFERS) $::env(TOP_BALANCE_TOLERANCE) $reports/4_cts_balance.rpt
-balance_sram_clocks $liberty_of $::env(TOP_BALANCE_BUFFERS) $reports/4_cts_sram_balance.rpt
 global_connect
 detailed_placement
 
