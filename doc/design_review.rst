@@ -208,13 +208,13 @@ against the requirements and the plan. Rows RL-01 to RL-05 keep that review.
      - high
      - The balance step of the top's tree measures both corners and sizes its delay buffers for the smallest offset over both (``flow/laumontite_psb/clock.tcl``). ``make clock-report`` gives each instance's band at SS and FF, early and late.
      - flat clock report at both corners for each instance; flat FF hold on every boundary path in all four placements
-     - partly: flat FF boundary hold +51.8 ps or more in all four placements (run 033); the extracted band is 2 to 15 ps off at SS and 4 to 8 ps at FF, not the 4 ps of the estimate
+     - partly: flat FF boundary hold +53.9 ps or more in all four placements (run 037, the flow's layout; +53.2 ps or more over the three view sets); the tree lands within 4.6 ps of the partitions on the estimate at both corners, but once extracted the partitions' means are 10.9 to 31.5 ps before the top's at SS and 6.2 to 24.6 ps at FF, as their trunks on M6 and M7 are faster than the estimate on M6
    * - RL-03
      - A west-edge hold budget taken from the new top gives the partition new hold cells and views, and so a new top; a clean run makes one pass with the committed budget, so the top signed off is not the one measured.
      - medium
      - The budget (-15 ps, both directions) is derived in the plan from the designed band at FF and committed before the layout (``43c0736``). Flat timing at FF confirms it and is not fed back.
      - flat FF boundary hold inside the committed budgets, in every run of record
-     - flat FF boundary hold +51.8 ps or more (run 033); three partitions sit 5.7 to 8.4 ps before the top at FF, outside the 5 ps of the derivation; open until a clean-checkout run of record
+     - flat FF boundary hold +53.9 ps or more in the layout of record (run 037) with the committed budget; the partitions sit 6.2 to 24.6 ps before the top at FF, outside the 5 ps of the derivation, so the margin comes from the paths, not the band; open until a clean-checkout run of record
    * - RL-04
      - The top alone has +41.4 ps and flat +10.6 ps on the same host path. Partition registers 10 to 30 ps late move the mean arrival by their lag times their share of registers, about 17 ps at a 20 ps lag, so part of the 30.8 ps may remain after balancing.
      - medium
@@ -224,6 +224,6 @@ against the requirements and the plan. Rows RL-01 to RL-05 keep that review.
    * - RL-05
      - The earlier 40 ps swing followed a view change worth about 1 ps of hold margin, so two samples can land on the same side of the jump and pass; release 1.2's views come only from the ECO flow, which leaves main.
      - medium
-     - Three view sets from the main flow: the partition with ``HOLD_MARGIN`` 3, 4 (the flow's) and 5 ps, each with the top laid out against it.
-     - run 034: setup at SS, hold at FF and the band for each
-     - open: flat setup at SS +37.6, +48.3 and +26.0 ps, and at 5 ps the skew limits broken; the cause is the tree builder's treatment of the partition pins, and a trunk apart from the tree failed at both corners
+     - Three view sets from the main flow: the partition with ``HOLD_MARGIN`` 3, 4 (the flow's) and 5 ps, each with the top laid out against it. Run 034 found the top's netlist, placement and tree following the views; since run 037 the top's synthesis, floorplan, placement and tree builder read a budget view of the partition written from its pin file and constraints (``scripts/budget_view.py``), and only the balance, the repairs and later stages read its own views.
+     - run 034 (before), run 037 (after): setup at SS, hold at FF and the band for each set
+     - closed (run 037): netlist, placement and tree byte-equal over the three sets; the top's own setup at SS +30.4, +33.9, +27.9 ps (spread 6.0 ps, was 24.5), flat +41.3, +45.6, +41.7 ps (4.3 ps, was 22.3), flat FF hold +6.6 to +7.0 ps, the band and skew within 6.2 ps

@@ -489,20 +489,39 @@ registers 15 to 23 ps after the partitions' instead and the SRAM clock pins
 at 607 ps, over the limit, so the bound stays at 40 ps.
 
 From release 1.3 the top's tree is balanced to the partitions on purpose.
-After the tree is built, the stage measures the mean midpoint arrival of the
-top's registers and of the partitions' registers (the pin's arrival plus the
-tree inside, from each corner's Liberty) at SS and FF. Every subtree that
-reaches only the top's registers, and not a partition pin or an SRAM clock
-pin, gets one delay buffer at its root, and all of them take the size that
-leaves the smallest offset over both corners; a round that makes no size
-better is undone. With a tolerance of 4 ps (``TOP_BALANCE_TOLERANCE``) one
-round served: 20 BUFx4 took the offset from +29.1 to +0.4 ps at SS and from
-+13.1 to -3.1 ps at FF on the placement estimate (run 033). Once routed and
-extracted the partitions' means came 2 to 15 ps before the top's at SS and
-4 to 8 ps at FF, since the trunks to the partition pins run on M6 and M7 and
-the estimate prices them all on M6, and the partitions' mean internal
-latency is 3 ps under the midpoint of their Liberty's range. The SRAMs stay
-where the tree put them, so that they do not set a later insertion delay.
+The top's synthesis, floorplan, placement and tree builder do not read the
+partition's own views but a budget view of it (``scripts/budget_view.py``,
+written by make from ``pins/psb_partition.csv`` and
+``constraints/psb_partition_func.sdc``): each port gives the top exactly its
+side of the port budget, and the clock pin carries the partition tree's
+designed late latency, 340 ps at SS (``TOP_BUDGET_LATENCY``), which the tree
+builder balances against the top's registers. So the top's netlist,
+placement and tree do not move with the partition's layout (review row
+RL-05): in run 037 they were byte-equal for partitions built with hold
+margins of 3, 4 and 5 ps, and the top's setup at SS spread over 6.0 ps.
+With the midpoint of the partition's latency range (310 ps) the tree left
+the top's registers 50 ps early and the balance stacked two rounds of
+buffers; with 340 ps it lands within 4.6 ps of the partitions at SS and FF
+on the estimate.
+
+After the tree is built, the clock tree stage reads the partition's own views
+and measures the mean midpoint arrival of the top's registers and of the
+partitions' registers (the pin's arrival plus the tree inside, from each
+corner's Liberty) at SS and FF. If the offset exceeds 4 ps
+(``TOP_BALANCE_TOLERANCE``), every subtree that reaches only the top's
+registers, and not a partition pin or an SRAM clock pin, gets one delay buffer
+at its root, and all of them take the size that leaves the smallest offset
+over both corners; a round that makes no size better is undone, as in all
+three sets of run 037 (offsets of +4.2 to +4.6 ps at SS). Once routed and
+extracted the partitions' means came 10.9 to 31.5 ps before the top's at SS
+and 6.2 to 24.6 ps at FF (run 037, the flow's partition), since the trunks
+to the partition pins run on M6 and M7 and the estimate prices them all on
+M6. The top's two SRAM clock pins stay where the tree put them, about 40 ps
+after the top's registers, and set the insertion delay (583.5 ps) and, with
+partition 2's early registers, the flat skew (89.0 ps against the limit of
+100 ps and the aim of 47.2 ps). Moving the SRAMs' buffers to the registers'
+mean took the flat skew to 54 ps but cost the host input paths 12 to 32 ps
+of setup, and was not kept (run 037).
 
 ``apb_clk`` (100 MHz) is asynchronous to ``core_clk``. The only paths between
 them are the four-phase request and acknowledge of the APB bridge, through
@@ -613,6 +632,15 @@ sides, finds the worst boundary setup slack at SS into the end partitions,
 +68.8 ps into ``u_partition3``, against
 +268.3 and +168.9 ps into
 the inner two (run 026; +80.7, +83.6, +243.9 and +207.2 ps in run 020).
+The budget view of release 1.3 (Clocks) shows that the estimate is short:
+on the top's placement, before any repair, the write bus into
+``u_partition3`` needs 135 ps more than its 500 ps, and the APB
+configuration outputs into partitions 0 and 3 up to 109 ps more (run 037).
+The design meets timing because each partition's inputs use far less than
+their 411 ps (flat, +98.0 ps or more into every partition at SS once routed,
+run 037), so the split of the 941 ps between the levels that the
+partition's constraints assume is not kept on those paths; a partition
+that used its full side would fail there.
 
 For hold, the minimum input and output delay at the west edge is -15 ps
 in both directions (release 1.3; -30 ps from run 002 to release 1.2). It

@@ -662,3 +662,75 @@ are in the run's record.
      - n/a
      - 0
      - n/r
+   * - 037_budget_view (top on the 3 ps views, budget latency 310 ps, not kept; flat +24.5 ps, flat skew 88.2 ps)
+     - final
+     - +9.2
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 3753.2
+   * - 037_budget_view (top on the 4 ps views, budget latency 310 ps, not kept; flat +28.1 ps, flat skew 88.0 ps)
+     - final
+     - +23.3
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - 3633.3
+   * - 037_budget_view (top on the 5 ps views, budget latency 310 ps, not kept; flat +27.4 ps, flat skew 86.8 ps)
+     - final
+     - +31.6
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 3794.6
+   * - 037_budget_view (top on the 3 ps views, budget latency 340 ps, kept; flat +41.3 ps, flat skew 82.8 ps)
+     - final
+     - +30.4
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - 3650.9
+   * - 037_budget_view (top on the 4 ps views, budget latency 340 ps, kept, release 1.3's layout; flat +45.6 ps, flat skew 89.0 ps)
+     - final
+     - +33.9
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 3687.6
+   * - 037_budget_view (top on the 5 ps views, budget latency 340 ps, kept; flat +41.7 ps, flat skew 88.8 ps)
+     - final
+     - +27.9
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 3665.9
+   * - 037_budget_view (top on the 3 ps views, SRAM clock balance, not kept; flat +28.5 ps, flat skew 54.9 ps)
+     - final
+     - +21.7
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 3626.0
+   * - 037_budget_view (top on the 4 ps views, SRAM clock balance, not kept; flat +12.6 ps, flat skew 54.3 ps)
+     - final
+     - +2.1
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 3742.8
+   * - 037_budget_view (top on the 5 ps views, SRAM clock balance, not kept; flat +14.7 ps, flat skew 56.5 ps)
+     - final
+     - +3.7
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 3692.9

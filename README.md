@@ -10,7 +10,7 @@ hardened partition, `psb_partition`, each serving two channels with 12 bank
 pairs (24 SRAM macros, 96 KiB). The top holds two more SRAMs for the
 descriptor and completion queues, 98 macros in all.
 
-![Routed top level of release 1.3's working layout (run 033): the west strip and four partitions, north to south](doc/images/laumontite_psb.png)
+![Routed top level of release 1.3 (run 037, before fill): the west strip and four partitions, north to south](doc/images/laumontite_psb.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); integration notes are in
@@ -43,10 +43,12 @@ exit status 0. All 52 hand-off files have run 031's digests.
 
 **Release 1.3 is in progress on `main` and not released.** It lays both
 levels out again from the RTL (issue 17): the write-protect patches are in
-`rtl/` and `tb/`, the pins come from committed pin files, the top's tree is
-balanced to the partitions, both levels carry spare cells, and the
-partition's west-edge hold budget is -15 ps. Its working layouts are those
-of run 033 (trial C), signed off and recorded by run 035 but not released.
+`rtl/` and `tb/`, the pins come from committed pin files, the top's
+synthesis, placement and tree builder read a budget view of the partition
+written from its pin file and constraints, so that the top does not move
+with the partition's layout, its tree is balanced to the partitions, both
+levels carry spare cells, and the partition's west-edge hold budget is
+-15 ps. Its layouts are those of run 037 (the budget view, latency 340 ps).
 The table below gives release 1.2.1's signed-off figures; release 1.3's
 working figures are in the second table.
 
@@ -79,21 +81,21 @@ The figures are those of run 030 (`make signoff SIGNOFF_FLAGS=--record` at
 and the flat setup of run 033's corrected check on the same layouts. No
 design target is missed.
 
-Release 1.3's working layouts (run 033, trial C), signed off with the base
-configurations and recorded in run 035 (`make signoff
-SIGNOFF_FLAGS=--record` at `677041c`, SIGNOFF PASS at both levels, every own
-check passing); not released:
+Release 1.3's layouts (run 037, commit `d44c0c4`, the flow's own partition
+with a hold margin of 4 ps), from the flow's reports and the project's own
+checks (`make flat-timing clock-report`); not yet signed off with the
+sign-off command:
 
 | figure (SS unless named) | partition | top | flat |
 |---|---|---|---|
-| setup at SS; hold at FF | +77.5 ps; +6.6 ps (est.) | +41.5 ps; +7.0 ps | +48.3 ps; +6.6 ps (est.) |
-| insertion; skew | 351.3 ps; 33.8 ps | 558.2 ps; 25.5 ps | 572.2 ps; 56.2 ps |
-| hold cells, share of cell area | 5.78% | 6.65% | 6.05% |
-| spare cells | 153 in 9 clusters | 272 in 16 clusters | 884 |
-| static IR drop (est.); power (est.) | 0.33%, 0.78% under M7 (DR-10); 124.46 mW | 1.34%; 514.99 mW | |
-| LEF | equal to release 1.2.1's | equal to release 1.2.1's | |
-| band: each partition's mean after the top's, SS; FF | | | -2.4 to -15.0 ps; -4.5 to -8.4 ps |
+| setup at SS; hold at FF | as run 035: +77.5 ps; +6.6 ps (est.) | +33.9 ps; +7.2 ps (flow) | +45.6 ps; +6.6 ps |
+| insertion; skew | 351.3 ps; 33.8 ps | 583.5 ps; 52.8 ps | 583.5 ps; 89.0 ps |
+| hold cells, share of cell area | 5.78% | 7.58% | 6.32% |
+| band: each partition's mean after the top's, SS; FF | | | -10.9 to -31.5 ps; -6.2 to -24.6 ps |
+| the same over partitions built with hold margins of 3, 4 and 5 ps (RL-05) | | setup +30.4, +33.9, +27.9 ps | setup +41.3, +45.6, +41.7 ps; skew 82.8, 89.0, 88.8 ps |
 
+Run 035 signed off the earlier working layouts (trial C) with the base
+configurations: SIGNOFF PASS at both levels, every own check passing.
 The comparison with release 1.2.1 for every figure is in
 [runs/035_record.rst](runs/035_record.rst).
 
@@ -134,6 +136,15 @@ The comparison with release 1.2.1 for every figure is in
   - Sign-off of the working layouts with the base configurations, recorded
     (run 035): SIGNOFF PASS at both levels, the DR-10 feed, `check-lef` and
     every own check.
+  - Stability (review row RL-05, runs 034 and 037): the top's synthesis,
+    floorplan, placement and tree builder read the partition's budget view
+    (`scripts/budget_view.py`, `make budget-view`), written from
+    `pins/psb_partition.csv` and `constraints/psb_partition_func.sdc`. Over
+    partitions built with hold margins of 3, 4 and 5 ps the top's netlist,
+    placement and tree are byte-equal, the top's own setup at SS spreads over
+    6.0 ps (was 24.5) and flat setup over 4.3 ps (was 22.3).
+  - An ECO fault found on the way: the hold trim stopped on a hold cell in a
+    path to an output port (fixed in `9e3c396`).
   - The own timing checks read the constraints after the parasitics (the old
     order cost release 1.2's flat figure 21.8 ps), and count spare cells
     correctly.
@@ -152,30 +163,27 @@ The comparison with release 1.2.1 for every figure is in
 
 ### Open
 
-Release 1.3 is not released and not tagged: run 035 signed its working
-layouts off with `--record`, but no `--release` run from an empty build
-folder has been made, because of the items below. What stands against its
-aims:
+Release 1.3 is not released and not tagged: its layouts (run 037) are not
+yet signed off and no `--release` run from an empty build folder has been
+made. What stands against its aims:
 
-- Stability (review row RL-05, run 034): with the partition's hold margin at
-  3, 4 and 5 ps the top's own setup at SS in the flow was +36.3, +39.9 and
-  +15.4 ps and
-  flat +37.6, +48.3 and +26.0 ps, and at 5 ps the top's skew (95.4 ps) and
-  the flat skew (104.5 ps) broke their limits. The cause is the tree
-  builder, which balances the partition pins' Liberty insertion delay and
-  leaves an offset of +16.5 to +49.6 ps that the balance step must make up.
-  A trunk for the partition pins apart from the tree failed at both corners
-  (trial D), and a balance of each subtree on its own (trial E, run 036)
-  left the spread as wide (the top's own setup +4.9 to +42.8 ps), since the
-  top's placement and worst paths move with the views. Not fixed.
-- Flat skew at SS is 56.2 ps against the aim of 47.2 ps (limit 100 ps):
-  after extraction the partitions come 2 to 15 ps before the top's registers
-  at SS, where the placement estimate had them level, since the estimate
-  prices the M7 trunks as M6 and the partitions' mean internal latency is
-  3 ps under their Liberty's midpoint.
-- At FF three partitions sit 5.7 to 8.4 ps before the top, outside the 5 ps
+- Flat skew at SS is 89.0 ps against the aim of 47.2 ps (limit 100 ps),
+  and insertion 583.5 ps (limit 600 ps), run 037. The top's two SRAM clock
+  pins come about 40 ps after its registers, and once extracted the
+  partitions' registers come 10.9 to 31.5 ps before the top's at SS, where
+  the estimate had them within 4.6 ps, since it prices the M7 trunks as M6.
+  Moving the SRAMs' clock buffers to the registers' mean gave 54 to 57 ps of
+  flat skew but cost the host inputs 12 to 32 ps of setup and spread them
+  over 20 ps; it was not kept.
+- The top does not keep to the split of the 941 ps that the partition's
+  constraints assume on the write bus and the APB configuration outputs
+  into partitions 0 and 3: on its placement they need up to 135 ps more
+  than their 500 ps. The design meets timing because the partitions' inputs
+  use far less than their side (flat, +98.0 ps or more into every partition
+  once routed), run 037.
+- At FF the partitions sit 6.2 to 24.6 ps before the top, outside the 5 ps
   from which the -15 ps hold budget was derived (flat boundary hold still
-  held by +51.8 ps or more in all four placements).
+  holds by +53.9 ps or more in all four placements, run 037).
 
 Weaknesses that pass their limits, and what was not done:
 
@@ -230,6 +238,7 @@ with a line `N passed, M failed`. Other targets:
 | `make synth` | synthesis of both levels |
 | `make place` | the partition through placement |
 | `make finish-partition gds-partition views-partition` | the partition to GDS and its LEF, Liberty, netlist and SPEF |
+| `make budget-view` | the partition's budget view, which the top's synthesis, floorplan, placement and tree builder read |
 | `make layout-top` | the top to GDS, after the partition's views, which it builds first |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (see [doc/integration.rst](doc/integration.rst)); `HANDOFF_RUN` names the run in the manifest |
 | `make check-lef` | both hand-off LEF files compared with release 1.2.1's digests |
