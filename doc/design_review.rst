@@ -214,7 +214,7 @@ against the requirements and the plan. Rows RL-01 to RL-05 keep that review.
      - medium
      - The budget (-15 ps, both directions) is derived in the plan from the designed band at FF and committed before the layout (``43c0736``). Flat timing at FF confirms it and is not fed back.
      - flat FF boundary hold inside the committed budgets, in every run of record
-     - flat FF boundary hold +53.9 ps or more in the layout of record (run 037) with the committed budget; the partitions sit 6.2 to 24.6 ps before the top at FF, outside the 5 ps of the derivation, so the margin comes from the paths, not the band; open until a clean-checkout run of record
+     - flat FF boundary hold +53.9 ps or more in the layout of record (runs 037 to 039) with the committed budget; the partitions sit 6.2 to 24.6 ps before the top at FF, outside the 5 ps of the derivation, so the margin comes from the paths, not the band; confirmed with the committed budget by the clean-checkout release run 039, and not fed back
    * - RL-04
      - The top alone has +41.4 ps and flat +10.6 ps on the same host path. Partition registers 10 to 30 ps late move the mean arrival by their lag times their share of registers, about 17 ps at a 20 ps lag, so part of the 30.8 ps may remain after balancing.
      - medium

@@ -31,22 +31,29 @@ are abstract models with one typical timing view and no real power data, so
 every figure that rests on them is marked as an estimate: timing into and
 out of the SRAMs, power and IR drop.
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 lays both levels out again from the RTL, which now holds the
-write-protect rule of release 1.2. It is not released yet: the layouts of
-run 033 are the working ones, and release 1.2.1 (tag ``v1.2.1``) is the one
-to integrate. For the chip:
+Release 1.3 (tag ``v1.3``, run 039) lays both levels out again from the
+RTL, which now holds the write-protect rule of release 1.2. It replaces
+release 1.2.1. For the chip:
 
 * Both LEF files stay those of release 1.2.1, byte for byte: every pin comes
   from a committed pin file written from that LEF (``pins/``), and
   ``make check-lef`` compares both hand-off LEF files with release 1.2's
-  digests in every ``make signoff``.
+  digests in every ``make signoff``. Floorplan, bumps, power grid and routing
+  to the block need no change.
 * Every other view is new: netlists, GDS, databases, parasitics and Liberty
-  of both levels.
+  of both levels (``make handoff``, with a manifest; checksums in
+  ``runs/release_1.3_handoff.digests``). Time the chip again with them.
 * Both levels carry spare cells for later metal-only changes (Spare cells
   below).
+* No port, register or completion field changed against release 1.2.1.
+* Inside the die the partitions' registers are clocked 6 to 25 ps before the
+  top's at FF and 11 to 32 ps at SS (run 038); flat FF hold on every boundary
+  path holds by +53.9 ps or more, so nothing is asked of the chip, but a
+  chip-level flat analysis should use both levels' netlists and parasitics,
+  as ``make flat-timing`` does.
 * Flat timing in the project's own check had read the constraints before the
   parasitics, which took the host ports' budget reference from an
   unextracted clock: release 1.2's flat setup at SS is +32.4 ps read in the

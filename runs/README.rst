@@ -734,3 +734,27 @@ are in the run's record.
      - n/a
      - 0
      - 3692.9
+   * - 038_record (partition, release 1.3, sign-off recorded, SIGNOFF PASS)
+     - final
+     - +77.5
+     - 0
+     - +6.6 (est.)
+     - n/a
+     - 0
+     - 2143.4
+   * - 038_record (top, release 1.3, sign-off recorded, SIGNOFF PASS)
+     - final
+     - +34.8
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 3687.6
+   * - 039_release (both levels from a clean checkout and an empty build folder, --release, SIGNOFF PASS at both; tag v1.3)
+     - final
+     - +34.8
+     - 0
+     - +6.6 (est.)
+     - n/a
+     - 0
+     - n/r

@@ -20,84 +20,67 @@ in [doc/model.rst](doc/model.rst).
 
 ## Status
 
-**Release 1.2.1 is commit `bbcf7bc` (tag `v1.2.1`), the signed-off release
-of the write-protect rule.** A taken status with WP# (bit 7) at 0 ends the
-program, with no re-issue whatever FAIL says, and completes it with fail = 1
-([doc/interface.rst](doc/interface.rst), Status and Retry and completion).
-The rule went in as an ECO on the routed layouts of release 1.1 (release
-1.2, commit `202e14d`, tag `v1.2`): the partition's logic was patched in its
-routed database, and the top is release 1.1's layout, timed again with the
-partition's new views. Release 1.2 was not signed off at the top, because
-its top configuration had a `[frozen]` table on a level that the ECO did not
-change, and it did not build from an empty build folder. Release 1.2.1 drops
-that table and orders make's rules, and changes nothing else; its hand-off
-files are release 1.2's, digest for digest (design review CR-06).
+**Release 1.3 is commit `5226983` (tag `v1.3`), signed off from a clean
+checkout.** It is a new layout of both levels, built by make from RTL that
+carries release 1.2's write-protect rule, and it keeps every pin and both
+LEF files of release 1.2.1, which chip integration holds. What changed, and
+why (issue 17, [doc/integration.rst](doc/integration.rst), Release 1.3):
 
-In a clean clone of `bbcf7bc` with `build` linked to an empty folder, `make
-signoff SIGNOFF_FLAGS=--release HANDOFF_RUN=032` (run 032,
-[runs/032_release.rst](runs/032_release.rst)) built release 1.1's layouts,
-the ECO and the hand-off in 108 minutes and gave SIGNOFF PASS for
-`psb_partition_eco` and `laumontite_psb_eco`, the partition's DR-10 ir check,
-release 1.1's views equal to their digests, and every own check, with make's
-exit status 0. All 52 hand-off files have run 031's digests.
+- The write-protect patches are in `rtl/` and `tb/`; the ECO copy left main.
+- Every pin is placed from a committed pin file (`pins/`), written from
+  release 1.2.1's LEF, so both LEF files stay byte for byte.
+- The top's synthesis, floorplan, placement and tree builder read a budget
+  view of the partition written from its pin file and constraints, not the
+  partition's own views, so that the top does not move with the partition's
+  layout (review row RL-05, run 037); its tree is built to the partitions'
+  late internal latency and balanced to them at SS and FF.
+- Both levels carry spare cells for later metal-only changes: 153 in 9
+  clusters in the partition, 272 in 16 at the top.
+- The partition's west-edge hold budget is -15 ps, derived from the designed
+  band; its hold cells fell from 9.67% to 5.78% of its cell area.
 
-**Release 1.3 is in progress on `main` and not released.** It lays both
-levels out again from the RTL (issue 17): the write-protect patches are in
-`rtl/` and `tb/`, the pins come from committed pin files, the top's
-synthesis, placement and tree builder read a budget view of the partition
-written from its pin file and constraints, so that the top does not move
-with the partition's layout, its tree is balanced to the partitions, both
-levels carry spare cells, and the partition's west-edge hold budget is
--15 ps. Its layouts are those of run 037 (the budget view, latency 340 ps).
-The table below gives release 1.2.1's signed-off figures; release 1.3's
-working figures are in the second table.
+In a clean clone of `5226983` with `build` linked to an empty folder, an
+empty HOME and no environment but PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE,
+`make signoff SIGNOFF_FLAGS=--release HANDOFF_RUN=039` (run 039,
+[runs/039_release.rst](runs/039_release.rst)) built both levels, the
+hand-off and every check in 106 minutes and gave SIGNOFF PASS for
+`psb_partition` and `laumontite_psb`, the partition's DR-10 ir check, both
+LEF files equal to release 1.2.1's, and every own check, with make's exit
+status 0. The hand-off's checksums are in
+[runs/release_1.3_handoff.digests](runs/release_1.3_handoff.digests).
 
 | target (specification) | partition | top | flat, both levels | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +44.4 ps | +41.4 ps | +32.4 ps (+10.6 ps in runs 030 to 032, whose flat check read the constraints before the parasitics; run 033) | sign-off `slack`; `make flat-timing` |
-| hold at SS and FF, 10 ps uncertainty | +22.2 ps / +5.9 ps (est.) | +21.9 / +7.0 ps | +21.9 ps / +5.8 ps (est.) | sign-off `slack`; `make flat-timing` |
-| shift mode (10 ns), setup at SS | +5,573.4 ps | +139.8 ps | +136.0 ps | sign-off `slack`; `make flat-timing` |
-| port budgets: host 500 ps, channel 380 ps, APB 5 ns | met | met | met | `sdc` and `slack` checks, flat boundary paths |
-| SLVT at most 28% of cells | 9.2% | 3.5% | 7.7% | `make checks` |
-| insertion delay at most 600 ps (SS) | 345.4 ps | 564.0 ps | 564.0 ps | `make clock-report` |
-| skew at most 100 ps flat, 80 ps within a level (SS) | 36.4 ps | 47.2 ps | 47.2 ps | `make clock-report` |
-| hold buffers under 10% of cell area | 9.67% | 5.28% | 8.39% | `make clock-report` |
-| static IR drop: 1.0% partition, 2.0% top, 3% a rail (est.) | 0.34% fed at every M6 pin; VDD 0.78%, VSS 0.75% fed under the top's M7 straps (DR-10) | VDD 1.34%, VSS 1.34% | VDD 2.12%, VSS 2.09% (sum of the levels) | sign-off `ir` checks |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +77.5 ps | +34.8 ps | +45.6 ps | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF, 10 ps uncertainty | +24.0 ps / +6.6 ps (est.) | +21.5 / +7.2 ps | +21.5 ps / +6.6 ps (est.) | sign-off `slack`; `make flat-timing` |
+| shift mode (10 ns), setup at SS | +5,579.5 ps | +150.8 ps | +145.6 ps | sign-off `slack`; `make flat-timing` |
+| port budgets: host 500 ps, channel 380 ps, APB 5 ns | met | met | met; boundary setup +98.0 ps, hold at FF +53.9 ps or more | `sdc` and `slack` checks, flat boundary paths |
+| SLVT at most 28% of cells | 12.1% | 6.2% | 10.4% | `make checks` |
+| insertion delay at most 600 ps (SS) | 351.3 ps | 583.5 ps | 583.5 ps | `make clock-report` |
+| skew at most 100 ps flat, 80 ps within a level (SS) | 33.8 ps | 52.8 ps | 89.0 ps | `make clock-report` |
+| hold buffers under 10% of cell area | 5.78% | 7.58% | 6.32% | `make clock-report` |
+| static IR drop: 1.0% partition, 2.0% top, 3% a rail (est.) | 0.33% fed at every M6 pin; VDD 0.78%, VSS 0.75% fed under the top's M7 straps (DR-10) | VDD 1.34%, VSS 1.34% | VDD 2.12%, VSS 2.09% (sum of the levels) | sign-off `ir` checks |
 | die area goal: 68,000 um2 partition, 345,000 um2 top | 67,290 um2 | 341,817 um2 | | sign-off `goals` |
-| ECO goals: cells added at most 100, removed 61, resized and moved 0, nets routed again at most 1,600 | 83, 61, 0, 0, 1,420 | no change: the top's netlist, LEF and SPEF have release 1.1's digests | | sign-off `frozen` and `goals` (partition); hand-off digests (top) |
-| pins, pin order, outline and LEF of release 1.1 kept | kept, LEF equal | kept, LEF equal | | sign-off `frozen` (partition); `lef.diff`; hand-off digests |
+| pins, pin order, outline and LEF of release 1.2.1 kept | kept, LEF equal | kept, LEF equal | | `make check-lef`; hand-off digests |
 | partition about twice as wide as tall, 53% at the floorplan | 354.5 x 189.8 um, 1.87 wide to 1 tall | | | `make checks`, layout check |
 | channels between partitions at most 12 um | | 11.98 um | | `make checks` |
 | scan chains at most 400 flops, none crossing a partition | 227 to 228 | 80 to 356 | | `make checks`, `make scan-sim` |
-| one beat a cycle while slots are free, one program in 16 failing | | | 1000 per mille | bench `workload`, ECO copy |
-| no reserved slot lost | | | 0 | bench `workload`, ECO copy |
-| write latency (P1) and read latency (P9) at most 6 cycles | | | P1 4 cycles, P9 5 cycles, worst over the 12 runs of each copy | `make test`, checkers in `tb/checks` |
-| power on the sustained workload (est.) | 124.33 mW | 513.69 mW, the four partitions included | | sign-off `power` |
-| cells (planned 24,000 a partition, 14,000 top) | 7,662 synthesized | 13,542 synthesized; 43,848 over both levels | | sign-off `size`, `levels` |
+| one beat a cycle while slots are free, one program in 16 failing | | | 1000 per mille | bench `workload` |
+| no reserved slot lost | | | 0 | bench `workload` |
+| write latency (P1) and read latency (P9) at most 6 cycles | | | P1 4 cycles, P9 5 cycles, worst over the 12 runs | `make test`, checkers in `tb/checks` |
+| power on the sustained workload (est.) | 124.46 mW | 514.16 mW, the four partitions included | | sign-off `power` |
+| cells (planned 24,000 a partition, 14,000 top) | 7,662 synthesized | 13,203 synthesized; 43,509 over both levels | | sign-off `size`, `levels` |
+| spare cells | 153 in 9 clusters | 272 in 16 clusters | 884 | `make clock-report`, [doc/integration.rst](doc/integration.rst) |
 | router violations, DRC, LVS | 0, clean (137 of 684 windows), clean | 0, clean (706 of 3,526 windows), clean | | sign-off runs |
 
-The figures are those of run 030 (`make signoff SIGNOFF_FLAGS=--record` at
-`8abb249`), which runs 031 and 032 repeated within the `record` check's 2%,
-and the flat setup of run 033's corrected check on the same layouts. No
-design target is missed.
-
-Release 1.3's layouts (run 037, commit `d44c0c4`, the flow's own partition
-with a hold margin of 4 ps), from the flow's reports and the project's own
-checks (`make flat-timing clock-report`); not yet signed off with the
-sign-off command:
-
-| figure (SS unless named) | partition | top | flat |
-|---|---|---|---|
-| setup at SS; hold at FF | as run 035: +77.5 ps; +6.6 ps (est.) | +33.9 ps; +7.2 ps (flow) | +45.6 ps; +6.6 ps |
-| insertion; skew | 351.3 ps; 33.8 ps | 583.5 ps; 52.8 ps | 583.5 ps; 89.0 ps |
-| hold cells, share of cell area | 5.78% | 7.58% | 6.32% |
-| band: each partition's mean after the top's, SS; FF | | | -10.9 to -31.5 ps; -6.2 to -24.6 ps |
-| the same over partitions built with hold margins of 3, 4 and 5 ps (RL-05) | | setup +30.4, +33.9, +27.9 ps | setup +41.3, +45.6, +41.7 ps; skew 82.8, 89.0, 88.8 ps |
-
-Run 035 signed off the earlier working layouts (trial C) with the base
-configurations: SIGNOFF PASS at both levels, every own check passing.
-The comparison with release 1.2.1 for every figure is in
-[runs/035_record.rst](runs/035_record.rst).
+The figures are those of run 038 (`make signoff SIGNOFF_FLAGS=--record` at
+`bb9b60c` on run 037's layouts), which the release run 039 repeated
+(its `record` check within 2% at both levels, its 52 hand-off files equal
+to run 038's, digest for digest). No design target is missed; the aims of issue 17 that are
+missed are under Open. Release 1.2.1's figures stand beside these in
+[runs/038_record.rst](runs/038_record.rst); release 1.2.1 is commit
+`bbcf7bc` (tag `v1.2.1`), the write-protect ECO on release 1.1's layouts,
+signed off in run 032.
 
 ### Closed
 
@@ -106,7 +89,7 @@ The comparison with release 1.2.1 for every figure is in
   release 1.1's partition views before any top stage reads them, and the
   clean-checkout release run from an empty build folder (run 032, SIGNOFF
   PASS at both levels, make's exit status 0), tag `v1.2.1`.
-- Release 1.3, landed on `main` so far:
+- Release 1.3 (issue 17), tag `v1.3`, released by run 039:
   - The write-protect patches applied to `rtl/` and `tb/` in one commit
     (`a7a7143`); both then equal release 1.2.1's ECO copy (`diff -r` against
     what `make eco-sources` writes at `245b805`, whose sources `v1.2.1`
@@ -126,16 +109,10 @@ The comparison with release 1.2.1 for every figure is in
   - Spare cells: 153 in the partition (9 clusters), 272 at the top (16),
     placed after global placement and fixed, tied off, counted apart; the
     sign-off command's structure, equiv and rtl checks and the equivalence
-    proof pass with them on the placed partition.
+    proof pass with them.
   - The west-edge hold budget of -15 ps, derived from the designed band; the
     partition's hold cells fell from 9.67% to 5.78% of its cell area and its
-    setup at SS rose from +44.4 to +77.5 ps (run 035).
-  - The top's balance step (trial C): flat setup at SS +48.3 ps against the
-    top's own +41.5 ps; the RL-04 split, before and after (`make
-    path-split`, run 033).
-  - Sign-off of the working layouts with the base configurations, recorded
-    (run 035): SIGNOFF PASS at both levels, the DR-10 feed, `check-lef` and
-    every own check.
+    setup at SS rose from +44.4 to +77.5 ps (runs 035 and 038).
   - Stability (review row RL-05, runs 034 and 037): the top's synthesis,
     floorplan, placement and tree builder read the partition's budget view
     (`scripts/budget_view.py`, `make budget-view`), written from
@@ -143,29 +120,32 @@ The comparison with release 1.2.1 for every figure is in
     partitions built with hold margins of 3, 4 and 5 ps the top's netlist,
     placement and tree are byte-equal, the top's own setup at SS spreads over
     6.0 ps (was 24.5) and flat setup over 4.3 ps (was 22.3).
-  - An ECO fault found on the way: the hold trim stopped on a hold cell in a
-    path to an output port (fixed in `9e3c396`).
-  - The own timing checks read the constraints after the parasitics (the old
-    order cost release 1.2's flat figure 21.8 ps), and count spare cells
-    correctly.
+  - The RL-04 split (`make path-split`, run 033): the project's own flat
+    timing had read the constraints before the parasitics, which cost release
+    1.2's flat figure 21.8 ps; flat setup at SS is now +45.6 ps against the
+    top's own +34.8 ps.
+  - Sign-off of the layouts recorded (run 038) and the clean-checkout release
+    run from an empty build folder (run 039): SIGNOFF PASS at both levels,
+    the DR-10 feed, `check-lef` and every own check, make's exit status 0;
+    the hand-off's checksums in `runs/release_1.3_handoff.digests`.
+  - Faults found on the way: the hold trim of the ECO stage stopped on a hold
+    cell in a path to an output port (`9e3c396`); the own checks counted
+    spare cells as unannotated drivers and tied spare flops as chain breaks
+    (`c79ba51`, `bdab42c`).
 - CI (`.ci/run`) with one copy of the bench, from a clean clone with an
   empty HOME and no environment but PATH, FLOW_HOME, PDK_ROOT and
   PYTHON_EXE: the bench, the sign-off command's lock, design, bench, coverage
   and mutants checks, the partition through placement with the spares, its
-  layout check and equivalence proof, and the early checks of both levels
-  passed at `677041c` in 20.5 minutes. Its first run at `023874f` failed the
-  floorplan check on the spare flops (fixed in `bdab42c`) and its second the
-  partition's early sdc check on the west budget of -30 ps still in the
-  configuration (fixed in `677041c`).
+  layout check and equivalence proof, the top's synthesis with the budget
+  view, and the early checks of both levels passed at `bb9b60c` in 13
+  minutes (exit status 0).
 - Release 1.2 (tag `v1.2`, run 031) and releases 1.1 (`v1.1`, runs 026 and
   027) and 1.0 (`v1.0`, run 024), with their sign-off, hand-off and CI, as
   their READMEs at the tags list them.
 
 ### Open
 
-Release 1.3 is not released and not tagged: its layouts (run 037) are not
-yet signed off and no `--release` run from an empty build folder has been
-made. What stands against its aims:
+Release 1.3 misses these aims of issue 17, with no limit broken:
 
 - Flat skew at SS is 89.0 ps against the aim of 47.2 ps (limit 100 ps),
   and insertion 583.5 ps (limit 600 ps), run 037. The top's two SRAM clock
@@ -174,7 +154,8 @@ made. What stands against its aims:
   the estimate had them within 4.6 ps, since it prices the M7 trunks as M6.
   Moving the SRAMs' clock buffers to the registers' mean gave 54 to 57 ps of
   flat skew but cost the host inputs 12 to 32 ps of setup and spread them
-  over 20 ps; it was not kept.
+  over 20 ps; it was not kept. Best figure: 89.0 ps with the flow of
+  record (runs 037 to 039), 54.3 ps with the SRAM balance (not released).
 - The top does not keep to the split of the 941 ps that the partition's
   constraints assume on the write bus and the APB configuration outputs
   into partitions 0 and 3: on its placement they need up to 135 ps more
@@ -202,7 +183,7 @@ Weaknesses that pass their limits, and what was not done:
   write-protect case uses die 0.
 - DRC ran on a sample of each die's 10 um windows, as the sign-off command
   draws them (706 of 3,526 windows at the top and 137 of 684 in the
-  partition in release 1.2.1); the other windows were not run. LVS, as the
+  partition); the other windows were not run. LVS, as the
   command reports it: "asap7 has no LVS deck: the GDS's metal and vias were
   traced to the cells' pins, and no device was extracted", and at the top
   the partitions are "traced to their pins, and not checked inside".
@@ -216,8 +197,14 @@ Weaknesses that pass their limits, and what was not done:
 - The read-latency checker (P9) judges only beats with nothing of their
   channel ahead of them, a few per run. The latency checkers bind into the
   RTL, so the sign-off command's bench and netlist runs do not carry them.
-- `runs/signoff.csv` holds run 035's figures for the base configurations
-  and run 030's for the ECO configurations of release 1.2.1.
+- The budget view's output drive and input load (`TOP_BUDGET_*` in
+  `mk/layout_top.mk`) are set from a kit buffer and the partition's views of
+  run 033, not measured on each layout; they steer only the top's synthesis,
+  placement and tree, and every figure above is timed with the partition's
+  own views.
+- `runs/signoff.csv` holds run 038's figures for the top's base
+  configuration, run 035's for the partition's (the same layout) and run
+  030's for the ECO configurations of release 1.2.1.
 - The cell estimate of the plan (24,000 a partition) was corrected to the
   measured count rather than padded, and `BANK_PAIRS` is 12, so the design
   holds 98 macros rather than the 66 of the planned 8 pairs.
@@ -256,7 +243,8 @@ function groups with mutants and coverage, the partition's flow through
 placement with the layout check and the equivalence proof, and the early
 sign-off check of both levels.
 
-Earlier releases build from their tags, each with its own files: `git
+Release 1.3 is `main` at tag `v1.3` (built so in run 039). Earlier
+releases build from their tags, each with its own files: `git
 checkout v1.2.1` (release 1.2.1, the write-protect ECO on release 1.1's
 layouts), `v1.1` or `v1.0`, then `make signoff` with `build` linked to an
 empty folder. Release 1.2.1 was built so in run 032 and release 1.1's layout
