@@ -70,6 +70,7 @@
       "+test=reservation",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=apb_answer",
       "+test=queues",
       "+test=latency",
       "+test=errors",

@@ -1074,6 +1074,81 @@ module laumontite_psb_tb;
     check_statuses();
   endtask
 
+  // Core reset after the core has answered a read. The bridge takes the answer two apb_clk
+  // edges after it catches the acknowledge, and apb_pready rises at that edge, so a read
+  // without reset gives the edge to count the offsets from.
+  int apb_ready_edge;
+
+  always @(posedge apb_pready) begin
+    apb_ready_edge = int'(apb_cycle);
+  end
+
+  task automatic run_apb_answer();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [11:0] address;
+    bit error;
+    bit aborted;
+    int request_edge;
+    int anchor;
+    int misses;
+    real offset;
+    watchdog_cycles = 80000;
+
+    reg_write(REG_RETRY_STRIDE, 'h2a5);
+    fork
+      apb_access(0, REG_ID, 0, value, error, aborted);
+      begin
+        repeat (2) @(posedge apb_clk);
+        request_edge = int'(apb_cycle);
+      end
+    join
+    anchor = apb_ready_edge - 2 - request_edge;
+    $display("the acknowledge reaches the bridge %0d apb_clk edges after the setup phase", anchor);
+    expect_true(!error && value == ID_VALUE && anchor >= 1, "the read without reset failed");
+
+    misses = 0;
+    for (int step = 0; step <= 80; step++) begin
+      offset = step * 0.25;
+      for (int target = 0; target < 2; target++) begin
+        address = target == 0 ? REG_ID : REG_RETRY_STRIDE;
+        expected = config_value(address);
+        fork
+          apb_access(0, address, 0, value, error, aborted);
+          begin
+            repeat (2) @(posedge apb_clk);
+            request_edge = int'(apb_cycle);
+            repeat (anchor) @(posedge apb_clk);
+            #(offset);
+            core_rst_n = 0;
+            #3.0;
+            core_rst_n = 1;
+          end
+        join
+        if (aborted || error || value !== expected) begin
+          misses++;
+          model.error($sformatf("read of %03h with core_rst_n low %0.2f ns after the acknowledge reached the bridge: %08h, pslverr %0b, expected %08h",
+                                address, offset, value, error, expected));
+        end
+        if (apb_ready_edge != request_edge + anchor + 2)
+          model.error($sformatf("apb_pready rose at APB edge %0d, not %0d, with the reset at %0.2f ns", apb_ready_edge,
+                                request_edge + anchor + 2, offset));
+        model.core_reset();
+        apb_cycles(6);
+        reg_write(REG_RETRY_STRIDE, 'h2a5);
+      end
+    end
+    $display("%0d of 162 reads across a core reset did not end with their answer", misses);
+    config_check();
+
+    // Traffic after the resets
+    for (int c = 0; c < CHANNELS; c++)
+      void'(model.add(c, 4'(c), 2'b01, 24'(c * 'h0101)));
+    wait_until_idle(20000, "traffic after the resets");
+    check_all_released();
+    check_statuses();
+  endtask
+
   // Queues full and empty, and bubbles at program boundaries
   task automatic run_queues();
     psb_program first [2];
@@ -1771,6 +1846,7 @@ module laumontite_psb_tb;
       "reservation": run_reservation();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "apb_answer": run_apb_answer();
       "queues": run_queues();
       "latency": run_latency();
       "errors": run_errors();
