@@ -76,15 +76,19 @@ set_output_delay {*}$apb_outside -max 250 [get_ports "scan_out\[$apb_chain\]"]
 set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
 # APB request into core_clk: the request passes a two-flop synchronizer, and
-# address, data and direction are held while it is up, so one core period bounds
-# their skew to the request.
+# address, data and direction are held while it is up. The core registers them
+# one edge after the synchronizer's output, two edges after its first stage can
+# catch the request, so a bound of one core period on their path leaves another
+# period for the later launch through the bridge's clock gate and for skew.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The core samples the held words only after the request has passed both
 # synchronizer stages, so hold is not a concern.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Acknowledge and the core's reset state back into apb_clk: read data and error
-# are held while the acknowledge is up, so one core period bounds them too.
+# change only at the edge that raises the acknowledge, which follows the request
+# and not the core reset, and the bridge loads them two edges after its first
+# synchronizer stage can catch the acknowledge, so one core period bounds them too.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The bridge samples them only after the acknowledge has passed both
 # synchronizer stages, so hold is not a concern.

@@ -355,7 +355,9 @@ status that arrives before a new program's last confirm, but it cannot
 recognise a status from before the reset that arrives late.
 
 An APB access that overlaps a core reset ends with ``apb_pslverr`` and has
-no effect, and all registers hold their reset values after a core reset.
+no effect, unless the core answered it before the reset, in which case it
+ends with that answer. All registers hold their reset values after a core
+reset.
 Firmware must therefore write the configuration again after every core
 reset. A reset of ``apb_rst_n`` alone keeps the configuration and leaves
 core traffic running.

@@ -525,9 +525,13 @@ of setup, and was not kept (run 037).
 
 ``apb_clk`` (100 MHz) is asynchronous to ``core_clk``. The only paths between
 them are the four-phase request and acknowledge of the APB bridge, through
-two-flop synchronizers, with address, data and direction held stable while
-the request is up. These paths are bounded in the constraints rather than
-cut.
+two-flop synchronizers. Address, data and direction are held stable while
+the request is up, and the register file samples them one edge after the
+synchronized request rises. Read data and error are loaded with the
+acknowledge and held until the request falls, also through a core reset,
+and the bridge samples them one edge after the synchronized acknowledge
+rises. Each word thus settles for as long as its qualifier did in the
+synchronizer. These paths are bounded in the constraints rather than cut.
 
 Timing budgets
 --------------
@@ -806,8 +810,11 @@ The handshake outputs are gated by the reset as their logic sees it, so no
 port transfers while the logic behind it is in reset. The APB bridge is not
 gated by the core reset. A flag set by the core reset makes the core refuse
 a request until it has seen the request line low, and the bridge ends an
-access with ``apb_pslverr`` when it sees the core in reset. An access that
-overlaps a core reset therefore completes with an error and has no effect.
+access with ``apb_pslverr`` when it sees the core in reset. The acknowledge
+follows the request and is not reset, so an answer that the core gave before
+the reset stays until the bridge has taken it. An access that overlaps a core
+reset therefore completes with an error and has no effect, unless the core
+answered it before the reset.
 
 Layout stages
 -------------

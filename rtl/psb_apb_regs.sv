@@ -1,9 +1,8 @@
-// The register file answers the bridge's four-phase requests in core_clk: it performs one
-// access in the cycle after the synchronized request rises, holds the answer with the
-// acknowledge until the request falls, and checks writes against the field limits. A
-// flag set by the core reset makes it answer with an error, and change nothing, until the
-// bridge has noticed the reset and the request is low, so an access that overlaps a core
-// reset never takes effect.
+// The register file answers the bridge's four-phase requests in core_clk. It performs an
+// access once the synchronized request has been up for a cycle, and the acknowledge then
+// follows the request alone, so the answer stays as loaded until the request falls, also
+// through a core reset. A flag set by the core reset makes it answer with an error, and
+// change nothing, until the bridge has noticed the reset and the request is low.
 module psb_apb_regs
   import psb_pkg::*;
 (
@@ -38,6 +37,7 @@ module psb_apb_regs
   localparam int RESERVE_LIMIT = SLOTS - 8;
 
   logic                   request_seen;
+  logic                   request_ready;
   logic                   reset_flag;
   logic                   bridge_view;
   logic                   bridge_noticed;
@@ -98,12 +98,18 @@ module psb_apb_regs
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       reset_flag <= 1'b1;
-    end else if (!request_seen && bridge_noticed) begin
+    end else if (!request_ready && bridge_noticed) begin
       reset_flag <= 1'b0;
     end
   end
 
-  assign perform = request_seen && !acknowledge;
+  // The held words are sampled one edge after the synchronized request, so they get the
+  // same two edges to settle as the request had in the synchronizer.
+  always_ff @(posedge clk) begin
+    request_ready <= request_seen;
+  end
+
+  assign perform = request_ready && !acknowledge;
 
   // Address decode
   assign aligned = (address[1:0] == 2'b00);
@@ -127,8 +133,7 @@ module psb_apb_regs
   assign value_error = (is_plane_bit && (write_data[4:0] > 5'd23)) || (is_reserve && ((reserve_value > 5'(RESERVE_LIMIT)) || ((6'(reserve_value) + 6'(partner_reserve)) > 6'(SLOTS))));
   assign decode_error = !aligned || !known || (write && (read_only || value_error));
 
-  // The bridge holds address and data two cycles ahead of the synchronized request, so the
-  // checks are registered off the path to the register enables.
+  // Write checks registered with request_ready, off the path to the register enables
   always_ff @(posedge clk) begin
     decode_error_q <= decode_error;
   end
@@ -203,15 +208,10 @@ module psb_apb_regs
     end
   end
 
-  // Answer held with the acknowledge
+  // The acknowledge is not reset. A core reset must not drop it while the request is up,
+  // because the bridge may be about to load the answer that it qualifies.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      acknowledge <= 1'b0;
-    end else if (perform) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
-    end
+    acknowledge <= request_ready;
   end
 
   psb_clock_gate u_answer_gate (

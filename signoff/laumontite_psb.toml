@@ -85,12 +85,12 @@ reason = "the bridge's view of the core reset, back into core_clk through two fl
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.address", "u_apb_bridge.write", "u_apb_bridge.write_data"]
-reason = "held while the request is up; the core acts on them only after the synchronized request"
+reason = "held while the request is up; the core registers them one core_clk edge after the synchronized request rises, so they settle for as long as the request did"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.read_data", "u_apb_regs.error"]
-reason = "held while the acknowledge is up; the bridge loads them only after the synchronized acknowledge"
+reason = "loaded only at the edge that raises the acknowledge, which follows the request and is not reset, so they hold through a core reset until the request falls; the bridge loads them only after the synchronized acknowledge"
 
 # Resets
 [[crossing]]
