@@ -30,9 +30,9 @@ read_sdc $sdc
 estimate_parasitics -placement
 
 # Setup and hold at both corners
-# The west inputs may change 30 ps before the mean clock edge, and the fakeram
-# models ask 50 ps of hold at every corner, so the fast corner needs some 50 to
-# 90 ps on each of those paths. The kit's delay cells, kept out of logic by the
+# The west inputs may change 15 ps before the mean clock edge, and the fakeram
+# models ask 50 ps of hold at every corner, so at the fast corner many of those
+# paths need added delay. The kit's delay cells, kept out of logic by the
 # don't-use list, give that in half the area of buffers and are freed for hold
 # repair alone. Hold is mended here without margin: the margin is added once, on
 # the routed wires, because padding on estimates piles up from stage to stage.
