@@ -22,8 +22,8 @@ commit they were made on.
    * - DR-01
      - With the channel ready captured in a flop, the gearbox learns of a transfer a cycle late, so a word is skipped or sent twice, or the port falls to one word every two cycles. The same holds at ``ch<N>_cmd`` and ``host_cpl``, and a ready across the partition boundary could dispatch a program twice.
      - high
-     - Die-edge output ports have a two-entry output stage loaded by the pin's ready (531 ps left at the channel ports). Transfers between the levels are pulses with credits.
-     - ``ordering`` (a page with ready held high and with random ready), ``workload``
+     - Die-edge output ports have a two-entry output stage loaded by the pin's ready (531 ps left at the channel ports). At ``host_cpl`` the completion queue's single SRAM port sets the rate instead (interface specification, Handshake rules). Transfers between the levels are pulses with credits.
+     - ``ordering`` (a page with ready held high and with random ready), ``workload``. Neither checks the rate at ``host_cpl``.
      - passes (bench on the RTL)
    * - DR-02
      - The 48-bit command held the opcode and five address bytes with no room for the die, so programs to one row on two dies gave the same command word.

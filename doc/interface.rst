@@ -530,15 +530,16 @@ Die-edge ports
    * - ``host_wr``, ``host_desc`` (inputs)
      - Ready comes from a flop and does not depend on the host's valid in the same cycle. The host may raise or drop valid in any cycle, and a transfer happens exactly at the edges where both are high. Each port has one skid entry, so nothing offered while ready is high is lost.
    * - ``ch<N>_cmd``, ``ch<N>_data``, ``host_cpl`` (outputs)
-     - Valid and data come straight from flops and do not depend on ready in the same cycle. Once valid is high, valid and data hold until the transfer. Each port sends one transfer a cycle while ready stays high. Valid is dropped without a transfer only when the core enters reset.
+     - Valid and data come straight from flops and do not depend on ready in the same cycle. Once valid is high, valid and data hold until the transfer. ``ch<N>_cmd`` and ``ch<N>_data`` send one transfer a cycle while ready stays high. ``host_cpl`` drains a backlog at two transfers in three cycles while nothing else enters the completion queue, because arriving records and rejected programs take the queue's single SRAM port first. Valid is dropped without a transfer only when the core enters reset.
    * - ``ch<N>_status``
      - No ready. Every cycle with ``ch<N>_status_valid`` high delivers one status byte.
 
 ``host_wr_ready`` is low only when one of these holds: the unit of the next
 beat has no slot, no descriptor is available for the next beat, a rejected
 program at the head waits for room in the completion queue, or the core is
-in reset. ``host_desc_ready`` is low only when the descriptor queue is full
-or the core is in reset.
+in reset. ``host_desc_ready`` is low only when the descriptor queue is
+full, when the core is in reset, or for at most two cycles in a row while
+the queue's single SRAM port refills its head and next stage.
 
 Partition boundary
 ~~~~~~~~~~~~~~~~~~

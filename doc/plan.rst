@@ -121,7 +121,8 @@ At the die edge a registered ready cannot sustain one transfer a cycle. Each
 output port (``ch<N>_cmd``, ``ch<N>_data``, ``host_cpl``) therefore has a
 two-entry output stage beside its pin whose load enable is the pin's ready,
 and each input port (``host_wr``, ``host_desc``) drives ready from a flop and
-keeps one skid entry.
+keeps one skid entry. At ``host_cpl`` the completion queue's single SRAM port
+sets the rate instead (interface specification, Handshake rules).
 
 Sizes
 -----
