@@ -20,7 +20,10 @@ Clocks and conventions
 
 ``core_clk`` has a period of 941 ps (1.0625 GHz). ``apb_clk`` runs at
 100 MHz and is asynchronous to ``core_clk``. Every port except the APB ports
-belongs to ``core_clk``.
+belongs to ``core_clk``. ``apb_clk`` may be stopped while no APB access is in
+progress. The APB bridge sees a core reset only once its clock runs, so after
+a core reset during a stop the 4 ``apb_clk`` cycles of Core reset alone count
+from the restart.
 
 A valid/ready transfer takes place at a rising edge at which valid and ready
 are both high. "Cycle t" is the rising edge at which an event takes place,
@@ -536,10 +539,12 @@ Die-edge ports
 
 ``host_wr_ready`` is low only when one of these holds: the unit of the next
 beat has no slot, no descriptor is available for the next beat, a rejected
-program at the head waits for room in the completion queue, or the core is
-in reset. ``host_desc_ready`` is low only when the descriptor queue is
-full, when the core is in reset, or for at most two cycles in a row while
-the queue's single SRAM port refills its head and next stage.
+program waits for one of the top's two reject credits, or the core is in
+reset. The top holds back reject credits for lack of room in the completion
+queue only while 254 or more completions are queued. ``host_desc_ready`` is
+low only when the descriptor queue is full, when the core is in reset, or for
+at most two cycles in a row while the queue's single SRAM port refills its
+head and next stage.
 
 Partition boundary
 ~~~~~~~~~~~~~~~~~~
@@ -569,7 +574,11 @@ Ingress and allocation
 
 Write beats follow descriptor order. A program with plane mask 01 or 10 has
 4 units and one with mask 11 has 8, each of exactly 128 beats, and every
-beat carries the program's tag on ``host_wr_tag``.
+beat carries the program's tag on ``host_wr_tag``. The ingress takes a
+program's descriptor from the queue when the program ahead of it has taken
+its last beat, and a descriptor with plane mask 00 as soon as it reaches the
+head. ``QUEUE_LEVELS`` and the full descriptor queue count the descriptors
+not yet taken in this sense.
 
 The allocator gives each unit a slot in the partition of its channel. Let c
 be the channel, o the other channel of the same partition, ``held`` the
@@ -577,7 +586,9 @@ slots a channel holds and ``resv`` its reservation. Channel c may take a
 slot when one is free and either ``held[c]`` < ``resv[c]`` or the free count
 is greater than max(0, ``resv[o]`` - ``held[o]``). The lowest-numbered free
 slot is taken. A slot is held from its allocation, which may come before
-the unit's first beat, until the ``free_`` pulse that releases it. The
+the unit's first beat, until the ``free_`` pulse that releases it. Up to two
+beats of a unit can be accepted before its slot is granted. They wait in the
+port stage, and ``host_wr_ready`` stays low until the grant. The
 reservation limits in the register table ensure that a two-plane program
 always fits beside the other channel's reservation.
 
@@ -670,7 +681,11 @@ Timing promises
 ---------------
 
 These hold without contention from other programs, with the ready inputs
-high unless stated, and are checked by the testbench.
+high unless stated, and are checked by the testbench. The other channel of
+the partition reading at the same time is not contention for P4. The
+testbench does not yet check the bounds that P2 gives for a tag-rejected
+program, P3 for a busy channel and P7 for a program behind descriptors with
+plane mask 00.
 
 .. list-table::
    :header-rows: 1
@@ -681,9 +696,9 @@ high unless stated, and are checked by the testbench.
    * - P1
      - A beat accepted at ``host_wr`` in cycle t is written to its bank within 6 cycles.
    * - P2
-     - When the status that ends a program (pass, the last failure, or any status with WP# at 0) is taken at ``ch<N>_status_valid`` in cycle t, its slots can be allocated from cycle t + 8 at the latest. If the unit of the next beat waits only for those slots, ``host_wr_ready`` is high by cycle t + 10.
+     - When the status that ends a program (pass, the last failure, or any status with WP# at 0) is taken at ``ch<N>_status_valid`` in cycle t, its slots can be allocated from cycle t + 8 at the latest. If the unit of the next beat waits only for those slots, ``host_wr_ready`` is high by cycle t + 10. Both bounds hold for the slots of a program rejected for a tag mismatch, with t the cycle in which its last beat is accepted at ``host_wr``.
    * - P3
-     - With the channel idle and its credit back, the first 80h of a program is valid at ``ch<N>_cmd`` within 16 cycles after its last beat is accepted at ``host_wr``.
+     - With the channel idle and its credit back, the first 80h of a program is valid at ``ch<N>_cmd`` within 16 cycles after its last beat is accepted at ``host_wr``. On a busy channel, a program whose last beat was accepted 16 or more cycles before the status that ends the program ahead of it has its first 80h valid within 8 cycles after that status, while the completion queue is not full.
    * - P4
      - The first data word of a plane is valid at ``ch<N>_data`` within 8 cycles after the plane's 80h transfers.
    * - P5
@@ -691,7 +706,7 @@ high unless stated, and are checked by the testbench.
    * - P6
      - After a FAIL status with WP# at 1 and retries left, the re-issued 80h is valid within 8 cycles. A status with WP# at 0 is never followed by a re-issue.
    * - P7
-     - Ingress takes one beat a cycle while the unit of the next beat has a slot, across unit and program boundaries, provided each program's descriptor was accepted at least 4 cycles before its first beat. Each channel's data port sends one word a cycle while ``ch<N>_data_ready`` is high, which is 1,024 cycles a slot.
+     - Ingress takes one beat a cycle while the unit of the next beat has a slot, across unit and program boundaries, provided each program's descriptor was accepted at least 4 cycles before its first beat. Descriptors with plane mask 00 leave the head of the queue at up to two in five cycles, also while a program streams, so a program right behind k of them can find ``host_wr_ready`` low until 8 + 2k cycles after the last of them was accepted at ``host_desc``. Each channel's data port sends one word a cycle while ``ch<N>_data_ready`` is high, which is 1,024 cycles a slot.
    * - P8
      - An APB access takes at most 12 ``apb_clk`` cycles from ``apb_psel`` rising to ``apb_pready``, with ``core_clk`` running.
    * - P9
@@ -865,9 +880,9 @@ Meeting cases
    * - A stray or second status with WP# at 0 after a passing status
      - Ignored like any status with no program waiting. The program completes once, passed, with the byte that was taken.
    * - A beat whose tag differs from its program's
-     - The beat is still accepted and written, so unit and beat counts stay aligned. The program is marked, its later beats are taken as usual, and it is never sent to the channel. Its slots are freed once its last beat is written, and it completes with fail = 1, status 0, retries 0 and bit 60 set.
+     - The beat is still accepted and written, so unit and beat counts stay aligned. The program is marked, its later beats are taken as usual, and it is never sent to the channel. Its slots are freed once its last beat is written (P2), and it completes with fail = 1, status 0, retries 0 and bit 60 set.
    * - A descriptor with plane mask 00
-     - It takes no beats. It completes at once when it reaches the head of the descriptor queue, with fail = 1, status 0, retries 0 and bit 61 set. The following beats belong to the next descriptor.
+     - It takes no beats. It completes at once when the ingress takes it from the head of the descriptor queue (Ingress and allocation, P7), with fail = 1, status 0, retries 0 and bit 61 set. It can therefore complete before the tag-reject completion of the program ahead of it. The following beats belong to the next descriptor.
    * - Rejected and issued programs of one channel
      - A rejected program's completion may overtake issued programs of its channel. Issued programs keep their order.
    * - Full descriptor queue
