@@ -70,7 +70,6 @@
       "+test=reservation",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb_answer",
       "+test=queues",
       "+test=latency",
       "+test=errors",

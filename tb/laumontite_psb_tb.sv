@@ -973,7 +973,7 @@ module laumontite_psb_tb;
     bit error;
     bit aborted;
     bit pulse_error;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
 
     reg_write(REG_RETRY_LIMIT, 2);
     reg_write(REG_RETRY_STRIDE, 'h37);
@@ -1066,6 +1066,8 @@ module laumontite_psb_tb;
     $display("write overlapping a 40 ns core reset: pslverr %0b", pulse_error);
     config_check();
 
+    apb_answer_sweep();
+
     // Traffic after both resets
     for (int c = 0; c < CHANNELS; c += 3)
       void'(model.add(c, 4'h1, 2'b01, 24'h00_0100));
@@ -1083,7 +1085,20 @@ module laumontite_psb_tb;
     apb_ready_edge = int'(apb_cycle);
   end
 
-  task automatic run_apb_answer();
+  // Each fall is kept 5 ps off the apb_clk edge and off every core_clk rising edge. An
+  // asynchronous reset in the same time step as a clock edge is a race in zero-delay
+  // simulation, and the mutants' simulation was seen to take it a cycle late.
+  function automatic bit on_core_rise(real at_ns);
+    longint at_ps;
+    longint period_ps;
+    longint first_ps;
+    period_ps = longint'($rtoi(core_period_ns * 1000.0 + 0.5));
+    first_ps = 250 + period_ps - longint'($rtoi(core_period_ns * 500.0));
+    at_ps = longint'($rtoi(at_ns * 1000.0 + 0.5));
+    return ((at_ps - first_ps) % period_ps) == 0;
+  endfunction
+
+  task automatic apb_answer_sweep();
     logic [31:0] value;
     logic [31:0] expected;
     logic [11:0] address;
@@ -1093,7 +1108,6 @@ module laumontite_psb_tb;
     int anchor;
     int misses;
     real offset;
-    watchdog_cycles = 80000;
 
     reg_write(REG_RETRY_STRIDE, 'h2a5);
     fork
@@ -1107,9 +1121,10 @@ module laumontite_psb_tb;
     $display("the acknowledge reaches the bridge %0d apb_clk edges after the setup phase", anchor);
     expect_true(!error && value == ID_VALUE && anchor >= 1, "the read without reset failed");
 
+    // Offsets from 5 ps to 20.005 ns in 250 ps steps, 3 ns low each time
     misses = 0;
     for (int step = 0; step <= 80; step++) begin
-      offset = step * 0.25;
+      offset = 0.005 + step * 0.25;
       for (int target = 0; target < 2; target++) begin
         address = target == 0 ? REG_ID : REG_RETRY_STRIDE;
         expected = config_value(address);
@@ -1120,6 +1135,8 @@ module laumontite_psb_tb;
             request_edge = int'(apb_cycle);
             repeat (anchor) @(posedge apb_clk);
             #(offset);
+            if (on_core_rise($realtime))
+              #0.001;
             core_rst_n = 0;
             #3.0;
             core_rst_n = 1;
@@ -1127,11 +1144,11 @@ module laumontite_psb_tb;
         join
         if (aborted || error || value !== expected) begin
           misses++;
-          model.error($sformatf("read of %03h with core_rst_n low %0.2f ns after the acknowledge reached the bridge: %08h, pslverr %0b, expected %08h",
+          model.error($sformatf("read of %03h with core_rst_n low %0.3f ns after the acknowledge reached the bridge: %08h, pslverr %0b, expected %08h",
                                 address, offset, value, error, expected));
         end
         if (apb_ready_edge != request_edge + anchor + 2)
-          model.error($sformatf("apb_pready rose at APB edge %0d, not %0d, with the reset at %0.2f ns", apb_ready_edge,
+          model.error($sformatf("apb_pready rose at APB edge %0d, not %0d, with the reset at %0.3f ns", apb_ready_edge,
                                 request_edge + anchor + 2, offset));
         model.core_reset();
         apb_cycles(6);
@@ -1140,13 +1157,6 @@ module laumontite_psb_tb;
     end
     $display("%0d of 162 reads across a core reset did not end with their answer", misses);
     config_check();
-
-    // Traffic after the resets
-    for (int c = 0; c < CHANNELS; c++)
-      void'(model.add(c, 4'(c), 2'b01, 24'(c * 'h0101)));
-    wait_until_idle(20000, "traffic after the resets");
-    check_all_released();
-    check_statuses();
   endtask
 
   // Queues full and empty, and bubbles at program boundaries
@@ -1846,7 +1856,6 @@ module laumontite_psb_tb;
       "reservation": run_reservation();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
-      "apb_answer": run_apb_answer();
       "queues": run_queues();
       "latency": run_latency();
       "errors": run_errors();
