@@ -84,6 +84,30 @@ foreach partition $partitions {
   }
 }
 
+# APB crossing: the words and handshakes bounded by one core period each way
+file delete $reports/crossing_paths.rpt
+foreach {from to} {apb_clk core_clk core_clk apb_clk} {
+  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+              -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set worst ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  figure crossing_${from}_${to}_paths [llength $ends]
+  figure crossing_${from}_${to}_wns_ps [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+  if {$::env(MODE) eq "func" && ![llength $ends]} {
+    lappend misses "no path timed from $from to $to"
+  }
+  if {$worst ne "" && $worst < 0} {
+    lappend misses "$from to $to WNS [format %.1f $worst] ps"
+  }
+  report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 3 \
+    -endpoint_path_count 1 -format full_clock_expanded -digits 1 >> $reports/crossing_paths.rpt
+}
+
 # Tool's own reports, where the make include names a hook
 if {[info exists ::env(FLAT_TIMING_HOOK)] && $::env(FLAT_TIMING_HOOK) ne ""} {
   source $::env(FLAT_TIMING_HOOK)

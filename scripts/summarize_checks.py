@@ -58,6 +58,11 @@ def flat_timing(directory, sessions):
             session, figures.get("setup_wns_ps"), figures.get("setup_tns_ps"), figures.get("hold_wns_ps"),
             figures.get("hold_tns_ps"), paths["setup"], paths["hold"], worst["setup"], worst["hold"],
             figures["verdict"]))
+        crossings = ["%s %s paths, worst %s ps" % (name, figures.get("crossing_%s_paths" % key),
+                                                   figures.get("crossing_%s_wns_ps" % key))
+                     for name, key in (("apb_clk to core_clk", "apb_clk_core_clk"),
+                                       ("core_clk to apb_clk", "core_clk_apb_clk"))]
+        print("    APB crossing setup: %s" % "; ".join(crossings))
         for miss in misses:
             print("    %s" % miss)
         failed += figures["verdict"] != "PASS"
