@@ -54,17 +54,21 @@ TOP_PLACE_DENSITY = 0.55
 TOP_SPARE_CLUSTERS = u_ingress 5 u_allocator 5 u_descriptor_queue 3 u_completion_queue 3
 TOP_MAX_ROUTING_LAYER = M7
 
-# The partition's budget view. Its clock latency is the partition tree's designed
-# late latency at SS, which the tree builder balances against the top's
-# registers: in release 1.3's trial C the partition's views gave 281 to 340 ps
-# inside at the pin's slew. With the midpoint, 310 ps, the built tree left the
-# top's registers 50 ps early and the balance stacked two rounds of buffers
-# (flat skew 87 to 88 ps); with 340 ps it left +4.2 ps at SS and -0.3 ps at FF
-# (run 037). Its outputs drive as a BUFx4_ASAP7_75t_R at SS
+# The partition's budget view. Its clock latency is the midpoint of the
+# partition tree's designed latency at SS (281 to 340 ps inside at the pin's
+# slew in release 1.3's trial C), which the tree builder balances against the
+# top's registers. The balance that follows can only add delay, so the builder's
+# error should leave the top's registers early, where their own subtrees take
+# the buffers. With the late latency, 340 ps, the netlist of run 040 left them
+# 28 ps late, the partition pins took the buffers and the insertion reached
+# 638 ps at SS; with 310 ps they came 25 ps early, one round balanced them and
+# the insertion was 579 ps. On run 037's netlist, 310 ps left them 50 ps early
+# (two rounds, flat skew 87 to 88 ps) and 340 ps +4.2 ps. Its outputs drive as a
+# BUFx4_ASAP7_75t_R at SS
 # (1.6 ps/fF, slew 11 ps + 3.6 ps/fF), the driving cell that the partition's
 # constraints give each of its inputs; its inputs load 20 fF, about the larger
 # of the partition's own input loads (5 to 34 fF in those views).
-TOP_BUDGET_LATENCY = 340
+TOP_BUDGET_LATENCY = 310
 TOP_BUDGET_INPUT_CAP = 20
 TOP_BUDGET_CLOCK_CAP = 3
 TOP_BUDGET_DRIVE = 1.6 11 3.6
