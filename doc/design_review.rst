@@ -227,3 +227,34 @@ against the requirements and the plan. Rows RL-01 to RL-05 keep that review.
      - Three view sets from the main flow: the partition with ``HOLD_MARGIN`` 3, 4 (the flow's) and 5 ps, each with the top laid out against it. Run 034 found the top's netlist, placement and tree following the views; since run 037 the top's synthesis, floorplan, placement and tree builder read a budget view of the partition written from its pin file and constraints (``scripts/budget_view.py``), and only the balance, the repairs and later stages read its own views.
      - run 034 (before), run 037 (after): setup at SS, hold at FF and the band for each set
      - closed (run 037): netlist, placement and tree byte-equal over the three sets; the top's own setup at SS +30.4, +33.9, +27.9 ps (spread 6.0 ps, was 24.5), flat +41.3, +45.6, +41.7 ps (4.3 ps, was 22.3), flat FF hold +6.6 to +7.0 ps, the band and skew within 6.2 ps
+
+
+APB crossing (release 1.4)
+--------------------------
+
+Two faults of the APB crossing in release 1.3's RTL were found by working
+cases through the handshake between ``apb_clk`` and ``core_clk``. Rows AX-01
+and AX-02 keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 28 19 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - AX-01
+     - A read of ``ID`` is answered (``read_data`` 0x5053_0C01), the bridge catches the acknowledge at ``apb_clk`` edge j, and ``core_rst_n`` is low for 3 ns from 14 ns after j. The core reset cleared the acknowledge while the request synchronizer, which is not reset, still showed the request, so the register file performed the read again in reset and loaded ``error`` 1 and ``read_data`` 0 before edge j+2, where the bridge takes the answer. The read ended with ``apb_pslverr`` although the core had answered it, and a reload on the capture edge itself would give mixed bits with ``apb_pslverr`` low.
+     - high
+     - The acknowledge follows the request alone and is not reset, so ``read_data`` and ``error`` change only at the edge that raises it and hold until the request falls, through a core reset.
+     - ``+test=apb_reset``: reads of ``ID`` and ``RETRY_STRIDE`` with a 3 ns core reset from 5 ps to 20.005 ns after the acknowledge reaches the bridge, in 250 ps steps; assertion ``answer_held`` in ``make test``
+     - passes (``make test``, run 040); on release 1.3's RTL 134 of the 162 reads fail and ``answer_held`` fires 79 times
+   * - AX-02
+     - The write checks were registered at the edge at which the synchronized request rose, one core period after the synchronizer's first stage could catch it. The 941 ps bound on the held words does not order them against the request and ignores the bridge's gated launch and the skew between the two core flops, so a layout that meets it with a short request wire can check the previous access's words. At 12 pairs a legal write to ``RETRY_STRIDE`` followed by a write of 20 to ``RESERVE_0`` would not be refused.
+     - high
+     - A ``request_ready`` flop delays ``perform`` by one edge, so the checks and the read data sample ``address``, ``write`` and ``write_data`` two edges after the first synchronizer stage, as the bridge samples the answer. An access takes one core cycle more.
+     - assertion ``words_settled`` in ``make test`` (the held words equal at the edge that registers the checks and at the two edges before it); the routed slack of the crossing in ``make flat-timing``
+     - passes (``make test``); fires 416 times on release 1.3's RTL; the crossing's routed slack is in run 040

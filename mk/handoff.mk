@@ -2,7 +2,7 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUN ?= unnamed
-HANDOFF_RELEASE = Release 1.3: a new layout of both levels from the RTL, which holds the write-protect rule.
+HANDOFF_RELEASE = Release 1.4: the APB register file holds its answer through a core reset and samples the held words after the request settles, in a new layout of the top.
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_THREADS = 2

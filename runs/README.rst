@@ -758,3 +758,43 @@ are in the run's record.
      - n/a
      - 0
      - n/r
+   * - 040_record (top, release 1.4 RTL, budget latency 340 ps, not kept; insertion 638.3 ps, flat skew 63.7 ps, flat +30.9 ps)
+     - final
+     - +31.6
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - n/r
+   * - 040_record (top, budget latency 340 ps and tree skew bound 20 ps, not kept; insertion 637.8 ps on the estimate)
+     - clock tree
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+   * - 040_record (top, budget latency 310 ps and tree skew bound 20 ps, not kept; insertion 620.8 ps on the estimate)
+     - clock tree
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+   * - 040_record (partition, release 1.3's layout, sign-off recorded, SIGNOFF PASS)
+     - final
+     - +77.5
+     - 0
+     - +6.6 (est.)
+     - n/a
+     - 0
+     - 2143.4
+   * - 040_record (top, release 1.4, budget latency 310 ps, sign-off recorded, SIGNOFF PASS; flat +22.6 ps, flat skew 69.3 ps)
+     - final
+     - +41.4
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - 3611.6

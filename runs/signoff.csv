@@ -2,19 +2,19 @@ name,figure,value
 laumontite_psb,bench_cycles,30378
 laumontite_psb,bench_ingress_permille,1000
 laumontite_psb,bench_reserved_slot_losses,0
-laumontite_psb,cell_area_um2,3687.63
+laumontite_psb,cell_area_um2,3611.6
 laumontite_psb,core_area_um2,339127
 laumontite_psb,die_area_um2,341817
 laumontite_psb,excepted_endpoints,592
 laumontite_psb,exceptions,16
-laumontite_psb,hold_slack_ns,0.007239
+laumontite_psb,hold_slack_ns,0.00733
 laumontite_psb,max_delays_ns,0.941
 laumontite_psb,period_ns,0.941
-laumontite_psb,power_mw,514.164
-laumontite_psb,setup_slack_ns,0.03482
-laumontite_psb,synth_cells,13203
-laumontite_psb,timed_endpoints,26768
-laumontite_psb,wire_length_um,438629
+laumontite_psb,power_mw,513.815
+laumontite_psb,setup_slack_ns,0.041407
+laumontite_psb,synth_cells,13278
+laumontite_psb,timed_endpoints,26772
+laumontite_psb,wire_length_um,439359
 laumontite_psb_eco,bench_cycles,30378
 laumontite_psb_eco,bench_ingress_permille,1000
 laumontite_psb_eco,bench_reserved_slot_losses,0
