@@ -7,11 +7,10 @@ package psb_ref_model;
   localparam int WORDS_PER_PLANE = UNITS_PER_PLANE * WORDS_PER_UNIT;
   localparam int RESERVE_LIMIT = SLOTS - 8;
 
-  // Slots released by a final status count as free for the ingress from
-  // cycle t + 10 (P2), and for judging a grant from cycle t. No bound is given
-  // for the slots of a tag-mismatched program, so they count after 16 cycles.
+  // Slots released by a final status, or by the last beat of a tag-mismatched
+  // program, count as free for the ingress from cycle t + 10 (P2), and for
+  // judging a grant from cycle t.
   localparam int RELEASE_LAG = 10;
-  localparam int REJECT_RELEASE_LAG = 16;
   localparam int DESCRIPTOR_LEAD = 4;
 
   // The input register and skid entry can hold beats of a unit that has no slot yet, so
@@ -766,7 +765,7 @@ package psb_ref_model;
         prog.last_beat_cycle = cycle;
         if (prog.tag_reject()) begin
           rejected_completions.push_back(prog);
-          schedule_release(prog.channel, prog.units(), cycle, cycle + REJECT_RELEASE_LAG);
+          schedule_release(prog.channel, prog.units(), cycle, cycle + RELEASE_LAG);
         end
         head_unit = 0;
         head_beat = 0;
