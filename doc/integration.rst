@@ -13,23 +13,35 @@ partition that serves it. The controller uses two of these blocks, each
 serving eight of its 16 channels. The outline follows ``BANK_PAIRS``, and the
 plan (Laumontite-PSB design plan, Sizes and Floorplan) derives it.
 
-The figures in these notes come from the layouts of record, run 026 (``make
-signoff`` in a clean checkout of commit e15cdc3), unless another
-run is named. From that commit on, the flow extracts the routed wires of
-each level with OpenROAD's extractor on a DEF, which gives exactly the
-sign-off parasitics, and the partition's hold repair works to a 4 ps margin
-in place of 5 ps (run 025). Clock trees, hold cells and slacks therefore
-differ from those of release 1.0 (commit f8ba8a4), which ships the layouts
-of run 023 (its release run, run 024, rebuilt none of them). Since run 020
-the partition's pair rows are split around its standard cells (run 022) and
-the top has a new bump grid, its tied command bits on the east edge and the
-ECO stage (run 021). Neither outline nor any partition pin moved. The top's
-pins were placed again with run 026's layout, and 430 of its 1,335 pins lie
-up to 48 um from their places in release 1.0, within the stretches given
-below. The SRAMs
-are abstract models with one typical timing view and no real power data, so
-every figure that rests on them is marked as an estimate: timing into and
-out of the SRAMs, power and IR drop.
+The figures in these notes come from run 040 (``make signoff`` in a clean
+checkout of commit 1025288), which signed off the layouts of release 1.4,
+unless another run is named. The partition's layout in it is release 1.3's
+(run 038): run 040 built the partition again, its clock tree stage gave a
+byte-equal database, and its figures are run 038's. Both LEF files are those
+of release 1.2.1, byte for byte. The SRAMs are abstract models with one typical
+timing view and no real power data, so every figure that rests on them is
+marked as an estimate: timing into and out of the SRAMs, power and IR drop.
+
+Release 1.4
+-----------
+
+Release 1.4 (run 040) changes the top's APB register file and lays the top
+out again. It replaces release 1.3. For the chip:
+
+* The register file's acknowledge now follows the request alone and is not
+  reset, so an APB read that the core answered before a core reset ends with
+  that answer (Resets below). An APB access takes one ``core_clk`` cycle
+  more, still within the 12 ``apb_clk`` cycles of P8 (Laumontite-PSB
+  interface, Timing promises).
+* Both LEF files are unchanged from release 1.2.1, so floorplan, bumps, power
+  grid and routing to the block need no change. Every other view of the top
+  is new (netlist, GDS, database, parasitics, Liberty and constraints). Time
+  the chip again with them.
+* The partition's views are those of release 1.3.
+* The block's port registers are now clocked at a mean of 512.8 ps after the
+  ``core_clk`` pin at SS, 386.3 ps at TT and 315.0 ps at FF (Clocks). The
+  chip's registers that talk to the block should be clocked there (Port
+  budgets).
 
 Release 1.3
 -----------
@@ -87,8 +99,6 @@ SS, hold +7.0 ps at FF), the partition has +44.4 ps of setup and +5.9 ps
 (est.) of hold at FF, against +11.7 and +6.5 ps in release 1.1 (run 030).
 That flat setup came from a session that read the constraints before the
 parasitics; read after them, it is +32.4 ps (run 033).
-Elsewhere in these notes the figures are release 1.1's unless release 1.2
-is named; the two differ by less than 0.5%, but for the values above.
 
 Release 1.1 stays buildable: ``git checkout v1.1`` and ``make signoff`` rebuild
 it from its own files, and ``make check-released`` in release 1.2 compares
@@ -101,7 +111,9 @@ Pins
 Every signal pin is on M6. The west edge has 589 pins and the east edge all
 744 channel pins, 93 for each channel. The table gives each group with the
 stretch of the edge that the floorplan gives it, measured from the die's
-south edge. The block's LEF has every pin's place.
+south edge. The block's LEF has every pin's place. The pins have not moved
+since release 1.1, whose layout (run 026) placed the top's pins again, so 430
+of them lie up to 48 um from their places in release 1.0.
 
 .. list-table:: Pins of ``laumontite_psb``
    :header-rows: 1
@@ -172,7 +184,7 @@ south.
 Clocks
 ------
 
-.. list-table:: Clocks in the functional mode, run 026
+.. list-table:: Clocks in the functional mode, run 040
    :header-rows: 1
    :widths: 12 18 14 28 28
 
@@ -184,27 +196,25 @@ Clocks
    * - ``core_clk``
      - 941 ps
      - west, 405.6 um
-     - 486.5 / 374.6 / 311.4
-     - 564.0 at the latest SRAM clock pin, 559.0 at the latest register
+     - 512.8 / 386.3 / 315.0
+     - 579.1 at the latest register, 570.9 at the latest SRAM clock pin
    * - ``apb_clk``
      - 10 ns, asynchronous to ``core_clk``
      - west, among the APB pins
-     - 98.1 / 71.9 / 57.7
-     - 106.8
+     - 102.9 / 75.6 / 60.7
+     - 118.2
 
 In shift mode every clock runs at 10 ns.
 
 The plan expected about 450 ps from the ``core_clk`` pin to the furthest
 register or SRAM clock pin. As built, the latest arrival at a port register
-or SRAM clock pin is 564.0 ps at SS against the limit
-of 600 ps, and 366.7 ps at FF. The partitions' own
-trees take up to 345.3 ps of it at SS.
-Skew is 47.2 ps flat at SS (limit 100 ps),
-47.2 ps within the top and 36.3 ps
-within a partition (limit 80 ps), over the port registers and SRAM clock
-pins. In run 020 these were 560.3 ps at SS, 340.7 ps at FF, and skews of
-64.9, 50.4 and 31.2 ps. The mean arrivals come from the sign-off runs and
-the rest from ``make clock-report``.
+or SRAM clock pin is 579.1 ps at SS against the limit of 600 ps, and
+356.9 ps at FF. The partitions' own trees take up to 351.3 ps of it at SS.
+Over the port registers and SRAM clock pins, skew is 69.3 ps flat at SS
+(limit 100 ps), 35.9 ps within the top and 33.8 ps within a partition
+(limit 80 ps), and 42.6, 19.7 and 26.8 ps at FF. The mean arrivals come from
+the sign-off runs and the rest from ``make clock-report``. Earlier layouts
+are compared at the end of these notes.
 
 The block's Liberty models carry the insertion of both clocks as clock-tree
 path arcs on ``core_clk`` and ``apb_clk``, one set for each corner.
@@ -213,9 +223,9 @@ Port budgets
 ------------
 
 Every budget is counted from the mean clock arrival at the block's port
-registers, not from the clock pin. At SS that mean is
-486.5 ps after the ``core_clk`` pin (table above).
-The chip's clock tree should therefore clock the registers that talk to the
+registers, not from the clock pin. That mean is 512.8 ps after the
+``core_clk`` pin at SS, 386.3 ps at TT and 315.0 ps at FF (Clocks). The
+chip's clock tree should therefore clock the registers that talk to the
 block at that mean arrival, or count the difference in its own budget.
 
 .. list-table::
@@ -254,10 +264,8 @@ Partition boundary
 
 The partition is signed off on its own, under port budgets that must hold in
 all four placements. They count from the mean clock arrival at the
-partition's port registers, which is 301.9 ps
-after its clock pin at SS, 227.6 ps at TT and
-186.4 ps at FF (run 026; 309.5, 234.4 and
-192.2 ps in run 020, before the rows were split).
+partition's port registers, which is 306.2 ps after its clock pin at SS,
+230.1 ps at TT and 187.9 ps at FF (run 040).
 
 .. list-table:: Budgets of ``psb_partition``
    :header-rows: 1
@@ -281,10 +289,8 @@ the partition's mean edge, which the top's tree keeps to by design since
 release 1.3 (Laumontite-PSB design plan, Partition boundary); up to release
 1.2 it was -30 ps. The partition holds its inputs past that and
 fixes boundary hold inside itself, so the top needs few hold buffers on these
-paths. Hold cells are 9.68% of the partition's
-cell area, 5.28% of the top's and
-8.39% flat, against 10% (run 026; 8.32%, 6.74% and
-7.83% in run 020).
+paths. Hold cells are 5.78% of the partition's cell area, 7.82% of the
+top's and 6.38% flat, against 10% (run 040).
 
 Neither level alone shows that the real clock arrivals keep to these
 budgets, because the top is signed off with the partition as its Liberty
@@ -293,9 +299,9 @@ that gap. It links both final netlists, reads the top's SPEF and the
 partition's once for each copy, and times the top's SDC with propagated
 clocks, so every boundary path runs through real cells at the real arrivals
 on both sides. Each partition has 487 boundary paths, 401 into it and 86 out
-of it, 1,948 in all (run 020).
+of it, 1,948 in all.
 
-.. list-table:: Worst boundary slack, flat, functional mode, run 026 (ps)
+.. list-table:: Worst boundary slack, flat, functional mode, run 040 (ps)
    :header-rows: 1
 
    * - instance
@@ -304,37 +310,35 @@ of it, 1,948 in all (run 020).
      - hold into, FF
      - hold out of, FF
    * - ``u_partition0``
-     - +90.0
-     - +115.8
-     - +150.6
-     - +142.0
+     - +69.8
+     - +121.6
+     - +128.6
+     - +113.0
    * - ``u_partition1``
-     - +268.3
-     - +305.9
-     - +97.9
-     - +53.1
+     - +264.8
+     - +347.6
+     - +84.1
+     - +56.1
    * - ``u_partition2``
-     - +168.9
-     - +443.6
-     - +99.4
-     - +54.3
+     - +163.2
+     - +501.2
+     - +74.7
+     - +54.7
    * - ``u_partition3``
-     - +68.8
-     - +157.2
-     - +131.7
-     - +110.8
+     - +46.7
+     - +224.4
+     - +99.0
+     - +111.6
 
-In run 020 the end partitions set the setup margin, as the plan expected
-(+80.7 ps into ``u_partition0`` and +83.6 ps into ``u_partition3``), and the
-worst boundary hold was +55.3 ps. Flat, the mean arrivals at the port
-registers of both levels spread over 44.0 ps at SS
-and 41.1 ps at FF, within the 50 ps of clock
-offset that the west budget allows for (43.2 and 40.3 ps in run 020). Over
-the whole flat design the functional mode has +11.7 ps of
-setup at SS and +6.5 ps of hold at FF (est.), and shift mode
-+136.0 ps of setup at SS and
-+6.5 ps of hold at FF (est.). Paths that start or end at
-an SRAM are estimates.
+The end partitions set the setup margin, as the plan expected, and the worst
+boundary hold is +54.7 ps, out of ``u_partition2``. Flat, the partitions'
+registers are clocked 10.3 to 25.5 ps before the top's at SS and 0.7 to
+16.0 ps at FF (``make clock-report``). The mean arrivals of the registers of
+both levels thus spread over 25.4 ps at SS and 16.0 ps at FF, within the
+50 ps of clock offset that the west budget allows for. Over the whole flat
+design the functional mode has +22.6 ps of setup at SS and +6.6 ps of hold
+at FF (est.), and shift mode +157.4 ps of setup at SS and +6.6 ps of hold at
+FF (est.). Paths that start or end at an SRAM are estimates.
 
 Resets
 ------
@@ -385,8 +389,8 @@ Scan
 ----
 
 The block has 64 scan chains on ``scan_in[63:0]`` and ``scan_out[63:0]``,
-16 of the top and 12 for each partition, 16,320 scan flops in all. No chain
-holds flops of two levels or two partitions. In shift mode ``scan_en`` and
+16 of the top and 12 for each partition, 16,321 scan flops in all
+(run 040). No chain holds flops of two levels or two partitions. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and every clock runs at 10 ns. In functional mode both
 must be tied or driven to 0.
 
@@ -398,10 +402,14 @@ must be tied or driven to 0.
      - holds
      - clock
      - flops
-   * - 0 to 7, 9 to 15
+   * - 0 to 7, 9 to 14
      - the top's own flops
      - ``core_clk``
      - 356 each
+   * - 15
+     - the top's own flops
+     - ``core_clk``
+     - 357
    * - 8
      - the top's ``apb_clk`` flops
      - ``apb_clk``
@@ -422,7 +430,7 @@ stitched by location, so it can change with the layout. The hand-off's
 polarity at ``scan_out``, traced from the final netlists. The shift
 simulation (``make scan-sim``) saw every chain's pattern at its
 ``scan_out`` after exactly as many cycles as the chain has flops, with the
-traced polarity (run 026, the whole block: 64 of 64 chains pass).
+traced polarity (run 040, the whole block: 64 of 64 chains pass).
 
 Power
 -----
@@ -470,7 +478,7 @@ The static IR drop limit of 3% a rail is shared, 1.0% in the partitions and
 2.0% in the top, measured from the bump feed points with ideal supplies
 there, so the chip's share ends at the bumps.
 
-.. list-table:: Static IR drop, run 026 (estimates)
+.. list-table:: Static IR drop, run 040 (estimates)
    :header-rows: 1
    :widths: 30 12 30 28
 
@@ -480,7 +488,7 @@ there, so the chip's share ends at the bumps.
      - fed at
    * - ``psb_partition``
      - 1.0%
-     - 0.34%
+     - VDD 0.33%, VSS 0.30%
      - every M6 supply pin
    * - ``psb_partition`` (DR-10)
      - 1.0%
@@ -495,13 +503,12 @@ there, so the chip's share ends at the bumps.
      - VDD 2.12%, VSS 2.09%
      - the partition fed under the M7 straps, and the top
 
-Power on the sustained workload at TT is 124.33 mW for a
-partition and 513.68 mW for the block, which counts each
-partition with its own run (run 026, estimates). The analysis takes each
-SRAM's Liberty power on the workload and adds the specification's figure
-(2.0 mW for each of the 96 256x128 macros, 1.2 mW for each of the two 256x64
-macros), so a 256x128 draws 5.0 mW and a 256x64
-4.19 mW (estimates).
+Power on the sustained workload at TT is 124.46 mW for a partition and
+513.82 mW for the block, which counts each partition with its own run
+(run 040, estimates). The analysis takes each SRAM's Liberty power on the
+workload and adds the specification's figure (2.0 mW for each of the 96
+256x128 macros, 1.2 mW for each of the two 256x64 macros), so a 256x128
+draws 5.0 mW and a 256x64 4.19 mW (estimates).
 
 Hand-off views
 --------------
@@ -647,3 +654,51 @@ nearest leaf of the tree, its scan enable to ``scan_en`` and its scan input
 into a chain (and the chain's length into the scan tables), and renames it
 for its function. The cells are placed and fixed, so a change needs only
 metal and vias; their places are in the hand-off DEF and database.
+
+Earlier layouts
+---------------
+
+These are the figures of earlier layouts, for comparison only. None of them
+describes release 1.4. Run 026 signed off the layouts of release 1.1 and
+run 038 those of release 1.3, whose partition release 1.4 keeps.
+
+.. list-table:: Earlier layouts (history)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - run 020
+     - run 026, release 1.1
+     - run 038, release 1.3
+   * - mean ``core_clk`` arrival, SS; FF
+     - 496.8 ps at SS, port registers
+     - 486.5; 311.4 ps, port registers
+     - 502.9; 313.3 ps, all the top's registers, flat
+   * - mean arrival at the partition's port registers after its pin, SS
+     - 309.5 ps
+     - 301.9 ps
+     - as release 1.4
+   * - insertion at SS, flat
+     - 560.3 ps
+     - 564.0 ps
+     - 583.5 ps
+   * - skew at SS, flat; top; partition
+     - 64.9; 50.4; 31.2 ps
+     - 47.2; 47.2; 36.3 ps
+     - 89.0; 52.8; 33.8 ps
+   * - hold cells, share of cell area, partition; top; flat
+     - 8.32%; 6.74%; 7.83%
+     - 9.68%; 5.28%; 8.39%
+     - 5.78%; 7.58%; 6.32%
+   * - worst boundary setup at SS, flat
+     - +80.7 ps into ``u_partition0``, +83.6 ps into ``u_partition3``
+     - +90.0 ps into ``u_partition0``, +68.8 ps into ``u_partition3``
+     - +98.0 ps or more into every partition
+   * - worst boundary hold at FF, flat
+     - +55.3 ps
+     - +53.1 ps
+     - +53.9 ps
+   * - power on the workload, partition; block (est.)
+     - 124.1; 513.7 mW
+     - 124.33; 513.68 mW
+     - 124.46; 514.16 mW

@@ -140,8 +140,7 @@ leaves about 352 um of width. The built core is 352.35 x 187.65 um =
 66,118 um2, 53.0% at the floorplan, and with 1.08 um margins the partition is
 354.5 x 189.8 um, 1.87 times as wide as tall (run 020's floorplan, kept
 since). After scan, the clock tree, hold repair and port buffers its standard
-cells take 2,212.0 um2 (run 026; 2,191.0 um2 in run
-022's trial of the present arrangement).
+cells take 2,143.4 um2 (run 040).
 
 The top holds its own logic and two 256x64 macros of 16.72 x 42 um in a
 strip along the west edge.
@@ -154,13 +153,11 @@ synthesized the partition at 6, 8, 10 and 12 pairs: 6,573, 7,042, 7,489 and
 read mux). The rest of the partition, about 5,600 cells, does not grow with
 the pairs. No legal value comes near the planned 24,000 cells, so
 ``BANK_PAIRS`` is 12, the nearest, and the planned size is corrected.
-Nothing was added to reach the old estimate. A partition has 7,660 cells
-after synthesis, with 2,725 registers, and the top 13,542 cells, with 5,426
+Nothing was added to reach the old estimate. A partition has 7,662 cells
+after synthesis, with 2,725 registers, and the top 13,278 cells, with 5,427
 registers, most of them the dispatch tables, against 14,000 cells and 2,000
-flops planned (run 026; the top had 13,250 in run 020 with the same RTL, as
-its synthesis times the partition's views, which changed). In the
-layouts of record (run 026) a partition has 16,295
-placed cells and the top 22,728.
+flops planned. In release 1.4's layouts a partition has 15,363 placed cells
+and the top 23,937 (run 040).
 
 Floorplan
 ---------
@@ -245,11 +242,12 @@ between the halves and along the middle band:
    :alt: Placed partition of run 022, each pair row split around the standard cells
 
 The baseline it replaced, with the cells east of the rows, is
-``images/psb_partition_baseline_placed.png``. The layout of record is drawn
-by ``make image-partition`` (placed, ``images/psb_partition_placed.png``)
-and ``make image-partition-routed`` (routed, ``images/psb_partition.png``).
-The routed picture is drawn from run 026's build, and the placed one from
-run 023's, whose placement run 026 kept.
+``images/psb_partition_baseline_placed.png``. ``make image-partition``
+(placed, ``images/psb_partition_placed.png``) and
+``make image-partition-routed`` (routed, ``images/psb_partition.png``) draw
+the partition's layout. The committed pictures are older than the shipped
+layout: the routed one is drawn from run 026's build, and the placed one
+from run 023's, whose placement run 026 kept.
 
 The floorplan script derives the rows and the outline from ``BANK_PAIRS``:
 one row of pairs up to 8 pairs, and two rows of n/2 pairs above that. The
@@ -314,12 +312,10 @@ wide as tall, against "about twice as wide as tall". Run 018 tried narrower
 bands: 17.3 um (1.79) and 7.4 um (1.98) both routed with no router violation
 and positive slack, the latter with 100 to 155 ps more clock insertion. The
 partition is built with a 13 um band (``MIDDLE_BAND``, run 019). Its own
-clock tree reaches its registers by 345.3
-ps at SS, with 36.3 ps of skew over all its
-registers, and its hold cells are 9.68% of its
-cell area (run 026). With the rows of record these were 351.8 ps, 49.5 ps
-and 8.32% (run 020), and 260.4 ps of insertion with the 36 um band
-(run 012).
+clock tree reaches its port registers and SRAM clock pins by 351.3 ps at SS
+with 33.8 ps of skew, and all its registers by 363.7 ps with 47.9 ps of
+skew, and its hold cells are 5.78% of its cell area (run 040). With the
+36 um band the insertion was 260.4 ps (run 012).
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -436,45 +432,77 @@ top's flops are delayed to match. By our estimate a stock tree on M5 would
 take 600 to 670 ps to the far sinks of an end partition, so the trunks must
 be built on the upper layers.
 
-As built (run 026), a partition's own tree reaches its registers by
-345.3 ps at SS. In the flat design the
-latest register is at 559.0 ps and the latest
-SRAM clock pin at 564.0 ps. In run 020, with the
-partition's rows of record, these were 351.8, 548.2 and 560.3 ps (the top's
-two SRAM clock pins, the latest of all).
+As built (run 040), a partition's own tree reaches its port registers and
+SRAM clock pins by 351.3 ps at SS. In the flat design the latest register,
+in the top's dispatch unit, is at 579.1 ps and the latest SRAM clock pin, the
+top's completion queue, at 570.9 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 19 19
+   :widths: 30 14 14 42
 
    * - item
      - limit
      - plan
-     - run 020, SS
-     - run 026, SS
+     - run 040
    * - insertion delay, every register and SRAM clock pin
      - 600 ps
      - about 450 ps
-     - 560.3 ps
-     - 564.0 ps
+     - 579.1 ps at SS, 356.9 ps at FF
    * - skew, flat
      - 100 ps
      -
-     - 64.9 ps
-     - 47.2 ps
+     - 69.3 ps at SS, 42.6 ps at FF
    * - skew within one level
      - 80 ps
      -
-     - 50.4 ps top, 31.2 ps partition
-     - 47.2 ps top, 36.3 ps partition
+     - 35.9 ps top and 33.8 ps partition at SS, 19.7 and 26.8 ps at FF
    * - hold buffers
      - 10% of cell area
      -
-     - 7.83% flat, 6.74% top, 8.32% partition
-     - 8.39% flat, 5.28% top, 9.68% partition
+     - 6.38% flat, 7.82% top, 5.78% partition
 
 The skews are over the port registers and SRAM clock pins, as
-``make clock-report`` judges them.
+``make clock-report`` judges them. At SS the flat skew runs from the
+write-data port registers of ``u_partition1`` (midpoint 474.8 ps) to the
+top's dispatch registers (544.1 ps). Earlier layouts gave these figures:
+
+.. list-table:: Earlier layouts at SS (history)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - item
+     - run 020
+     - run 026, release 1.1
+     - run 038, release 1.3
+   * - insertion delay, flat
+     - 560.3 ps
+     - 564.0 ps
+     - 583.5 ps
+   * - insertion delay, partition
+     - 351.8 ps
+     - 345.3 ps
+     - as release 1.4
+   * - skew, flat
+     - 64.9 ps
+     - 47.2 ps
+     - 89.0 ps
+   * - skew within one level
+     - 50.4 ps top, 31.2 ps partition
+     - 47.2 ps top, 36.3 ps partition
+     - 52.8 ps top, 33.8 ps partition
+   * - hold buffers
+     - 7.83% flat, 6.74% top, 8.32% partition
+     - 8.39% flat, 5.28% top, 9.68% partition
+     - 6.32% flat, 7.58% top, 5.78% partition
+   * - mean arrival at the port registers, top; partition
+     - 496.8; 309.5 ps
+     - 486.5; 301.9 ps
+     - partition as release 1.4
+   * - mean arrival of all the top's registers, flat
+     -
+     -
+     - 502.9 ps
 
 The partition's tree is balanced to its own mean, and its mean arrival is
 matched to the top's. Boundary hold is fixed inside the partitions under
@@ -487,23 +515,30 @@ registers some 10 to 35 ps off the partitions' registers: in release 1.2
 they came 14 to 18 ps before them at SS and 2 to 8 ps at FF, and in run 021
 30 ps at FF. A bound of 20 ps was tried in run 021: it put the top's
 registers 15 to 23 ps after the partitions' instead and the SRAM clock pins
-at 607 ps, over the limit, so the bound stays at 40 ps.
+at 607 ps, over the limit, so the bound stays at 40 ps. Run 040 tried 20 ps
+again with the budget view below, and the insertion on the estimate was 621
+to 638 ps at SS.
 
 From release 1.3 the top's tree is balanced to the partitions on purpose.
 The top's synthesis, floorplan, placement and tree builder do not read the
 partition's own views but a budget view of it (``scripts/budget_view.py``,
 written by make from ``pins/psb_partition.csv`` and
 ``constraints/psb_partition_func.sdc``): each port gives the top exactly its
-side of the port budget, and the clock pin carries the partition tree's
-designed late latency, 340 ps at SS (``TOP_BUDGET_LATENCY``), which the tree
-builder balances against the top's registers. So the top's netlist,
-placement and tree do not move with the partition's layout (review row
-RL-05): in run 037 they were byte-equal for partitions built with hold
-margins of 3, 4 and 5 ps, and the top's setup at SS spread over 6.0 ps.
-With the midpoint of the partition's latency range (310 ps) the tree left
-the top's registers 50 ps early and the balance stacked two rounds of
-buffers; with 340 ps it lands within 4.6 ps of the partitions at SS and FF
-on the estimate.
+side of the port budget, and the clock pin carries a latency of 310 ps at SS
+(``TOP_BUDGET_LATENCY``), the midpoint of the partition tree's designed
+latency of 281 to 340 ps, which the tree builder balances against the top's
+registers. So the top's netlist, placement and tree do not move with the
+partition's layout (review row RL-05): in run 037 they were byte-equal for
+partitions built with hold margins of 3, 4 and 5 ps, and the top's setup at
+SS spread over 6.0 ps. The balance that follows the tree can only add delay,
+so the builder's error should leave the top's registers early, where their
+own subtrees take the buffers. Registers left late make the balance delay
+the partition pins instead, and the insertion grows. In run 040 the late
+latency, 340 ps, left the top's registers 28.1 ps after the partitions' at
+SS and took the insertion to 638.3 ps, over the limit. With 310 ps they came
+24.9 ps early, one round of buffers balanced them to 0.3 ps on the estimate,
+and the routed insertion is 579.1 ps. Release 1.3 used 340 ps, with which
+its netlist landed within 4.6 ps of the partitions on the estimate (run 037).
 
 After the tree is built, the clock tree stage reads the partition's own views
 and measures the mean midpoint arrival of the top's registers and of the
@@ -512,17 +547,16 @@ corner's Liberty) at SS and FF. If the offset exceeds 4 ps
 (``TOP_BALANCE_TOLERANCE``), every subtree that reaches only the top's
 registers, and not a partition pin or an SRAM clock pin, gets one delay buffer
 at its root, and all of them take the size that leaves the smallest offset
-over both corners; a round that makes no size better is undone, as in all
-three sets of run 037 (offsets of +4.2 to +4.6 ps at SS). Once routed and
-extracted the partitions' means came 10.9 to 31.5 ps before the top's at SS
-and 6.2 to 24.6 ps at FF (run 037, the flow's partition), since the trunks
-to the partition pins run on M6 and M7 and the estimate prices them all on
-M6. The top's two SRAM clock pins stay where the tree put them, about 40 ps
-after the top's registers, and set the insertion delay (583.5 ps) and, with
-partition 2's early registers, the flat skew (89.0 ps against the limit of
-100 ps and the aim of 47.2 ps). Moving the SRAMs' buffers to the registers'
-mean took the flat skew to 54 ps but cost the host input paths 12 to 32 ps
-of setup, and was not kept (run 037).
+over both corners. A round that makes no size better is undone. Once routed
+and extracted the partitions' means come 10.3 to 25.5 ps before the top's at
+SS and 0.7 to 16.0 ps at FF (run 040), because the trunks to the partition
+pins run on M6 and M7 while the estimate prices them all on M6 (run 037).
+The top's two SRAM clock pins stay where the tree put them, and now come
+before the latest of the top's registers. On release 1.3's layout they stood
+about 40 ps after the top's registers and set the insertion delay and the
+flat skew. Moving their buffers to the registers' mean took that flat skew
+from 89 to 54 ps but cost the host input paths 12 to 32 ps of setup, and was
+not kept (run 037).
 
 ``apb_clk`` (100 MHz) is asynchronous to ``core_clk``. The only paths between
 them are the four-phase request and acknowledge of the APB bridge, through
@@ -540,12 +574,9 @@ Timing budgets
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 Uncertainty is 30 ps for setup and 10 ps for hold. Every port budget is
 counted from the mean clock arrival at the registers, and the minimum input
-and output delay is 0 for every port at the die edge. In the layouts of
-record that mean arrival at the port registers is
-486.5 ps after the top's clock pin and
-301.9 ps after the partition's, at SS
-(run 026; 496.8 and 309.5 ps in run 020, and 292.1 ps in the partition of
-run 022's trial).
+and output delay is 0 for every port at the die edge. In release 1.4's
+layouts that mean arrival at the port registers is 512.8 ps after the top's
+clock pin and 306.2 ps after the partition's, at SS (run 040).
 
 Die ports
 ~~~~~~~~~
@@ -633,19 +664,16 @@ inner partitions are nearer, and the ``done_``, ``free_`` and credit paths
 run between the partition's north pins and flops in the strip beside it, so
 every placement meets 500 ps. Flat timing, with the real clocks on both
 sides, finds the worst boundary setup slack at SS into the end partitions,
-+90.0 ps into ``u_partition0`` and
-+68.8 ps into ``u_partition3``, against
-+268.3 and +168.9 ps into
-the inner two (run 026; +80.7, +83.6, +243.9 and +207.2 ps in run 020).
-The budget view of release 1.3 (Clocks) shows that the estimate is short:
-on the top's placement, before any repair, the write bus into
-``u_partition3`` needs 135 ps more than its 500 ps, and the APB
-configuration outputs into partitions 0 and 3 up to 109 ps more (run 037).
-The design meets timing because each partition's inputs use far less than
-their 411 ps (flat, +98.0 ps or more into every partition at SS once routed,
-run 037), so the split of the 941 ps between the levels that the
-partition's constraints assume is not kept on those paths; a partition
-that used its full side would fail there.
++69.8 ps into ``u_partition0`` and +46.7 ps into ``u_partition3``, against
++264.8 and +163.2 ps into the inner two (run 040). The budget view (Clocks)
+showed on release 1.3's placement that the estimate is short: before any
+repair, the write bus into ``u_partition3`` needed 135 ps more than its
+500 ps, and the APB configuration outputs into partitions 0 and 3 up to
+109 ps more (run 037). The design meets timing because each partition's
+inputs use far less than their 411 ps (flat, +46.7 ps or more into every
+partition at SS once routed, run 040), so the split of the 941 ps between
+the levels that the partition's constraints assume is not kept on those
+paths; a partition that used its full side would fail there.
 
 For hold, the minimum input and output delay at the west edge is -15 ps
 in both directions (release 1.3; -30 ps from run 002 to release 1.2). It
@@ -662,11 +690,10 @@ partition's flat boundary hold ran 50 to 150 ps past zero, and its hold cells
 were 9.67% of its cell area; with -15 ps they are 5.78% (run 033). The
 budget was set before the layout and flat timing only confirms it (review
 row RL-03).
-Flat, the mean arrivals at the port registers of both levels spread over
-44.0 ps at SS and 41.1 ps
-at FF, and the worst of the 1,948 boundary paths holds by
-+53.1 ps at FF (run 026; 43.2 ps, 40.3 ps and
-+55.3 ps in run 020).
+Flat, the partitions' registers are clocked 10.3 to 25.5 ps before the
+top's at SS and 0.7 to 16.0 ps at FF, the mean arrivals of the registers of
+both levels spread over 25.4 ps at SS and 16.0 ps at FF, and the worst of
+the 1,948 boundary paths holds by +54.7 ps at FF (run 040).
 
 SRAM paths
 ~~~~~~~~~~
@@ -678,10 +705,10 @@ one-hot AND-OR tree of about four levels across the pairs, mux flop) leaves
 about 200 ps of slack at SS (est.). A chain of eight stages of small cells in place
 of the tree would leave about 10 ps (est.). The write bus from the partition input
 flops reaches each bit's 12 macro pins (one per pair) within the cycle. Hold
-into the SRAMs may need a few buffers on the nearest pairs. In the layouts of
-record the partition's worst hold path at FF is one of these, from
-``u_write_path.write_data[165]`` into the ``u_high`` macro of ``g_pair[0]``,
-with +6.5 ps (run 026, est.).
+into the SRAMs may need a few buffers on the nearest pairs. In release 1.4's
+partition the worst hold path at FF is one of these, from
+``u_write_path.write_data[115]`` into the ``u_low`` macro of ``g_pair[0]``,
+with +6.6 ps (run 040, est.).
 
 Power grid and IR drop
 ----------------------
@@ -700,13 +727,12 @@ comes from the workload run's activity.
 
 The sign-off analysis counts more than that. It adds these figures to each
 SRAM's power from its Liberty view on the workload (3.0 mW), so a 256x128
-draws 5.0 mW and a 256x64 4.19 mW (estimates), and it gives each partition at the top
-its own whole run's power. In the layouts of record a partition draws
-124.33 mW and the top carries 513.68 mW
-(run 026, estimates; 124.1 and 513.7 mW in run 020, and the split rows of
-run 022 drew 0.24 mW more a partition). The analysis draws a partition's
-current from its M6 pins on the partition's middle line, x = 225.6 um in the
-die, so the top's grid is built around that line (runs 016 and 021):
+draws 5.0 mW and a 256x64 4.19 mW (estimates), and it gives each partition
+at the top its own whole run's power. In release 1.4's layouts a partition
+draws 124.46 mW and the top carries 513.82 mW (run 040, estimates). The
+analysis draws a partition's current from its M6 pins on the partition's
+middle line, x = 225.6 um in the die, so the top's grid is built around that
+line (runs 016 and 021):
 
 - over the partitions, besides the 40 um set, a VDD M7 strap on their middle
   line and a VSS strap 0.8 um either side of it, so that ten VDD and eleven
@@ -740,8 +766,8 @@ its 2.0%. The M9 straps also stood 1.0 um west of their bumps, since the
 grid generator's offset places a strap's centre, and they are now centred.
 The strip's M5 straps went from 10.8 to 5.4 um because, with the middle line
 fed, the clock root buffers in the strip became the worst point on VDD. The
-top's own check, fed at the bumps, reads VDD 1.34% and VSS
-1.34% against its 2.0% (run 026, estimates). Run 021 read
+top's own check, fed at the bumps, reads VDD 1.34% and VSS 1.34% against
+its 2.0% (run 040, estimates). Run 021 read
 1.34% and 1.33% (estimates) on the new grid with run 020's partition.
 
 The partition's own analysis is fed only at the M6 points under the top's
@@ -750,13 +776,11 @@ M7 straps, so the drop along its M6 straps between them is counted in its
 spacing. At a 100 um pitch it was estimated at about 8 mV, 1.2%, which
 would break the partition's share alone. At 40 um the sign-off check fed at
 those points (350 of VDD and 385 of VSS, unchanged by run 021's grid) reads
-VDD 0.78% and VSS
-0.75%, against 0.34% fed at
-every M6 pin (run 026, estimates; 0.76% and 0.28% in run 020). The configuration is
+VDD 0.78% and VSS 0.75%, against VDD 0.33% and VSS 0.30% fed at every M6
+pin (run 040, estimates). The configuration is
 ``signoff/psb_partition_feed.toml``, written by ``make partition-feed`` from
-the top's floorplan. With the top's drop the levels add to
-2.12% on VDD and 2.09% on
-VSS, against 3% (estimates; 2.67% and 2.75% in run 020).
+the top's floorplan. With the top's drop the levels add to 2.12% on VDD and
+2.09% on VSS, against 3% (run 040, estimates).
 
 Scan and modes
 --------------
@@ -777,16 +801,15 @@ Scan and modes
 
 Both levels have full scan with chains of at most 400 flops, and no chain
 crosses a partition boundary. A partition has 12 chains of 227 and 228
-flops for its 2,725 registers (run 020, and the same on the split rows), so
-it has room up to 4,800. The top
-has 16 chains of its own: chain 8 holds the 80 scan flops of the ``apb_clk``
-domain, so that no chain changes clock, and 15 share the 5,340 scan flops
-of ``core_clk``, 356 each (run 020). The plan's 12 top chains came from an
-estimate of 2,000 top flops; the measured 5,426 registers (mostly the
-dispatch tables) needed four more. The top's 64 scan inputs and outputs are its 16
-chains and the 12 of each partition, wired straight through. Scan flops
-are swapped in after the floorplan and stitched by location after a first
-global placement.
+flops for its 2,725 registers, so it has room up to 4,800. The top has 16
+chains of its own: chain 8 holds the 80 scan flops of the ``apb_clk``
+domain, so that no chain changes clock, and 15 share the 5,341 scan flops
+of ``core_clk``, 356 each and 357 in chain 15 (run 040). The plan's 12 top
+chains came from an estimate of 2,000 top flops, and the measured 5,427
+registers (mostly the dispatch tables) needed four more. The top's 64 scan
+inputs and outputs are its 16 chains and the 12 of each partition, wired
+straight through. Scan flops are swapped in after the floorplan and stitched
+by location after a first global placement.
 
 ASAP7 scan flops have no asynchronous reset, so every flop except those of
 the reset synchronizers has a synchronous reset or none, and datapath flops
@@ -858,8 +881,8 @@ Spare cells
 
 Both levels carry spare cells for later metal-only changes, about 2% of
 their synthesized cells: 153 in the partition (7,662 synthesized) and 272 at
-the top (13,542). They stand in clusters of 17 beside the logic that a
-change is most likely to touch, found by instance name after global
+the top (13,278, run 040). They stand in clusters of 17 beside the logic
+that a change is most likely to touch, found by instance name after global
 placement: two clusters at each sequencer and each gearbox and one at the
 read path in the partition, and five at the ingress, five at the allocator
 and three at each queue at the top (``SPARE_CLUSTERS``,
@@ -913,12 +936,13 @@ failing test.
 Measured figures
 ----------------
 
-Figures from runs, with the run that produced them. The layouts of record
-are those of run 026, built from commit e15cdc3, with the
-partition's rows split around the standard cells, the top's grid of
-run 021 and the sign-off extraction in the flow (run 025). SRAM-based
-figures (timing into and out of the SRAMs, power, IR drop) rest on the
-fakeram model's typical view and are estimates.
+Figures from runs, with the run that produced them. The shipped layouts are
+those of release 1.4, signed off in run 040 at commit 1025288: the top laid
+out again with the APB register file's change and a budget latency of
+310 ps, and the partition's layout of release 1.3 (run 038), which run 040
+built again to a byte-equal database. SRAM-based figures (timing into and out
+of the SRAMs, power, IR drop) rest on the fakeram model's typical view and
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -940,26 +964,61 @@ fakeram model's typical view and are estimates.
      - 421.3 x 811.4 um
      - run 020, unchanged since
    * - setup at SS and hold at FF, partition
-     - +43.3 ps / +6.5 ps (est.)
-     - run 026, sign-off
+     - +77.5 ps / +6.6 ps (est.)
+     - run 040, sign-off
    * - setup at SS and hold at FF, top
-     - +41.4 / +7.0 ps
-     - run 026, sign-off
+     - +41.4 / +7.3 ps
+     - run 040, sign-off
    * - setup at SS and hold at FF, flat
-     - +11.7 ps / +6.5 ps (est.)
-     - run 026, ``make flat-timing``
+     - +22.6 ps / +6.6 ps (est.)
+     - run 040, ``make flat-timing``
    * - partition insertion and skew at SS
-     - 345.3 ps, 36.3 ps
-     - run 026, ``make clock-report``
+     - 351.3 ps, 33.8 ps
+     - run 040, ``make clock-report``
+   * - top insertion and skew at SS
+     - 570.9 ps, 35.9 ps
+     - run 040, ``make clock-report``
    * - flat insertion and skew at SS
-     - 564.0 ps, 47.2 ps
-     - run 026, ``make clock-report``
+     - 579.1 ps, 69.3 ps
+     - run 040, ``make clock-report``
+   * - hold cells, share of cell area: partition, top, flat
+     - 5.78%, 7.82%, 6.38%
+     - run 040, ``make clock-report``
+   * - SLVT share of cells: partition, top, flat
+     - 12.1%, 4.3%, 9.9%
+     - run 040, sign-off
    * - power, partition and top (estimate)
-     - 124.33 mW, 513.68 mW
-     - run 026, sign-off
+     - 124.46 mW, 513.82 mW
+     - run 040, sign-off
    * - static IR drop, partition (estimate)
-     - 0.34% fed at every M6 pin, VDD 0.78% and VSS 0.75% fed under the top's M7 straps
-     - run 026, sign-off
+     - VDD 0.33% and VSS 0.30% fed at every M6 pin, VDD 0.78% and VSS 0.75% fed under the top's M7 straps
+     - run 040, sign-off
    * - static IR drop, top (estimate)
      - VDD 1.34%, VSS 1.34%
-     - run 026, sign-off
+     - run 040, sign-off
+
+The layouts that earlier releases shipped gave these figures, for comparison
+only:
+
+.. list-table:: Earlier layouts (history)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 026, release 1.1
+     - run 038, release 1.3
+   * - setup at SS and hold at FF, partition
+     - +43.3 ps / +6.5 ps (est.)
+     - as release 1.4
+   * - setup at SS and hold at FF, top
+     - +41.4 / +7.0 ps
+     - +34.8 / +7.2 ps
+   * - setup at SS and hold at FF, flat
+     - +11.7 ps / +6.5 ps (est.), timed with the constraints read before the parasitics (run 033)
+     - +45.6 ps / +6.6 ps (est.)
+   * - flat insertion and skew at SS
+     - 564.0 ps, 47.2 ps
+     - 583.5 ps, 89.0 ps
+   * - power, partition and top (estimate)
+     - 124.33 mW, 513.68 mW
+     - 124.46 mW, 514.16 mW
