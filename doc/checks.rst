@@ -89,12 +89,15 @@ back to back". With the new rule it passed on the trial and failed on a copy
 of the trial's DEF with one pair moved onto its neighbour (run 022).
 
 The timing scripts use the router's timer, whose own commands stay in
-``tools/`` (see ``tools/README.rst``). Results are given for run 020, the
-last run whose checks are all recorded, with the partition's rows of record
-and the top's old grid, and for run 026, the sign-off run of the layouts
-of record (commit e15cdc3). Figures of the checks' first runs, on the
-partition of run 011 and the first routed top, are no longer given, except
-where a check was seen to fail.
+``tools/`` (see ``tools/README.rst``). The results below are those of run
+040, which signed off the layouts of record, release 1.4's
+(``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=040`` at commit
+1025288). Its top was laid out again, and its partition is release 1.3's.
+Two earlier runs stay beside it as history: run 026, the sign-off run of
+release 1.1's layouts (commit e15cdc3), and run 020, on the top's old
+grid. Where a table would grow too wide, only run 026 is kept. Figures of
+the checks' first runs, on the partition of run 011 and the first routed
+top, are no longer given, except where a check was seen to fail.
 
 Flat timing
 -----------
@@ -111,44 +114,74 @@ their own Liberty models.
 
 A session fails on negative setup or hold slack, on a driver with loads that
 no SPEF annotates, and, in the functional mode, when a partition has no
-boundary path in either direction. A boundary path starts at a register on
-one side of a partition pin and ends at a register on the other. Each
-session writes the ten worst setup and hold paths, the worst path through
-each partition's pins and a table of where the time of each late register
-goes (``build/checks/flat_timing/MODE_CORNER/``). Each partition has 487
+boundary path in either direction or one direction of the APB crossing has
+no path timed. A boundary path starts at a register on one side of a
+partition pin and ends at a register on the other. Each session writes the
+ten worst setup and hold paths, the worst path through each partition's pins
+and a table of where the time of each late register goes (``build/checks/flat_timing/MODE_CORNER/``). Each partition has 487
 boundary paths for each check, 401 into it (the ``wr_``, ``prog_``,
 ``done_credit``, ``cfg_`` and reset pins) and 86 out of it
 (``prog_credit``, ``free_`` and ``done_``).
+
+The APB crossing is timed too. The constraints of both modes bound the
+paths between ``apb_clk`` and ``core_clk`` to one core period (941 ps) each
+way, without clock latency, because each side loads the other's held words
+two edges after its first synchronizer stage can catch the handshake. Each
+session counts the paths from ``apb_clk`` to ``core_clk`` and from
+``core_clk`` to ``apb_clk`` (one for each endpoint), gives the worst setup
+slack of each direction, and writes the three worst of each to
+``crossing_paths.rpt``. The crossing into ``core_clk`` also sets the shift
+mode's setup WNS at both corners in run 040.
 
 .. list-table:: Flat timing (ps)
    :header-rows: 1
 
    * - figure
-     - run 020
+     - run 040
      - run 026
+     - run 020
    * - ``func`` setup WNS at SS
-     - +6.5
+     - +22.6
      - +11.7
+     - +6.5
    * - ``func`` hold WNS at FF
-     - +7.3
+     - +6.6 (est.)
      - +6.5 (est.)
+     - +7.3
    * - ``shift`` setup WNS at SS
-     - +153.6
+     - +157.4
      - +136.0
+     - +153.6
    * - ``shift`` hold WNS at FF
-     - +7.3
+     - +6.6 (est.)
      - +6.5 (est.)
+     - +7.3
    * - boundary paths that pass
      - 1,948 of 1,948
      - 1,948
+     - 1,948 of 1,948
    * - worst boundary setup at SS, hold at FF
-     - +80.7, +55.3
+     - +46.7, +54.7
      - +68.8, +53.1
+     - +80.7, +55.3
+   * - APB crossing into ``core_clk``, SS
+     - 108 paths, +157.4
+     - not reported
+     - not reported
+   * - APB crossing into ``apb_clk``, SS
+     - 36 paths, +755.3
+     - not reported
+     - not reported
+   * - APB crossing into ``core_clk``; ``apb_clk``, FF
+     - +544.7; +853.6
+     - not reported
+     - not reported
    * - verdict
      - PASS, 4 of 4 sessions
      - PASS
+     - PASS, 4 of 4 sessions
 
-Seen to fail, three times:
+Seen to fail, four times:
 
 - With the partition's SPEF edited so that the root net of its clock tree
   (``clknet_0_core_clk``) had 100 times its wire resistance, and that file
@@ -165,6 +198,9 @@ Seen to fail, three times:
   has kept 20 ps more margin on the core clock's input ports since, and 40 ps
   on its output ports since run 021, where the same offset left them holding
   flat by only 1.1 to 7.9 ps.
+- With ``apb_clk`` and ``core_clk`` declared asynchronous, no crossing path
+  was timed either way, and the functional mode failed with ``no path timed
+  from apb_clk to core_clk``.
 
 Clock report
 ------------
@@ -197,37 +233,36 @@ Every pin's arrival is listed in
    :header-rows: 1
 
    * - level
-     - insertion, run 020
+     - insertion, run 040
      - run 026
-     - skew, run 020
+     - skew, run 040
      - run 026
-     - hold buffers, run 020
+     - hold buffers, run 040
      - run 026
    * - ``psb_partition``
-     - 341.0 ps
+     - 351.3 ps
      - 345.3 ps
-     - 31.2 ps
+     - 33.8 ps
      - 36.3 ps
-     - 8.32%
+     - 5.78%
      - 9.68%
    * - ``laumontite_psb``
-     - not recorded
+     - 570.9 ps
      - 564.0 ps
-     - 50.4 ps
+     - 35.9 ps
      - 47.2 ps
-     - 6.74%
+     - 7.82%
      - 5.28%
    * - flat
-     - 560.3 ps
+     - 579.1 ps
      - 564.0 ps
-     - 64.9 ps
+     - 69.3 ps
      - 47.2 ps
-     - 7.83%
+     - 6.38%
      - 8.39%
 
-At FF the flat insertion was 340.7 ps in run 020 and is
-366.7 ps in run 026. Run 020's report passed all six
-sessions, and run 026's verdict is PASS.
+At FF the flat insertion is 356.9 ps and the flat skew 42.6 ps (366.7 ps of
+insertion in run 026). All six sessions of run 040 passed.
 
 Seen to fail: the partition's SPEF with 200 times the wire resistance on one
 leaf net of its clock tree (``clknet_leaf_15_core_clk``, which clocks the
@@ -243,36 +278,39 @@ Targets of the netlists and DEFs
 
 .. list-table:: Targets
    :header-rows: 1
-   :widths: 18 46 18 18
+   :widths: 18 42 22 18
 
    * - check
      - rule
-     - run 020
+     - run 040
      - run 026
    * - SLVT share
      - SLVT cells over all standard cells of each final netlist, at most 28%; the flat design counts four partitions
-     - pass
+     - 12.1% psb_partition (1,853 of 15,363 cells), 4.3% laumontite_psb (1,022 of 23,937), 9.9% flat (8,434 of 85,389)
      - 9.0% psb_partition, 3.5% laumontite_psb, 7.6% flat
    * - partition aspect
      - width over height of the partition's die, 2.0 within 10%
-     - 354.5 x 189.8 um, 1.87: pass
-     - outline unchanged, 1.87
+     - 354.5 x 189.8 um, 1.87
+     - 354.5 x 189.8 um, 1.87
    * - channels
      - vertical gap between neighbouring partitions in the top DEF, at most 12 um, with no cell in it but taps and fill
-     - three channels of 11.982 um: pass
-     - outline unchanged, 11.982 um
+     - three channels of 11.982 um, no cell in them
+     - three channels of 11.982 um
    * - scan chains, partition
      - traced from ``scan_in[i]`` through scan inputs, buffers and inverters to ``scan_out[i]``; at most 400 flops; every scan flop on one chain
-     - 12 chains of 227 and 228 flops, 2,725 flops: pass
-     - 12 chains of 227 to 228 flops, 2725 flops, none crossing a partition boundary
+     - 12 chains of 227 to 228 flops, 2,725 flops, 18 spare flops tied off
+     - 12 chains of 227 to 228 flops, 2,725 flops
    * - scan chains, top
      - as above, through the partition pins, and no chain holding flops of two levels or two partitions
-     - 64 chains of 80 to 356 flops, 16,320 flops: pass
-     - 64 chains of 80 to 356 flops, 16320 flops, none crossing a partition boundary
+     - 64 chains of 80 to 357 flops, 16,321 flops, none crossing a partition boundary, 104 spare flops tied off
+     - 64 chains of 80 to 356 flops, 16,320 flops, none crossing a partition boundary
    * - power sources
      - the feed points under ``[power]`` in ``signoff/laumontite_psb.toml``, a copy, equal those that the top's floorplan writes from the bump list to ``power_sources.toml``
-     - 528 VDD and 480 VSS points: pass
-     - pass, 384 VDD and 384 VSS points match (384 VDD and 384 VSS points since run 021)
+     - 384 VDD and 384 VSS points, none missing or extra
+     - 384 VDD and 384 VSS points match
+
+Every check passed in run 040. The top's grid has had 384 VDD and 384 VSS
+feed points since run 021, and had 528 and 480 before it.
 
 The chain tracer follows a flop's output through buffers and inverters, up
 to 64 levels deep, to the next scan input. It followed 8 levels until the
@@ -322,18 +360,23 @@ inverts, and some chains also pass inverters of the functional logic.
    * - design
      - chains
      - flops a chain
-     - run 020
+     - result, run 040
      - run 026
+     - run 020
    * - ``psb_partition`` alone (24 SRAM models)
      - 12
      - 227 to 228
-     - 12 passed
      - 12 of 12 chains pass
+     - 12 of 12 chains pass
+     - 12 passed
    * - ``laumontite_psb`` with its four partitions
      - 64
-     - 80 to 356
-     - 64 passed
+     - 80 to 357
      - 64 of 64 chains pass
+     - 64 of 64 chains pass
+     - 64 passed
+
+The top's longest chain held 356 flops in runs 020 and 026.
 
 Seen to fail: the netlist with chain 3 cut (as above) passed 11 chains and
 failed chain 3, whose pattern never reached ``scan_out[3]``.
@@ -357,23 +400,27 @@ without their timing.
    * - design
      - control outputs
      - samples after reset
-     - unknown, run 020
+     - unknown, run 040
      - run 026
+     - run 020
    * - ``laumontite_psb`` RTL
      - 21
      - 72
      - 0
-     - 0 unknown in 72 samples
+     - 0
+     - 0
    * - ``psb_partition`` RTL
      - 7
      - 43
      - 0
-     - 0 unknown in 43 samples
+     - 0
+     - 0
    * - ``psb_partition`` final netlist
      - 7
      - 43
      - 0
-     - 0 unknown in 43 samples
+     - 0
+     - 0
 
 The internal assertions are not part of the RTL. They live in
 ``tb/checks/``, are bound only into the bench's own runs, and are kept off
@@ -471,9 +518,11 @@ The resolution fails before that when a line of the committed SDC still
 names the sign-off installation's procedures after the known lines have been
 replaced, or when a clock has no reference register.
 
-It first ran in full in run 023 (8 of 8 files read without a message). In
-run 026, 8 of 8 files read without a message. It was seen to fail when it was written, on
-a copy of the partition's constraints with one port misspelt::
+It first ran in full in run 023, where all eight files read without a
+message. In run 040 the top's four files read without a message. The
+partition's four were not read again in that run, because their inputs had
+not changed. The check was seen to fail when it was written, on a copy of
+the partition's constraints with one port misspelt::
 
    FAIL psb_partition_func.sdc: messages while reading
    Warning 366: ... line 47, port 'chx*_cmd_ready' not found.
