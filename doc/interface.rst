@@ -683,9 +683,8 @@ Timing promises
 These hold without contention from other programs, with the ready inputs
 high unless stated, and are checked by the testbench. The other channel of
 the partition reading at the same time is not contention for P4. The
-testbench does not yet check the bounds that P2 gives for a tag-rejected
-program, P3 for a busy channel and P7 for a program behind descriptors with
-plane mask 00.
+testbench does not yet check the bounds that P3 gives for a busy channel
+and P7 for a program behind descriptors with plane mask 00.
 
 .. list-table::
    :header-rows: 1
