@@ -25,8 +25,9 @@ marked as an estimate: timing into and out of the SRAMs, power and IR drop.
 Release 1.4
 -----------
 
-Release 1.4 (run 040) changes the top's APB register file and lays the top
-out again. It replaces release 1.3. For the chip:
+Release 1.4 (tag ``v1.4``, released by run 041, figures of run 040) changes
+the top's APB register file and lays the top out again. It replaces release
+1.3. For the chip:
 
 * The register file's acknowledge now follows the request alone and is not
   reset, so an APB read that the core answered before a core reset ends with

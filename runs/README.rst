@@ -798,3 +798,11 @@ are in the run's record.
      - n/a
      - 0
      - 3611.6
+   * - 041_release (both levels from a clean checkout and an empty build folder, --release, SIGNOFF PASS at both; tag v1.4)
+     - final
+     - +41.4
+     - 0
+     - +6.6 (est.)
+     - n/a
+     - 0
+     - n/r

@@ -10,7 +10,7 @@ hardened partition, `psb_partition`, each serving two channels with 12 bank
 pairs (24 SRAM macros, 96 KiB). The top holds two more SRAMs for the
 descriptor and completion queues, 98 macros in all.
 
-![Routed top level of release 1.3 (run 037, before fill): the west strip and four partitions, north to south](doc/images/laumontite_psb.png)
+![Routed top level of release 1.4 (run 040, before fill): the west strip and four partitions, north to south](doc/images/laumontite_psb.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); integration notes are in
@@ -20,67 +20,76 @@ in [doc/model.rst](doc/model.rst).
 
 ## Status
 
-**Release 1.3 is commit `5226983` (tag `v1.3`), signed off from a clean
-checkout.** It is a new layout of both levels, built by make from RTL that
-carries release 1.2's write-protect rule, and it keeps every pin and both
-LEF files of release 1.2.1, which chip integration holds. What changed, and
-why (issue 17, [doc/integration.rst](doc/integration.rst), Release 1.3):
+**Release 1.4 is commit `bfaf77b` (tag `v1.4`), signed off from a clean
+checkout.** It mends the APB crossing between `apb_clk` and `core_clk` and
+lays the top out again. The partition's layout is release 1.3's, and both
+LEF files stay those of release 1.2.1, which chip integration holds. What
+changed, and why ([doc/integration.rst](doc/integration.rst), Release 1.4;
+review rows AX-01 and AX-02; [runs/040_record.rst](runs/040_record.rst)):
 
-- The write-protect patches are in `rtl/` and `tb/`; the ECO copy left main.
-- Every pin is placed from a committed pin file (`pins/`), written from
-  release 1.2.1's LEF, so both LEF files stay byte for byte.
-- The top's synthesis, floorplan, placement and tree builder read a budget
-  view of the partition written from its pin file and constraints, not the
-  partition's own views, so that the top does not move with the partition's
-  layout (review row RL-05, run 037); its tree is built to the partitions'
-  late internal latency and balanced to them at SS and FF.
-- Both levels carry spare cells for later metal-only changes: 153 in 9
-  clusters in the partition, 272 in 16 at the top.
-- The partition's west-edge hold budget is -15 ps, derived from the designed
-  band; its hold cells fell from 9.67% to 5.78% of its cell area.
+- The APB register file's acknowledge follows the request alone and is not
+  reset, so an answer that the core gave before a core reset is held until
+  the bridge has taken it. Before, the reset made the core perform the
+  access again and reload the answer while the bridge could still load it.
+- A `request_ready` flop makes the register file sample the bridge's held
+  address, direction and data two core edges after the request's first
+  synchronizer stage, as the bridge samples the answer. An access takes one
+  `core_clk` cycle more (6 `apb_clk` cycles at worst in `make test`, P8
+  allows 12).
+- The bench's `apb_reset` run sweeps a 3 ns core reset over 81 offsets after
+  a read's acknowledge reaches the bridge, and two assertions hold the
+  crossing's words. On release 1.3's RTL 134 of the 162 reads fail and both
+  assertions fire.
+- The top's budget view carries the partition's midpoint latency (310 ps).
+  With the late latency (340 ps) the new netlist's tree came late, the
+  balance delayed the partitions, and the insertion reached 638 ps.
+- `make flat-timing` gives the routed setup slack of the APB crossing each
+  way, and `make equivalence-top` tries the top's netlist against its RTL.
+- The interface specification states the `host_desc_ready` and `host_cpl`
+  rates that the design keeps and closes eight gaps at the ports. The
+  integration notes and the plan give the shipped layout's figures.
 
-In a clean clone of `5226983` with `build` linked to an empty folder, an
+In a clean clone of `bfaf77b` with `build` linked to an empty folder, an
 empty HOME and no environment but PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE,
-`make signoff SIGNOFF_FLAGS=--release HANDOFF_RUN=039` (run 039,
-[runs/039_release.rst](runs/039_release.rst)) built both levels, the
-hand-off and every check in 106 minutes and gave SIGNOFF PASS for
-`psb_partition` and `laumontite_psb`, the partition's DR-10 ir check, both
-LEF files equal to release 1.2.1's, and every own check, with make's exit
-status 0. The hand-off's checksums are in
-[runs/release_1.3_handoff.digests](runs/release_1.3_handoff.digests).
+`make signoff SIGNOFF_FLAGS=--release HANDOFF_RUN=041` (run 041,
+[runs/041_release.rst](runs/041_release.rst)) built both levels, the
+hand-off and every check in 49 minutes and gave SIGNOFF PASS for
+`psb_partition` and `laumontite_psb` (the `record` check within 2% at both),
+the partition's DR-10 ir check, both LEF files equal to release 1.2.1's, and
+every own check, with make's exit status 0. The hand-off's checksums are in
+[runs/release_1.4_handoff.digests](runs/release_1.4_handoff.digests); the
+partition's files equal release 1.3's.
 
 | target (specification) | partition | top | flat, both levels | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +77.5 ps | +34.8 ps | +45.6 ps | sign-off `slack`; `make flat-timing` |
-| hold at SS and FF, 10 ps uncertainty | +24.0 ps / +6.6 ps (est.) | +21.5 / +7.2 ps | +21.5 ps / +6.6 ps (est.) | sign-off `slack`; `make flat-timing` |
-| shift mode (10 ns), setup at SS | +5,579.5 ps | +150.8 ps | +145.6 ps | sign-off `slack`; `make flat-timing` |
-| port budgets: host 500 ps, channel 380 ps, APB 5 ns | met | met | met; boundary setup +98.0 ps, hold at FF +53.9 ps or more | `sdc` and `slack` checks, flat boundary paths |
-| SLVT at most 28% of cells | 12.1% | 6.2% | 10.4% | `make checks` |
-| insertion delay at most 600 ps (SS) | 351.3 ps | 583.5 ps | 583.5 ps | `make clock-report` |
-| skew at most 100 ps flat, 80 ps within a level (SS) | 33.8 ps | 52.8 ps | 89.0 ps | `make clock-report` |
-| hold buffers under 10% of cell area | 5.78% | 7.58% | 6.32% | `make clock-report` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 941 ps, 30 ps uncertainty | +77.5 ps | +41.4 ps | +22.6 ps | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF, 10 ps uncertainty | +24.0 ps / +6.6 ps (est.) | +23.6 / +7.3 ps | +23.6 ps / +6.6 ps (est.) | sign-off `slack`; `make flat-timing` |
+| shift mode (10 ns), setup at SS | +5,579.5 ps | +157.7 ps | +157.4 ps | sign-off `slack`; `make flat-timing` |
+| port budgets: host 500 ps, channel 380 ps, APB 5 ns | met | met | met; boundary setup +46.7 ps, hold at FF +54.7 ps or more | `sdc` and `slack` checks, flat boundary paths |
+| APB crossing, one core period each way (routed, SS) | | +157.4 ps into `core_clk`, +755.3 ps into `apb_clk` | | `make flat-timing` |
+| SLVT at most 28% of cells | 12.1% | 4.3% | 9.9% | `make checks` |
+| insertion delay at most 600 ps (SS) | 351.3 ps | 570.9 ps | 579.1 ps | `make clock-report` |
+| skew at most 100 ps flat, 80 ps within a level (SS) | 33.8 ps | 35.9 ps | 69.3 ps | `make clock-report` |
+| hold buffers under 10% of cell area | 5.78% | 7.82% | 6.38% | `make clock-report` |
 | static IR drop: 1.0% partition, 2.0% top, 3% a rail (est.) | 0.33% fed at every M6 pin; VDD 0.78%, VSS 0.75% fed under the top's M7 straps (DR-10) | VDD 1.34%, VSS 1.34% | VDD 2.12%, VSS 2.09% (sum of the levels) | sign-off `ir` checks |
 | die area goal: 68,000 um2 partition, 345,000 um2 top | 67,290 um2 | 341,817 um2 | | sign-off `goals` |
 | pins, pin order, outline and LEF of release 1.2.1 kept | kept, LEF equal | kept, LEF equal | | `make check-lef`; hand-off digests |
 | partition about twice as wide as tall, 53% at the floorplan | 354.5 x 189.8 um, 1.87 wide to 1 tall | | | `make checks`, layout check |
 | channels between partitions at most 12 um | | 11.98 um | | `make checks` |
-| scan chains at most 400 flops, none crossing a partition | 227 to 228 | 80 to 356 | | `make checks`, `make scan-sim` |
+| scan chains at most 400 flops, none crossing a partition | 227 to 228 | 80 to 357 | | `make checks`, `make scan-sim` |
 | one beat a cycle while slots are free, one program in 16 failing | | | 1000 per mille | bench `workload` |
 | no reserved slot lost | | | 0 | bench `workload` |
 | write latency (P1) and read latency (P9) at most 6 cycles | | | P1 4 cycles, P9 5 cycles, worst over the 12 runs | `make test`, checkers in `tb/checks` |
-| power on the sustained workload (est.) | 124.46 mW | 514.16 mW, the four partitions included | | sign-off `power` |
-| cells (planned 24,000 a partition, 14,000 top) | 7,662 synthesized | 13,203 synthesized; 43,509 over both levels | | sign-off `size`, `levels` |
+| power on the sustained workload (est.) | 124.46 mW | 513.82 mW, the four partitions included | | sign-off `power` |
+| cells (planned 24,000 a partition, 14,000 top) | 7,662 synthesized | 13,278 synthesized; 43,584 over both levels | | sign-off `size`, `levels` |
 | spare cells | 153 in 9 clusters | 272 in 16 clusters | 884 | `make clock-report`, [doc/integration.rst](doc/integration.rst) |
 | router violations, DRC, LVS | 0, clean (137 of 684 windows), clean | 0, clean (706 of 3,526 windows), clean | | sign-off runs |
 
-The figures are those of run 038 (`make signoff SIGNOFF_FLAGS=--record` at
-`bb9b60c` on run 037's layouts), which the release run 039 repeated
-(its `record` check within 2% at both levels, its 52 hand-off files equal
-to run 038's, digest for digest). No design target is missed; the aims of issue 17 that are
-missed are under Open. Release 1.2.1's figures stand beside these in
-[runs/038_record.rst](runs/038_record.rst); release 1.2.1 is commit
-`bbcf7bc` (tag `v1.2.1`), the write-protect ECO on release 1.1's layouts,
-signed off in run 032.
+The figures are those of run 040 (`make signoff SIGNOFF_FLAGS=--record` at
+`1025288`, [runs/040_record.rst](runs/040_record.rst)), which the release
+run 041 repeated. No design target is missed; the aims that are missed are
+under Open. Release 1.3's figures stand beside these in the run 040 record;
+release 1.3 is commit `5226983` (tag `v1.3`).
 
 ### Closed
 
@@ -89,49 +98,40 @@ signed off in run 032.
   release 1.1's partition views before any top stage reads them, and the
   clean-checkout release run from an empty build folder (run 032, SIGNOFF
   PASS at both levels, make's exit status 0), tag `v1.2.1`.
-- Release 1.3 (issue 17), tag `v1.3`, released by run 039:
-  - The write-protect patches applied to `rtl/` and `tb/` in one commit
-    (`a7a7143`); both then equal release 1.2.1's ECO copy (`diff -r` against
-    what `make eco-sources` writes at `245b805`, whose sources `v1.2.1`
-    keeps, is empty). The ECO copy, its
-    make rules, scripts, flow stages and configurations left main.
-  - `make test`: twelve runs pass, the workload gives 1000 per mille with no
-    reserved slot lost, P1 4 and P9 5 cycles. The sign-off command's design,
-    bench, coverage and mutants checks pass on the base configurations:
-    mutants 96.7% in the partition and 93.3% at the top, equal to the ECO
-    configuration's. The one new survivor (the sequencer's confirm-wait on a
-    stuck `command_empty`) got a case, `model_confirm_stray_even`, seen to
-    fail on that mutant.
-  - Pin files of both levels (`pins/`, written by `scripts/pin_file.py` from
-    release 1.2.1's LEF); the floorplans place every pin from them and stop
-    on a port without a row or a row without a port. Both LEF files of the
-    new layouts equal release 1.2.1's (`make check-lef`).
-  - Spare cells: 153 in the partition (9 clusters), 272 at the top (16),
-    placed after global placement and fixed, tied off, counted apart; the
-    sign-off command's structure, equiv and rtl checks and the equivalence
-    proof pass with them.
-  - The west-edge hold budget of -15 ps, derived from the designed band; the
-    partition's hold cells fell from 9.67% to 5.78% of its cell area and its
-    setup at SS rose from +44.4 to +77.5 ps (runs 035 and 038).
-  - Stability (review row RL-05, runs 034 and 037): the top's synthesis,
-    floorplan, placement and tree builder read the partition's budget view
-    (`scripts/budget_view.py`, `make budget-view`), written from
-    `pins/psb_partition.csv` and `constraints/psb_partition_func.sdc`. Over
-    partitions built with hold margins of 3, 4 and 5 ps the top's netlist,
-    placement and tree are byte-equal, the top's own setup at SS spreads over
-    6.0 ps (was 24.5) and flat setup over 4.3 ps (was 22.3).
-  - The RL-04 split (`make path-split`, run 033): the project's own flat
-    timing had read the constraints before the parasitics, which cost release
-    1.2's flat figure 21.8 ps; flat setup at SS is now +45.6 ps against the
-    top's own +34.8 ps.
-  - Sign-off of the layouts recorded (run 038) and the clean-checkout release
-    run from an empty build folder (run 039): SIGNOFF PASS at both levels,
-    the DR-10 feed, `check-lef` and every own check, make's exit status 0;
-    the hand-off's checksums in `runs/release_1.3_handoff.digests`.
-  - Faults found on the way: the hold trim of the ECO stage stopped on a hold
-    cell in a path to an output port (`9e3c396`); the own checks counted
-    spare cells as unannotated drivers and tied spare flops as chain breaks
-    (`c79ba51`, `bdab42c`).
+- Release 1.3 (issue 17), tag `v1.3`, released by run 039: the
+  write-protect rule in `rtl/` and `tb/`, pin files of both levels with both
+  LEF files equal to release 1.2.1's, spare cells at both levels, the -15 ps
+  west-edge hold budget, and the top's budget view (review row RL-05), as
+  the README at the tag lists them.
+- Release 1.4 (issues 26 and 27), tag `v1.4`:
+  - The APB register file holds its answer through a core reset and samples
+    the held words two core edges after the request's first synchronizer
+    stage (`0736ba1`, review rows AX-01 and AX-02). `make test`: twelve runs
+    pass; the `apb_reset` run's sweep (`e00a252`) and the assertions
+    `answer_held` and `words_settled` fail on release 1.3's RTL (134 of 162
+    reads, 79 and 416 firings) and pass now. The sign-off command's design,
+    bench, coverage and mutants checks pass on the top: lines 100%, branches
+    99.1%, mutants 93.3% (control 85.0%), the same five survivors as
+    release 1.3.
+  - The constraints' and the crossing configuration's reasons say what the
+    design does; the partition tree stage's comment gives the -15 ps budget
+    (its database byte-equal).
+  - The top laid out again with the budget latency at 310 ps (`1025288`),
+    recorded in run 040: SIGNOFF PASS at both levels, the DR-10 feed,
+    `check-lef` and every own check, make's exit status 0. The APB
+    crossing's routed setup slack is in `make flat-timing` (seen to fail
+    with the clocks declared asynchronous).
+  - The clean-checkout release run from an empty build folder (run 041):
+    SIGNOFF PASS at both levels under the release bars, every own check,
+    make's exit status 0, its 52 hand-off files equal to run 040's.
+  - The interface specification: `host_desc_ready` may fall for up to two
+    cycles while the descriptor queue refills its head, `host_cpl` drains a
+    backlog at two transfers in three cycles, and the gaps on descriptor
+    take-up, early beats, tag-rejected slots, a stopped `apb_clk`, the other
+    channel's reads, the next program on a busy channel, plane-mask-00 runs
+    and room for a rejected program are closed. The plan and review row
+    DR-01 follow. The integration notes and the plan give run 040's figures,
+    earlier ones only as history.
 - CI (`.ci/run`) with one copy of the bench, from a clean clone with an
   empty HOME and no environment but PATH, FLOW_HOME, PDK_ROOT and
   PYTHON_EXE: the bench, the sign-off command's lock, design, bench, coverage
@@ -145,26 +145,32 @@ signed off in run 032.
 
 ### Open
 
-Release 1.3 misses these aims of issue 17, with no limit broken:
+These aims are missed, with no limit broken:
 
-- Flat skew at SS is 89.0 ps against the aim of 47.2 ps (limit 100 ps),
-  and insertion 583.5 ps (limit 600 ps), run 037. The top's two SRAM clock
-  pins come about 40 ps after its registers, and once extracted the
-  partitions' registers come 10.9 to 31.5 ps before the top's at SS, where
-  the estimate had them within 4.6 ps, since it prices the M7 trunks as M6.
-  Moving the SRAMs' clock buffers to the registers' mean gave 54 to 57 ps of
-  flat skew but cost the host inputs 12 to 32 ps of setup and spread them
-  over 20 ps; it was not kept. Best figure: 89.0 ps with the flow of
-  record (runs 037 to 039), 54.3 ps with the SRAM balance (not released).
+- Flat skew at SS is 69.3 ps against the aim of 47.2 ps (limit 100 ps),
+  with insertion 579.1 ps (limit 600 ps), run 040. The balance buffers on
+  the top's own subtrees spread its registers over 448.0 to 579.1 ps at SS,
+  and the partitions' registers come 10.3 to 25.5 ps before the top's. In
+  release 1.3 it was 89.0 ps; moving the SRAMs' clock buffers to the
+  registers' mean gave 54.3 ps there but cost the host inputs up to 32 ps
+  of setup, and was not kept (run 037).
 - The top does not keep to the split of the 941 ps that the partition's
   constraints assume on the write bus and the APB configuration outputs
-  into partitions 0 and 3: on its placement they need up to 135 ps more
-  than their 500 ps. The design meets timing because the partitions' inputs
-  use far less than their side (flat, +98.0 ps or more into every partition
-  once routed), run 037.
-- At FF the partitions sit 6.2 to 24.6 ps before the top, outside the 5 ps
-  from which the -15 ps hold budget was derived (flat boundary hold still
-  holds by +53.9 ps or more in all four placements, run 037).
+  into partitions 0 and 3: on release 1.3's placement they needed up to
+  135 ps more than their 500 ps (run 037), and this was not measured again
+  on release 1.4's. Timing is met because the partitions' inputs use less
+  than their side: flat setup into every partition holds by +46.7 ps or
+  more (run 040, +98.0 ps in release 1.3).
+- At FF the partitions sit 0.7 to 16.0 ps before the top (run 040), partly
+  outside the 5 ps from which the -15 ps hold budget was derived; flat
+  boundary hold at FF holds by +54.7 ps or more in all four placements.
+- `make equivalence-top` (the top's final netlist against its RTL, with the
+  partition a black box) ends inconclusive: the equivalence checker found
+  no relation between the registers within its 1,800 s budget, on the final
+  and on the synthesized netlist (`4304977`). The top's netlist is held to
+  its RTL by the sign-off command's `rtl` check (a proof, with random cycles
+  where it is incomplete) and its `equiv` check, which pass in runs 040 and
+  041; the partition's own proof passes.
 
 Weaknesses that pass their limits, and what was not done:
 
@@ -202,9 +208,23 @@ Weaknesses that pass their limits, and what was not done:
   run 033, not measured on each layout; they steer only the top's synthesis,
   placement and tree, and every figure above is timed with the partition's
   own views.
-- `runs/signoff.csv` holds run 038's figures for the top's base
-  configuration, run 035's for the partition's (the same layout) and run
-  030's for the ECO configurations of release 1.2.1.
+- `runs/signoff.csv` holds run 040's figures for both levels' base
+  configurations (the partition's equal to runs 035 and 038) and run 030's
+  for the ECO configurations of release 1.2.1.
+- The APB sweep keeps each reset 5 ps off the `apb_clk` edge and off every
+  `core_clk` rising edge, because the mutants check's simulation took a
+  reset in the same time step as an `apb_clk` edge a cycle late; a reset
+  exactly on an edge is not simulated. Its offsets count from the edge at
+  which the bridge catches the acknowledge, which it takes from a read
+  without reset and checks on every read.
+- The testbench does not check the bounds that the interface specification
+  now gives for the next program on a busy channel (P3) and a program
+  behind plane-mask-00 descriptors (P7), nor the `host_cpl` rate of two in
+  three. A tag-rejected program's slots are judged by P2's 10 cycles from
+  `0bc895c` on, after release 1.4's runs.
+- The interface specification allows up to two `done_` credits a partition
+  at the boundary, where the RTL grants at most one, backed by the
+  partition's hold register.
 - The cell estimate of the plan (24,000 a partition) was corrected to the
   measured count rather than padded, and `BANK_PAIRS` is 12, so the design
   holds 98 macros rather than the 66 of the planned 8 pairs.
@@ -230,6 +250,7 @@ with a line `N passed, M failed`. Other targets:
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (see [doc/integration.rst](doc/integration.rst)); `HANDOFF_RUN` names the run in the manifest |
 | `make check-lef` | both hand-off LEF files compared with release 1.2.1's digests |
 | `make pin-files` | writes `pins/*.csv` from a released LEF (`PIN_SOURCE`, default `build/handoff`); commit what it writes |
+| `make equivalence-partition`, `make equivalence-top` | each level's latest netlist proved against its RTL (the top with the partition as a black box) |
 | `make bench-check-mutants` | the latency checkers run on two patched copies of the RTL, each of which must fail |
 | `make flat-timing clock-report checks scan-sim xprop` | the project's own checks ([doc/checks.rst](doc/checks.rst)) |
 | `make path-split` | the worst host path at SS for the top alone and flat, side by side |
@@ -243,9 +264,11 @@ function groups with mutants and coverage, the partition's flow through
 placement with the layout check and the equivalence proof, and the early
 sign-off check of both levels.
 
-Release 1.3 is `main` at tag `v1.3` (built so in run 039). Earlier
+Release 1.4 is tag `v1.4` (built so in run 041); `main` has moved on
+from it only in documents, the reference model's P2 lag for tag-rejected
+slots (`0bc895c`) and the top's equivalence job (`4304977`). Earlier
 releases build from their tags, each with its own files: `git
-checkout v1.2.1` (release 1.2.1, the write-protect ECO on release 1.1's
+checkout v1.3`, `v1.2.1` (release 1.2.1, the write-protect ECO on release 1.1's
 layouts), `v1.1` or `v1.0`, then `make signoff` with `build` linked to an
 empty folder. Release 1.2.1 was built so in run 032 and release 1.1's layout
 inputs in run 028. At `v1.2` the same command stops at the top's floorplan
