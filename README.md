@@ -93,17 +93,17 @@ release 1.3 is commit `5226983` (tag `v1.3`).
 
 ### Closed
 
-- Release 1.2.1 (issue 16): the top's configuration without its `[frozen]`
+- Release 1.2.1: the top's configuration without its `[frozen]`
   table, the `tool:` row and its stand-in removed, make's rules that build
   release 1.1's partition views before any top stage reads them, and the
   clean-checkout release run from an empty build folder (run 032, SIGNOFF
   PASS at both levels, make's exit status 0), tag `v1.2.1`.
-- Release 1.3 (issue 17), tag `v1.3`, released by run 039: the
+- Release 1.3, tag `v1.3`, released by run 039: the
   write-protect rule in `rtl/` and `tb/`, pin files of both levels with both
   LEF files equal to release 1.2.1's, spare cells at both levels, the -15 ps
   west-edge hold budget, and the top's budget view (review row RL-05), as
   the README at the tag lists them.
-- Release 1.4 (issues 26 and 27), tag `v1.4`:
+- Release 1.4, tag `v1.4`:
   - The APB register file holds its answer through a core reset and samples
     the held words two core edges after the request's first synchronizer
     stage (`0736ba1`, review rows AX-01 and AX-02). `make test`: twelve runs
@@ -132,13 +132,13 @@ release 1.3 is commit `5226983` (tag `v1.3`).
     and room for a rejected program are closed. The plan and review row
     DR-01 follow. The integration notes and the plan give run 040's figures,
     earlier ones only as history.
-- CI (`.ci/run`) with one copy of the bench, from a clean clone with an
-  empty HOME and no environment but PATH, FLOW_HOME, PDK_ROOT and
-  PYTHON_EXE: the bench, the sign-off command's lock, design, bench, coverage
-  and mutants checks, the partition through placement with the spares, its
-  layout check and equivalence proof, the top's synthesis with the budget
-  view, and the early checks of both levels passed at `bb9b60c` in 13
-  minutes (exit status 0).
+- CI (`.ci/run`), from a clean clone with an empty HOME and no environment
+  but PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE: the bench (12 of 12), the
+  sign-off command's lock, design, bench, coverage and mutants checks, the
+  partition through placement with the spares, its layout check and
+  equivalence proof (EQUIVALENT), the top's synthesis with the budget view,
+  and the early checks of both levels passed at `4270404` in 7 minutes
+  (exit status 0).
 - Release 1.2 (tag `v1.2`, run 031) and releases 1.1 (`v1.1`, runs 026 and
   027) and 1.0 (`v1.0`, run 024), with their sign-off, hand-off and CI, as
   their READMEs at the tags list them.
