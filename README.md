@@ -167,7 +167,8 @@ These aims are missed, with no limit broken:
 - `make equivalence-top` (the top's final netlist against its RTL, with the
   partition a black box) ends inconclusive: the equivalence checker found
   no relation between the registers within its 1,800 s budget, on the final
-  and on the synthesized netlist (`4304977`). The top's netlist is held to
+  and on the synthesized netlist, and again on the final one with
+  `crossings: best_effort` (`4304977`). The top's netlist is held to
   its RTL by the sign-off command's `rtl` check (a proof, with random cycles
   where it is incomplete) and its `equiv` check, which pass in runs 040 and
   041; the partition's own proof passes.
